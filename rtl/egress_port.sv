@@ -2,8 +2,10 @@
 // idle, its egress FIFO has a head cell and the synchronized eg_clav[k] is
 // high, and the two PHYs take turns when both can start. The cell goes out as
 // 27 consecutive words from output registers, the head is popped with word 26,
-// and the bus then stays idle for at least one cycle. LAUNCH_MAX is measured
-// here as well.
+// and the bus then stays idle for at least one cycle. The word select is
+// registered once ahead of the output registers, because the slot and word
+// muxes and the wire to the pads do not fit one egress cycle. LAUNCH_MAX is
+// measured here as well and counts that stage.
 module egress_port
     import zamora_pkg::*;
 (
@@ -40,6 +42,9 @@ module egress_port
     logic [15:0] head_word_1;
     logic [15:0] word_next;
     logic [15:0] data_next;
+    logic [1:0]  stage_enb_n;
+    logic        stage_soc;
+    logic [15:0] stage_data;
     logic        clear_synced;
     logic        clear_seen;
     logic        latency_clear;
@@ -105,6 +110,20 @@ module egress_port
         end
     end
 
+    // word stage
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stage_enb_n <= 2'b11;
+            stage_soc   <= 1'b0;
+            stage_data  <= '0;
+        end else begin
+            stage_enb_n[0] <= !((start && !start_port) || (more_words && !send_port));
+            stage_enb_n[1] <= !((start && start_port) || (more_words && send_port));
+            stage_soc      <= start;
+            stage_data     <= data_next;
+        end
+    end
+
     // output registers, nothing between them and the pads
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -112,17 +131,17 @@ module egress_port
             eg_soc   <= 1'b0;
             eg_data  <= '0;
         end else begin
-            eg_enb_n[0] <= !((start && !start_port) || (more_words && !send_port));
-            eg_enb_n[1] <= !((start && start_port) || (more_words && send_port));
-            eg_soc      <= start;
-            eg_data     <= data_next;
+            eg_enb_n <= stage_enb_n;
+            eg_soc   <= stage_soc;
+            eg_data  <= stage_data;
         end
     end
 
     // launch latency
     // head_valid rises one cycle after the two-stage synchronizer shows the
-    // cell (pointer_sync retimes it once more), so a cell that starts in
-    // that cycle is counted as 2.
+    // cell (pointer_sync retimes it once more), and the first word leaves two
+    // cycles after the start, so a cell that starts in that cycle is counted
+    // as 3.
     sync_2ff u_clear_sync (
         .clk      (clk),
         .rst_n    (rst_n),
@@ -139,7 +158,7 @@ module egress_port
         if (start) begin
             if (arrival[start_port]) begin
                 sample_valid = 1'b1;
-                sample = 8'd2;
+                sample = 8'd3;
             end else if (measuring[start_port]) begin
                 sample_valid = 1'b1;
                 sample = wait_count[start_port];
@@ -157,7 +176,7 @@ module egress_port
                     measuring[port] <= 1'b0;
                 end else if (arrival[port] && !sending) begin
                     measuring[port]  <= 1'b1;
-                    wait_count[port] <= 8'd3;
+                    wait_count[port] <= 8'd4;
                 end else if (measuring[port] && (wait_count[port] != 8'hFF)) begin
                     wait_count[port] <= wait_count[port] + 1'b1;
                 end

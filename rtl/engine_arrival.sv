@@ -62,7 +62,19 @@ module engine_arrival
     logic [2:0] cell_pti;
     logic       cell_clp;
 
+    logic [31:0] header;
+
     assign take = running && in_cell_valid && (cycle == 6'(CYCLE_ARRIVAL));
+
+    // The head cell's header is held one cycle ahead of the take, because the
+    // path from the FIFO's slot select to the table addresses is too long for
+    // one cycle. A cell that is valid in the take cycle was written at least
+    // two cycles before, and the head moves only with the pop in cycle 19.
+    always_ff @(posedge clk) begin
+        if (cycle == 6'(CYCLE_ARRIVAL - 1)) begin
+            header <= in_header;
+        end
+    end
 
     // word 0 is GFC, VPI, VCI[15:12] and word 1 VCI[11:0], PTI, CLP
     always_ff @(posedge clk or negedge rst_n) begin
@@ -74,10 +86,10 @@ module engine_arrival
             cell_clp       <= 1'b0;
         end else if (take) begin
             arrival_active <= 1'b1;
-            arrival_vc     <= in_header[28:20];
-            base_mismatch  <= {in_header[3:0], in_header[31:29], in_header[11:4]} != ingress_base;
-            cell_pti       <= in_header[19:17];
-            cell_clp       <= in_header[16];
+            arrival_vc     <= header[28:20];
+            base_mismatch  <= {header[3:0], header[31:29], header[11:4]} != ingress_base;
+            cell_pti       <= header[19:17];
+            cell_clp       <= header[16];
         end else if (cycle == 6'(CYCLE_ARRIVAL_INSERT)) begin
             arrival_active <= 1'b0;
         end
@@ -142,7 +154,7 @@ module engine_arrival
     // reads in cycle 16
     assign state_men = take || (store && cycle == 6'(CYCLE_ARRIVAL_STORE));
     assign descriptor_men = take;
-    assign descriptor_addr = take ? in_header[28:20] : '0;
+    assign descriptor_addr = take ? header[28:20] : '0;
 
     // state: tail, count and, for an empty VC, head
     always_comb begin
@@ -151,7 +163,7 @@ module engine_arrival
         state_wdata = '0;
         state_wmask = '0;
         if (take) begin
-            state_addr = in_header[28:20];
+            state_addr = header[28:20];
         end else if (store && cycle == 6'(CYCLE_ARRIVAL_STORE)) begin
             state_wen         = 1'b1;
             state_addr        = arrival_vc;

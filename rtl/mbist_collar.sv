@@ -24,7 +24,10 @@ module mbist_collar #(
     logic       mismatch;
 
     // bus fields: {data, ren, wen, men, addr}
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Every collar holds the same values, and synthesis would merge them into
+    // one set of flops that drives all twelve macros across the die, so the
+    // registers are kept.
+    (* keep *) always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             bist_addr <= '0;
             bist_men  <= 1'b0;
@@ -43,7 +46,7 @@ module mbist_collar #(
     assign bist_din = {WIDTH{pattern}};
 
     // expected read data, aligned with the capture register
-    always_ff @(posedge clk or negedge rst_n) begin
+    (* keep *) always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             expect_valid <= '0;
             expect_data  <= '0;
