@@ -413,7 +413,10 @@ module cell_engine
 
     // SPI slot
     logic        spi_state_men;
+    logic        spi_state_wen;
     logic [8:0]  spi_state_addr;
+    vc_state_t   spi_state_wdata;
+    logic [63:0] spi_state_wmask;
     logic        spi_descriptor_men;
     logic        spi_descriptor_wen;
     logic [8:0]  spi_descriptor_addr;
@@ -439,8 +442,12 @@ module cell_engine
         .state_rdata      (state_rdata),
         .descriptor_rdata (descriptor_rdata),
         .header_rdata     (header_raw),
+        .slot_counter     (slot_counter),
         .state_men        (spi_state_men),
+        .state_wen        (spi_state_wen),
         .state_addr       (spi_state_addr),
+        .state_wdata      (spi_state_wdata),
+        .state_wmask      (spi_state_wmask),
         .descriptor_men   (spi_descriptor_men),
         .descriptor_wen   (spi_descriptor_wen),
         .descriptor_addr  (spi_descriptor_addr),
@@ -514,10 +521,10 @@ module cell_engine
     assign clear_configuration = init_busy && clear_tables;
 
     assign state_men = init_busy | departure_state_men | arrival_state_men | sweep_state_men | spi_state_men;
-    assign state_wen = init_busy | departure_state_wen | arrival_state_wen | sweep_state_wen;
+    assign state_wen = init_busy | departure_state_wen | arrival_state_wen | sweep_state_wen | spi_state_wen;
     assign state_addr = (init_busy ? init_address : 9'd0) | departure_state_addr | arrival_state_addr | sweep_state_addr | spi_state_addr;
-    assign state_wdata = departure_state_wdata | arrival_state_wdata | sweep_state_wdata;
-    assign state_wmask = {64{init_busy}} | departure_state_wmask | arrival_state_wmask | sweep_state_wmask;
+    assign state_wdata = departure_state_wdata | arrival_state_wdata | sweep_state_wdata | spi_state_wdata;
+    assign state_wmask = {64{init_busy}} | departure_state_wmask | arrival_state_wmask | sweep_state_wmask | spi_state_wmask;
 
     assign descriptor_men = clear_configuration | departure_descriptor_men | arrival_descriptor_men | sweep_descriptor_men | spi_descriptor_men;
     assign descriptor_wen = clear_configuration | spi_descriptor_wen;

@@ -2,6 +2,8 @@
 // A read or a header write may start in cycle 15 or in any of cycles 30 to
 // 39. A descriptor write starts in cycles 30 to 36, reads the old entry and
 // the VC's count, and writes three cycles later unless a check refuses it.
+// A write that moves an empty VC to the other port also sets both of its
+// TATs to that port's slot, since the old ones count the other port's time.
 // The contract checks take two stages on the held write data, so their
 // result is ready in the cycle that reads back the old entry.
 module engine_spi_slot
@@ -25,9 +27,13 @@ module engine_spi_slot
     input  vc_state_t   state_rdata,
     input  descriptor_t descriptor_rdata,
     input  logic [31:0] header_rdata,
+    input  logic [1:0][14:0] slot_counter,
 
     output logic        state_men,
+    output logic        state_wen,
     output logic [8:0]  state_addr,
+    output vc_state_t   state_wdata,
+    output logic [63:0] state_wmask,
     output logic        descriptor_men,
     output logic        descriptor_wen,
     output logic [8:0]  descriptor_addr,
@@ -116,6 +122,7 @@ module engine_spi_slot
     logic [3:1] step;
     logic       refused;
     logic       class_change;
+    logic       port_move;
 
     // any other table number reads as the VC state
     assign descriptor_table = mem_table == TABLE_DESCRIPTOR;
@@ -131,6 +138,7 @@ module engine_spi_slot
             quick_write     <= 1'b0;
             slow_write      <= 1'b0;
             refused         <= 1'b0;
+            port_move       <= 1'b0;
         end else begin
             step <= {step[2:1], start};
             if (start) begin
@@ -144,7 +152,8 @@ module engine_spi_slot
                 busy <= 1'b0;
             end
             if (step[2]) begin
-                refused <= contract_refused || class_change;
+                refused   <= contract_refused || class_change;
+                port_move <= descriptor_rdata.port != requested.port;
             end
         end
     end
@@ -153,8 +162,22 @@ module engine_spi_slot
                           && (state_rdata.count != 8'd0);
 
     // memory requests: reads and header writes at the start, the descriptor write three cycles later
-    assign state_men = start && ((!mem_write && !descriptor_table && !header_table) || descriptor_write);
+    logic state_reset;
+
+    assign state_reset = step[3] && slow_write && !refused && port_move;
+    assign state_men = (start && ((!mem_write && !descriptor_table && !header_table) || descriptor_write)) || state_reset;
+    assign state_wen = state_reset;
     assign state_addr = state_men ? mem_index : '0;
+
+    always_comb begin
+        state_wdata = '0;
+        state_wmask = '0;
+        if (state_reset) begin
+            state_wdata.peak_tat      = {slot_counter[requested.port], 4'b0};
+            state_wdata.sustained_tat = {slot_counter[requested.port], 4'b0};
+            state_wmask               = MASK_PEAK_TAT | MASK_SUSTAINED_TAT;
+        end
+    end
 
     always_comb begin
         descriptor_men   = 1'b0;

@@ -1,5 +1,7 @@
-// TAT ageing visits one VC in turn every fourth frame and, if it holds no
-// cells, pulls each time that is behind its port's slot up to that slot
+// TAT ageing visits one VC in turn every fourth frame and pulls each time
+// that is behind its port's slot up to that slot. A VC with queued cells is
+// pulled up too, or a slow VBR VC's peak TAT would age out of its window
+// between departures. The departure's max(TAT, 16t) makes this harmless.
 module engine_sweep
     import engine_pkg::*;
 (
@@ -29,7 +31,6 @@ module engine_sweep
     logic [14:0] slot;
     logic [18:0] peak_distance;
     logic [18:0] sustained_distance;
-    logic        idle;
     logic        write_peak;
     logic        write_sustained;
     logic [14:0] target;
@@ -41,7 +42,6 @@ module engine_sweep
     assign slot = slot_counter[descriptor_rdata.port];
     assign peak_distance = state_rdata.peak_tat - {slot, 4'b0};
     assign sustained_distance = state_rdata.sustained_tat - {slot, 4'b0};
-    assign idle = state_rdata.count == 8'd0;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -58,8 +58,8 @@ module engine_sweep
                 sweep_vc     <= sweep_vc + 9'd1;
             end
             if (sweep_check) begin
-                write_peak      <= idle && (&peak_distance[18:16]);
-                write_sustained <= idle && (&sustained_distance[18:16]);
+                write_peak      <= &peak_distance[18:16];
+                write_sustained <= &sustained_distance[18:16];
                 target          <= slot;
             end
         end
