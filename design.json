@@ -83,7 +83,9 @@
       "+test=resets",
       "+test=spi",
       "+test=drops",
-      "+test=vbr"
+      "+test=vbr",
+      "+test=review",
+      "+test=review +case=2"
     ]
   },
   "spec": "doc/interface.rst",

@@ -142,7 +142,9 @@ Edges     MOSI              MISO
 MISO changes just after each rising edge, so the host samples read data bit
 31 - j on edge 24 + j, and the chip drives it from edge 23 + j. MISO is low
 outside the read data. A write takes effect only when all 48 bits were received
-before spi_cs_n rises, and a shorter write is ignored. A read of any length is
+before spi_cs_n rises, and a shorter write is ignored. spi_cs_n may rise as soon
+as SCLK has fallen after edge 47, because the received write is kept until the
+core has taken it, and it is done exactly once. A read of any length is
 harmless. spi_cs_n must stay high for at least 80 ns between transfers. The SPI
 logic is held in reset while spi_cs_n is high, so every transfer starts afresh.
 
@@ -307,6 +309,14 @@ new class is CBR or VBR and any of these holds:
 
 A write is also refused for any class when it changes CLASS or PORT while the VC
 holds cells. A refused write sets WRITE_REFUSED and counts in REFUSED_WRITES.
+When an accepted write changes PORT, both theoretical arrival times of the VC are
+set to 16 times the current slot of the new port, because the old times count
+the slots of the other port.
+
+To switch off a VC that holds cells, the host stops its cells at the SAR, waits
+until COUNT in the VC's state reads 0 and then writes CLASS as off. The queued
+cells leave at the contract meanwhile, and a higher rate written first (the class
+and port unchanged) drains them sooner.
 
 Header
 
@@ -379,9 +389,12 @@ as ahead of it. E and T then follow from these signed distances, the increments
 and the tolerances without a further modulo, because E can lie further behind
 than 4,096 slots when the burst tolerance is large. A wrap count is at most
 127. Every fourth frame the engine visits one VC, in turn from VC 0 in the first frame
-after initialization, and a VC that
-holds no cells has each time that is behind the current slot of its port set to
-that slot. So an idle VC never falls far enough behind to be read as ahead.
+after initialization, and sets each of its times that is behind the current slot
+of its port to that slot. This is done whether or not the VC holds cells. For a
+queued VC it changes no departure, because the next departure takes
+max(TAT, 16 t) anyway, but it keeps the peak time of a slow VBR VC from falling
+out of the window while the VC waits on the calendar. So no stored time falls far
+enough behind to be read as ahead.
 
 With these rules every departure of a CBR or VBR VC conforms to GCRA(peak
 increment, 16 CDVT) and, for VBR, to GCRA(sustained increment, 16

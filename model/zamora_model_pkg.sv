@@ -591,7 +591,16 @@ package zamora_model_pkg;
             return descriptor_refusal(vcs[vc].descriptor, value, vcs[vc].held() > 0);
         endfunction
 
+        // A move to the other port starts both times at that port's slot.
+        // The bus position trails the engine's slot by the cells in the egress
+        // FIFO, so these times are a lower bound and the policer stays safe.
         function void set_descriptor(int vc, descriptor_t value);
+            if (value.port != vcs[vc].descriptor.port) begin
+                vcs[vc].peak_tat = UNITS_PER_SLOT * longint'(position[value.port]);
+                vcs[vc].sustained_tat = vcs[vc].peak_tat;
+                vcs[vc].departed = 0;
+                vcs[vc].timing_known = 0;
+            end
             vcs[vc].descriptor = value;
         endfunction
 

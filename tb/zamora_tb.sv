@@ -167,6 +167,7 @@ module zamora_tb;
     int spi_edges = 0;
     int spi_quiet_edges = 0;
     bit spi_go = 1'b0;
+    real spi_release_ns = SPI_HALF_PERIOD;
 
     initial begin : spi_host
         forever begin
@@ -189,7 +190,7 @@ module zamora_tb;
                 spi_sclk = 1'b0;
             end
             spi_mosi = 1'b0;
-            #(SPI_HALF_PERIOD);
+            #(spi_release_ns);
             spi_cs_n = 1'b1;
             #(SPI_GAP);
             if (spi_miso !== 1'b0)
@@ -825,6 +826,45 @@ module zamora_tb;
         end
     end
 
+    // departures of one watched VC, and its deadline while its queue stands
+    int watch_vc = -1;
+    int watch_seen = 0;
+    longint watch_slots[$];
+    bit watch_deadline = 1'b0;
+    longint watch_due = -1;
+
+    function automatic void watch_step(int port);
+        vc_record record;
+        if (watch_vc < 0)
+            return;
+        record = model.vcs[watch_vc];
+        if (int'(record.descriptor.port) != port)
+            return;
+        if (record.departures != watch_seen) begin
+            watch_seen = record.departures;
+            watch_slots.push_back(record.last_slot);
+            watch_due = -1;
+            if (record.held() > 0) begin
+                watch_due = record.eligible_slot();
+                if (watch_due < record.last_slot + 1)
+                    watch_due = record.last_slot + 1;
+            end
+        end else if (watch_deadline && watch_due >= 0
+                     && model.position[port] > watch_due + model.lateness_slack[port] + 1) begin
+            fail($sformatf("VC %0d has not left by slot %0d of port %0d, expected it at slot %0d (slack %0d) after its departure at slot %0d",
+                           watch_vc, model.position[port] - 1, port, watch_due, model.lateness_slack[port],
+                           record.last_slot));
+        end
+    endfunction
+
+    task automatic watch(input int vc, input bit deadline);
+        watch_vc = vc;
+        watch_seen = model.vcs[vc].departures;
+        watch_slots.delete();
+        watch_deadline = deadline;
+        watch_due = -1;
+    endtask
+
     function automatic bit cut_allowed();
         return $realtime >= cut_from_ns && $realtime <= cut_until_ns;
     endfunction
@@ -917,6 +957,7 @@ module zamora_tb;
             problem = model.egress_cell(cell_port, cell_data, cell_soc_ns);
             if (problem != "")
                 fail(problem);
+            watch_step(cell_port);
             framer_cell_done(cell_port);
             cell_port = -1;
         end
@@ -2160,6 +2201,379 @@ module zamora_tb;
         check_irq("vbr end");
     endtask
 
+    // review: directed cases on the sweep, the calendar, SPI release and
+    // descriptor writes, each from rst_n. +case=N runs one of them alone.
+    int review_case = 0;
+    int feed_vc = -1;
+    int feed_port = 0;
+    int feed_every = 1;
+    int feed_left = 0;
+
+    // one cell of feed_vc every feed_every slots of feed_port
+    initial begin : paced_feed
+        int next;
+        forever begin
+            wait (feed_left > 0);
+            next = model.position[feed_port];
+            while (feed_left > 0) begin
+                if (model.position[feed_port] >= next) begin
+                    if (model.vcs[feed_vc].held() >= int'(model.vcs[feed_vc].descriptor.allocation))
+                        fail($sformatf("VC %0d holds its allocation of %0d cells at slot %0d of port %0d, expected it to keep up with a feed at its contract rate",
+                                       feed_vc, model.vcs[feed_vc].held(), model.position[feed_port], feed_port));
+                    queue_cells(feed_vc, 1);
+                    feed_left--;
+                    next += feed_every;
+                end
+                #(100.0);
+            end
+        end
+    end
+
+    task automatic review_restart(input string what);
+        monitor_armed = 1'b0;
+        sar_auto = 1'b0;
+        feed_left = 0;
+        watch_vc = -1;
+        watch_deadline = 1'b0;
+        wait_sar_idle(20000.0);
+        rst_n = 1'b0;
+        #(300.0);
+        sar_queue.delete();
+        model.power_reset();
+        auto_list.delete();
+        for (int vc = 0; vc < VC_COUNT; vc++) begin
+            auto_target[vc] = 0;
+            auto_limit[vc] = -1;
+        end
+        framer_set(0, FRAMER_STOPPED);
+        framer_set(1, FRAMER_STOPPED);
+        paced_checks = 1'b0;
+        rst_n = 1'b1;
+        #(7.3);
+        monitor_armed = 1'b1;
+        wait_ready(20000.0, what);
+        settle_stopped();
+    endtask
+
+    function automatic longint largest_gap(int first, int last);
+        longint gap;
+        gap = 0;
+        for (int i = first + 1; i <= last && i < watch_slots.size(); i++)
+            if (watch_slots[i] - watch_slots[i - 1] > gap)
+                gap = watch_slots[i] - watch_slots[i - 1];
+        return gap;
+    endfunction
+
+    // peak ageing: a VBR VC whose sustained interval exceeds the 4,096-slot window
+    // by more than its peak interval. Its peak time falls behind the window
+    // while it waits on the calendar with cells queued.
+    task automatic review_peak_ageing();
+        int vc;
+        real limit;
+        vc = 300;
+        review_restart("review peak ageing");
+        configure_vc(vc, model.make_descriptor(CLASS_VBR, 0, 16 * 100, 0, 16 * 4400, 0, 8), 0);
+        model.derive_slack();
+        enable_traffic();
+        queue_cells(vc, 3);
+        wait_sar_idle(20000.0);
+        #(3000.0);
+        watch(vc, 1'b1);
+        start_framers(FRAMER_OPEN, FRAMER_STOPPED);
+        limit = $realtime + 3600000.0;
+        while (watch_slots.size() < 3 && $realtime < limit && !failed)
+            #(2000.0);
+        if (watch_slots.size() < 3)
+            fail($sformatf("review peak ageing: VC %0d left %0d times by slot %0d, expected 3 departures 4,400 slots apart",
+                           vc, watch_slots.size(), model.position[0]));
+        else if (watch_slots[1] - watch_slots[0] != 4400 || watch_slots[2] - watch_slots[1] != 4400)
+            fail($sformatf("review peak ageing: VC %0d left at slots %0d, %0d and %0d, expected 4,400 slots apart",
+                           vc, watch_slots[0], watch_slots[1], watch_slots[2]));
+        note($sformatf("review peak ageing: VC %0d left at slots %0d, %0d and %0d",
+                       vc, watch_slots[0], watch_slots[1], watch_slots[2]));
+        stop_framers();
+        check_counters("review peak ageing");
+        check_irq("review peak ageing");
+    endtask
+
+    // blocked slots: three VCs with wrap counts on each of 166 wheel slots in a row,
+    // and a CBR VC due every 4 slots that lands fourth on those slots. Group g
+    // of the slow VCs leaves 166 g slots after group 0 and has an interval
+    // 90 g slots longer, so all three groups come back on the same 166 wheel
+    // slots, one turn apart.
+    task automatic review_blocked_slots();
+        int fast;
+        int vc;
+        descriptor_t value;
+        longint start;
+        longint window_start;
+        int counts[4];
+        int index;
+        int first_index;
+        int last_index;
+        longint gap;
+        int fewest;
+        fast = 2;
+        review_restart("review blocked slots");
+        configure_vc(fast, model.make_descriptor(CLASS_CBR, 0, 64, 2, 0, 0, 8), 0);
+
+        // the low word is written once per group and held for each high word
+        for (int group = 0; group < 3; group++) begin
+            value = model.make_descriptor(CLASS_CBR, 0, 16 * (9360 + 90 * group), 0, 0, 0, 2);
+            spi_write(15'(TABLE_DESCRIPTOR + 2 * (10 + 166 * group)), value[31:0]);
+            for (int j = 0; j < 166; j++) begin
+                vc = 10 + 166 * group + j;
+                write_header(vc, model.header_for(vc));
+                spi_write(15'(TABLE_DESCRIPTOR + 2 * vc + 1), value[63:32]);
+                model.set_descriptor(vc, value);
+            end
+            check_descriptor(10 + 166 * group + 165, "descriptor written with the held low word");
+        end
+        model.derive_slack();
+
+        // one cell each on the frozen slot, leaving one per slot in this order
+        enable_traffic();
+        for (vc = 10; vc < 508; vc++)
+            queue_cells(vc, 1);
+        wait_sar_idle(400000.0);
+        #(3000.0);
+        start_framers(FRAMER_OPEN, FRAMER_STOPPED);
+        wait_drained(400000.0);
+        start = model.vcs[10].last_slot;
+        for (vc = 10; vc < 508; vc++)
+            if (model.vcs[vc].last_slot != start + vc - 10)
+                fail($sformatf("review blocked slots: VC %0d left at slot %0d, expected slot %0d (one per slot in arrival order)",
+                               vc, model.vcs[vc].last_slot, start + vc - 10));
+
+        // second cells put the slow VCs back on the wheel with wrap counts
+        for (vc = 10; vc < 508; vc++)
+            queue_cells(vc, 1);
+        wait_sar_idle(400000.0);
+        #(3000.0);
+
+        // the CBR VC fed at its contract rate
+        watch(fast, 1'b0);
+        feed_vc = fast;
+        feed_port = 0;
+        feed_every = 4;
+        feed_left = 300;
+        while (feed_left > 0 && !failed)
+            #(2000.0);
+        while (model.vcs[fast].held() > 0 && !failed)
+            #(500.0);
+
+        // four wheel turns, from 64 slots after the first departure
+        window_start = watch_slots[0] + 64;
+        for (int w = 0; w < 4; w++)
+            counts[w] = 0;
+        first_index = -1;
+        last_index = -1;
+        foreach (watch_slots[i]) begin
+            index = int'((watch_slots[i] - window_start) / 256);
+            if (watch_slots[i] >= window_start && index < 4) begin
+                counts[index]++;
+                if (first_index < 0)
+                    first_index = i;
+                last_index = i;
+            end
+        end
+        gap = largest_gap(first_index, last_index);
+        fewest = counts[0];
+        for (int w = 1; w < 4; w++)
+            if (counts[w] < fewest)
+                fewest = counts[w];
+        note($sformatf("review blocked slots: VC %0d sent %0d, %0d, %0d and %0d cells in four turns from slot %0d, largest gap %0d slots, %0d cells in all, worst lateness %0d",
+                       fast, counts[0], counts[1], counts[2], counts[3], window_start, gap,
+                       watch_slots.size(), model.vcs[fast].worst_lateness));
+        note($sformatf("review blocked slots: largest gap over the whole feed %0d slots",
+                       largest_gap(0, watch_slots.size() - 1)));
+        if (fewest < 62 || gap > 8)
+            fail($sformatf("review blocked slots: VC %0d sent at least %0d cells per turn with gaps up to %0d slots, expected 64 per turn and gaps of at most 8",
+                           fast, fewest, gap));
+        stop_framers();
+        check_counters("review blocked slots");
+        check_irq("review blocked slots");
+    endtask
+
+    // SPI release: each write with spi_cs_n raised 20 ns, then 1 ns, after the last
+    // falling SCLK edge. A refused descriptor write counts once per execution.
+    task automatic review_spi_release();
+        descriptor_t accepted;
+        descriptor_t refused;
+        real releases[2];
+        logic [14:0] base;
+        logic [31:0] enable;
+        int vc;
+        releases = '{20.0, 1.0};
+        review_restart("review SPI release");
+        for (int i = 0; i < 2; i++) begin
+            vc = 33 + i;
+            base = i == 0 ? 15'h2B5C : 15'h54A3;
+            enable = i == 0 ? 32'h0000_005A : 32'h0000_00A5;
+            accepted = model.make_descriptor(CLASS_CBR, 1, 16 * (40 + i), 3 + i, 0, 0, 21 + i);
+            refused = model.make_descriptor(CLASS_CBR, 0, 15, 0, 0, 0, 9);
+            spi_release_ns = releases[i];
+            spi_write(REG_INGRESS_BASE, {17'h0, base});
+            spi_write(REG_IRQ_ENABLE, enable);
+            spi_write(15'(TABLE_DESCRIPTOR + 2 * vc), accepted[31:0]);
+            spi_write(15'(TABLE_DESCRIPTOR + 2 * vc + 1), accepted[63:32]);
+            spi_write(15'(TABLE_DESCRIPTOR + 2 * vc), refused[31:0]);
+            spi_write(15'(TABLE_DESCRIPTOR + 2 * vc + 1), refused[63:32]);
+            spi_release_ns = SPI_HALF_PERIOD;
+            model.ingress_base = base;
+            model.set_descriptor(vc, accepted);
+            model.count(CNT_REFUSED_WRITES);
+            model.raise_irq(IRQ_WRITE_REFUSED);
+            expect_register(REG_INGRESS_BASE, {17'h0, base}, $sformatf("INGRESS_BASE, cs_n %0.0f ns after SCLK", releases[i]));
+            expect_register(REG_IRQ_ENABLE, enable, $sformatf("IRQ_ENABLE, cs_n %0.0f ns after SCLK", releases[i]));
+            check_descriptor(vc, $sformatf("descriptor, cs_n %0.0f ns after SCLK", releases[i]));
+            expect_register(REG_ID, CHIP_ID, $sformatf("ID, cs_n %0.0f ns after SCLK", releases[i]));
+            expect_register(REG_CONTROL, 32'h0, $sformatf("CONTROL, cs_n %0.0f ns after SCLK", releases[i]));
+            check_counters($sformatf("one refused write each, cs_n %0.0f ns after SCLK", releases[i]));
+            check_irq($sformatf("cs_n %0.0f ns after SCLK", releases[i]));
+        end
+        spi_write(REG_IRQ_ENABLE, 32'h0);
+    endtask
+
+    // port move: port 1 lags port 0, and a VC that was never used moves to port 1
+    task automatic review_port_move();
+        int vc;
+        logic [31:0] slots;
+        logic [31:0] low;
+        real sent_ns;
+        longint arrival_position;
+        longint delay;
+        real limit;
+        vc = 200;
+        review_restart("review port move");
+        start_framers(FRAMER_OPEN, FRAMER_STOPPED);
+        run_until_slots(1000, 0, 1000000.0);
+        spi_read(REG_SLOT, slots);
+        spi_read(15'(TABLE_STATE + 2 * vc), low);
+        note($sformatf("review port move: slots %0d and %0d, VC %0d peak time at slot %0d",
+                       slots[14:0], slots[30:16], vc, low[18:4]));
+        configure_vc(vc, model.make_descriptor(CLASS_CBR, 1, 958, 4, 0, 0, 32), 0);
+        model.derive_slack();
+        enable_traffic();
+        start_framers(FRAMER_OPEN, FRAMER_OPEN);
+        #(3000.0);
+        watch(vc, 1'b0);
+        feed_vc = vc;
+        feed_port = 1;
+        feed_every = 60;
+        feed_left = 12;
+        while (model.vcs[vc].queue.size() == 0 && !failed)
+            #(100.0);
+        sent_ns = model.vcs[vc].queue[0].sent_ns;
+        arrival_position = longint'(model.cells_started_by(1, sent_ns));
+        limit = $realtime + 1500000.0;
+        while (watch_slots.size() == 0 && $realtime < limit && !failed)
+            #(1000.0);
+        if (watch_slots.size() == 0) begin
+            fail($sformatf("review port move: the first cell of VC %0d did not leave within 1.5 ms, expected it at once",
+                           vc));
+        end else begin
+            delay = watch_slots[0] - arrival_position;
+            note($sformatf("review port move: the first cell left at slot %0d of port 1, %0d slots after it arrived",
+                           watch_slots[0], delay));
+            if (delay > 12)
+                fail($sformatf("review port move: the first cell of VC %0d left %0d slots after it arrived, expected at most 12",
+                               vc, delay));
+        end
+        while (feed_left > 0 && !failed)
+            #(2000.0);
+        wait_sar_idle(20000.0);
+        wait_drained(200000.0);
+        stop_framers();
+        note($sformatf("review port move: VC %0d sent %0d cells", vc, watch_slots.size()));
+        check_counters("review port move");
+        check_irq("review port move");
+    endtask
+
+    // switch-off: a CBR VC with cells queued, then once it is empty
+    task automatic review_switch_off();
+        int vc;
+        descriptor_t active;
+        descriptor_t off;
+        logic [31:0] value;
+        real limit;
+        vc = 400;
+        active = model.make_descriptor(CLASS_CBR, 0, 1024, 0, 0, 0, 16);
+        off = active;
+        off.service = CLASS_OFF;
+        review_restart("review switch-off");
+        configure_vc(vc, active, 0);
+        model.derive_slack();
+        enable_traffic();
+        queue_cells(vc, 10);
+        wait_sar_idle(20000.0);
+        #(3000.0);
+        expect_masked(15'(TABLE_STATE + 2 * vc + 1), 32'hFF00_0000, 32'h0A00_0000, "count before the switch-off");
+        write_descriptor(vc, off, 1'b1);
+        check_descriptor(vc, "switch-off with 10 cells queued");
+        check_irq("switch-off with 10 cells queued");
+        check_counters("switch-off with 10 cells queued");
+        clear_irq(8'hFF);
+
+        // the host waits until the VC state counts no cell
+        watch(vc, 1'b1);
+        start_framers(FRAMER_OPEN, FRAMER_STOPPED);
+        limit = $realtime + 400000.0;
+        value = 32'hFFFF_FFFF;
+        while (value[31:24] != 8'h00 && $realtime < limit) begin
+            #(5000.0);
+            spi_read(15'(TABLE_STATE + 2 * vc + 1), value);
+        end
+        if (value[31:24] != 8'h00)
+            fail($sformatf("review switch-off: VC %0d still counts %0d cells, expected it to drain", vc, value[31:24]));
+        wait_drained(20000.0);
+        if (watch_slots.size() != 10 || largest_gap(0, 9) != 64 || watch_slots[9] - watch_slots[0] != 9 * 64)
+            fail($sformatf("review switch-off: %0d departures with gaps up to %0d slots, expected 10 cells 64 slots apart",
+                           watch_slots.size(), largest_gap(0, watch_slots.size() - 1)));
+        note($sformatf("review switch-off: 10 queued cells left from slot %0d to slot %0d",
+                       watch_slots[0], watch_slots[watch_slots.size() - 1]));
+        write_descriptor(vc, off, 1'b0);
+        check_descriptor(vc, "switch-off of an empty VC");
+
+        // cells of the switched-off VC are dropped
+        queue_cells(vc, 3);
+        wait_sar_idle(20000.0);
+        #(3000.0);
+        stop_framers();
+        check_counters("cells of a switched-off VC");
+        check_irq("cells of a switched-off VC");
+
+        // switched on again
+        write_descriptor(vc, active, 1'b0);
+        start_framers(FRAMER_OPEN, FRAMER_STOPPED);
+        queue_cells(vc, 5);
+        wait_sar_idle(20000.0);
+        wait_drained(200000.0);
+        stop_framers();
+        if (watch_slots.size() != 15)
+            fail($sformatf("review switch-off: VC %0d sent %0d cells, expected 15", vc, watch_slots.size()));
+        check_counters("switched on again");
+        check_irq("switched on again");
+    endtask
+
+    // +case: 1 peak ageing, 2 blocked slots, 3 SPI release, 4 port move, 5 switch-off.
+    // Case 2 runs only on its own: the calendar rules lose a CBR VC's rate
+    // there, and that run is a listed miss until the rules change.
+    task automatic test_review();
+        watchdog_ns = 12000000.0;
+        void'($value$plusargs("case=%d", review_case));
+        if (review_case == 0 || review_case == 3)
+            review_spi_release();
+        if (review_case == 0 || review_case == 5)
+            review_switch_off();
+        if (review_case == 0 || review_case == 4)
+            review_port_move();
+        if (review_case == 0 || review_case == 1)
+            review_peak_ageing();
+        if (review_case == 2)
+            review_blocked_slots();
+    endtask
+
     // main
     initial begin : main
         real period;
@@ -2187,7 +2601,8 @@ module zamora_tb;
             "spi": test_spi();
             "drops": test_drops();
             "vbr": test_vbr();
-            default: fail($sformatf("unknown test %s, expected one of workload, paced, latency, bist, resets, spi, drops, vbr",
+            "review": test_review();
+            default: fail($sformatf("unknown test %s, expected one of workload, paced, latency, bist, resets, spi, drops, vbr, review",
                                     test_name));
         endcase
         #(1000.0);
