@@ -106,6 +106,67 @@ Findings
        floorplan script snaps every macro to the site grid inside the rows.
      - CI floorplan check, sign-off ``placement`` and ``macros``
 
+Second review
+-------------
+
+A second reading of the plan worked five more cases through it. Each was then
+run as a directed case of the bench run ``review`` on the design as it stood,
+and again after any change. Four of them held for the plan as written; the
+third was already handled by the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 37 25
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A queued VBR VC (peak 100 slots, sustained 4,400 slots, no tolerance)
+       was skipped by the ageing sweep, so its peak TAT fell more than 4,096
+       slots behind between departures, read as far ahead, and its third cell
+       did not leave when due.
+     - high
+     - The sweep pulls every time that is behind up to the port's slot,
+       whether or not the VC holds cells. The departure's max(TAT, 16t) makes
+       this harmless for a queued VC.
+     - bench ``review`` case 1 (fails on the old sweep)
+   * - Three VCs with wrap counts in each of 166 neighbouring wheel slots (498
+       VCs at 64 kb/s) held back a CBR VC due every 4 slots. The review
+       expected it to stay fourth in every slot; in fact it is moved ahead and
+       leaves one slot late, but the slot where it leaves pushes its three
+       wrapped VCs on unvisited, and that backlog grows by three at each of its
+       departures. It got 38 to 53 cells per 256-slot turn instead of 64.
+     - high
+     - Open. Three visits per slot cannot keep up with more than three VCs a
+       slot, and the specification's own list rules give the same figures.
+       Two lists per slot, due and wrapped, with the due list served first,
+       would keep a due VC clear of wrapped ones; it changes the calendar word,
+       the departure and the insertion, and is not built.
+     - bench ``review`` case 2 (fails, listed as open)
+   * - Raising spi_cs_n 20 ns after the last SCLK edge of a write would clear
+       the request toggle and the held command while the core still takes them.
+     - high
+     - Already handled: spi_cs_n resets only the bit counter and the shift
+       state, and the toggle and the held fields are reset by rst_n alone. The
+       specification now says that spi_cs_n may rise once SCLK has fallen.
+     - bench ``review`` case 3 (spi_cs_n 20 ns and 1 ns after the last edge)
+   * - A VC moved to port 1, whose slot count ran 770 slots behind port 0's,
+       kept TATs counted in port 0's slots and waited 764 slots for its first
+       cell.
+     - high
+     - An accepted descriptor write that changes PORT (only possible while the
+       VC is empty) sets both TATs to the new port's slot. The first cell now
+       leaves 3 slots after arrival.
+     - bench ``review`` case 4 (fails on the old engine)
+   * - The plan gave no rule for switching off a VC with queued cells, and one
+       reading left it linked and unable to send again.
+     - medium
+     - The specification refuses a write that changes CLASS or PORT while the
+       VC holds cells. The host drains the VC (a higher rate drains it sooner),
+       waits for COUNT 0 and then switches it off.
+     - bench ``review`` case 5 (refused, drained, accepted, switched on again)
+
 Budgets that held
 -----------------
 

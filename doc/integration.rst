@@ -33,6 +33,12 @@ the SAR's forwarded 100 MHz clock. All three are independent. eg_clk drives the
 framers' transmit clock with the data, and the board's 8 pF per pin is the load
 that timing closes with.
 
+in_clav, irq_n and spi_miso are closed into 7 pF. in_clav leaves a register on
+the in_clk tree, and its pad alone takes 3.9 ns into that load at the slow
+corner, so in_clav is valid at most 9.0 ns and at least 1.0 ns after a rising
+in_clk edge at the pins. The SAR then has 1.0 ns for the trace and its own setup
+before it samples in_clav on the next edge.
+
 Bring-up
 --------
 

@@ -73,6 +73,9 @@ export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(ZAMORA_FLOW)/scripts/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(ZAMORA_FLOW)/scripts/case_nets.tcl
 
+# every stage that estimates wires reads the calibrated values
+export ZAMORA_RC = $(ZAMORA_FLOW)/scripts/rc.tcl
+
 #-------------------------------------------------------------------------
 # clock tree
 #-------------------------------------------------------------------------
@@ -81,13 +84,18 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(ZAMORA_RC)
 export POST_CTS_TCL = $(ZAMORA_FLOW)/scripts/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.05
-export SETUP_SLACK_MARGIN = 0.0
+# Sign-off read route-1's fast-corner hold at the macro data pins 0.22 ns
+# below the flow's, and its long nets' setup 0.5 ns and more below, so both
+# repairs keep a margin.
+export HOLD_SLACK_MARGIN = 0.15
+export SETUP_SLACK_MARGIN = 0.2
 
 #-------------------------------------------------------------------------
 # routing
 #-------------------------------------------------------------------------
+export PRE_GLOBAL_ROUTE_TCL = $(ZAMORA_RC)
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_DETAIL_ROUTE_TCL = $(ZAMORA_FLOW)/scripts/decap.tcl

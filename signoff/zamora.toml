@@ -52,7 +52,7 @@ reason = "the descriptor checks keep every accepted contract within 28,672 slots
 [[timing.port]]
 name = ["in_clav"]
 modes = ["func", "bist"]
-output_ns = [-1.0, 4.0]
+output_ns = [-1.0, 1.0]
 
 [[timing.port]]
 name = ["in_clav", "irq_n", "spi_miso"]

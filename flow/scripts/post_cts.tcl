@@ -9,6 +9,7 @@
 # and hold are repaired at both corners.
 set block [ord::get_db_block]
 set db [ord::get_db]
+source $::env(ZAMORA_RC)
 
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
@@ -160,6 +161,73 @@ foreach net [$block getNets] {
 }
 global_connect
 
+# The tree builder hangs some registers straight on upper nets of the tree,
+# which span up to a millimetre across the egress FIFO, and those clock pins
+# see up to 0.7 ns of slew against 0.15. Registers on a long net that sit
+# away from its driver get a buffer of their own, one for each group of
+# neighbours.
+set far_groups 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} {
+        continue
+    }
+    set box [$net getTermBBox]
+    if {[$box dx] + [$box dy] < 250000} {
+        continue
+    }
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set far {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {$iterm eq $driver || [$inst findITerm CLK] eq "NULL" || [[$iterm getMTerm] getName] ne "CLK"} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > 50000} {
+            lappend far [list $x $y $iterm]
+        }
+    }
+    while {[llength $far]} {
+        set far [lassign $far seed]
+        lassign $seed seed_x seed_y
+        set members [list $seed]
+        set rest {}
+        foreach item $far {
+            lassign $item x y
+            if {abs($x - $seed_x) + abs($y - $seed_y) <= 60000 && [llength $members] < 8} {
+                lappend members $item
+            } else {
+                lappend rest $item
+            }
+        }
+        set far $rest
+        set name "[$net getName]_near_$far_groups"
+        set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] clkbuf_$name]
+        set near_net [odb::dbNet_create $block $name]
+        $near_net setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $near_net
+        set sum_x 0
+        set sum_y 0
+        foreach member $members {
+            lassign $member x y iterm
+            incr sum_x $x
+            incr sum_y $y
+            $iterm disconnect
+            $iterm connect $near_net
+        }
+        $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+        $buffer setPlacementStatus PLACED
+        incr far_groups
+    }
+}
+global_connect
+puts "Clock: $far_groups buffers for registers far from their tree driver"
+
 # constraints as sign-off reads them, with one addition for the flow alone
 set ::clock_tree_built 1
 read_sdc $::env(ZAMORA_SDC)
@@ -210,6 +278,44 @@ foreach macro [get_cells -hierarchical *u_macro] {
     puts [format "Macro %s: clock %.2f ns, capture %.2f ns, %d delay steps" $name \
         [get_property [get_pins $name/A_CLK] arrival_max_rise] $target $steps]
 }
+
+# The ingress port registers' own branch is delayed to the mean clock arrival
+# of clk_in's registers, since port budgets and port skew count from it.
+set port_names [lmap inst $capture {string map {\\ {}} [$inst getName]}]
+set all_arrivals {}
+set port_pins {}
+foreach pin [all_registers -clock [get_clocks clk_in] -clock_pins] {
+    lappend all_arrivals [get_property $pin arrival_max_rise]
+    if {[string map {\\ {}} [get_full_name [get_cells -of_objects $pin]]] in $port_names} {
+        lappend port_pins $pin
+    }
+}
+if {![llength $port_pins]} {
+    error "no ingress port register among clk_in's registers"
+}
+set target [expr {[tcl::mathop::+ {*}$all_arrivals] / [llength $all_arrivals]}]
+proc port_mean {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+set added 0
+while {$target - [port_mean $port_pins] >= 0.15 && $added < 24} {
+    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [get_pins clkbuf_ingress_port_trunk/A] \
+        -buffer_name clk_ingress_port_delay_$added
+    estimate_parasitics -placement
+    incr added
+}
+puts [format "Ingress port registers: %d of them at %.2f ns, clk_in mean %.2f ns, %d delay steps" \
+    [llength $port_pins] [port_mean $port_pins] $target $added]
+
+# Repair sees test_mode's tree only with its case lifted, as in placement.
+unset_case_analysis [get_ports test_mode]
+repair_design
+set_case_analysis 0 [get_ports test_mode]
+estimate_parasitics -placement
 
 # repair
 repair_timing_helper
