@@ -1,10 +1,11 @@
 # Activ, GatPoly and Metal1 fill in tiles, for klayout -zz
 # usage: klayout -zz -r fill_tiles.py -rd input=in.gds -rd output=out.gds
 #
-# The tiles follow the kit's fill cells (Activ 3.4 um squares on a 5 um
-# pitch with a GatPoly bar beside them), and stay 1.5 um clear of every
-# instance outline, the seal ring and the wires and fill of the same layer.
-# It runs after the kit's metal fill and fills where that left room.
+# Each tile is a dummy transistor, an Activ square with a GatPoly bar across
+# it that overhangs both sides by 0.2 um. The two layers are always placed
+# together because a bar that overlaps a square in any other way breaks the
+# 0.18 um end cap of GFil.j. The fill runs after the kit's metal fill, from
+# 5 um inside the seal ring, and keeps 1.5 um from every instance outline.
 import pya
 
 ACTIV = (1, 0)
@@ -15,6 +16,7 @@ METAL1 = (8, 0)
 METAL1_FILL = (8, 22)
 EDGE_SEAL = (39, 0)
 CLEARANCE = 1.5
+SEAL_CLEARANCE = 5.0
 
 layout = pya.Layout()
 layout.read(input)  # noqa: F821 (set by -rd)
@@ -35,47 +37,45 @@ def region(layer, nested=False):
     return pya.Region(top.shapes(index))
 
 
-# keep-out: instance outlines, the seal ring and its outside
+# keep-out: instance outlines and the seal ring
 outlines = pya.Region()
 for instance in top.each_inst():
     name = instance.cell.name
     if "sealring" not in name and "FILL_CELL" not in name:
         outlines.insert(instance.bbox())
-seal = region(EDGE_SEAL, nested=True)
-inside = pya.Region(seal.bbox()).sized(-um(80.0)) if not seal.is_empty() else pya.Region(top.bbox())
-keepout = (outlines + seal).sized(um(CLEARANCE))
-free = inside - keepout
+seal = region(EDGE_SEAL, nested=True).merged()
+if seal.is_empty():
+    inside = pya.Region(top.bbox())
+else:
+    inside = seal.holes().sized(-um(SEAL_CLEARANCE))
+free = inside - outlines.sized(um(CLEARANCE))
 
+# dummy transistor tile
+tile = layout.create_cell("zamora_activ_fill")
+tile.shapes(layout.layer(*ACTIV_FILL)).insert(pya.Box(um(0.2), 0, um(3.6), um(3.4)))
+tile.shapes(layout.layer(*GATPOLY_FILL)).insert(pya.Box(0, um(0.5), um(3.8), um(2.9)))
 
-def fill_cell(name, layer, width, height):
-    cell = layout.create_cell(name)
-    cell.shapes(layout.layer(*layer)).insert(pya.Box(0, 0, um(width), um(height)))
-    return cell
+# The 4.8 um pitch leaves 1.0 um between bars and 1.4 um between squares.
+# Later passes on grids shifted by half a pitch fill what the first left at
+# polygon edges, 1.0 um clear of the tiles already placed.
+pitch = um(4.8)
+tile_free = free - region(ACTIV).sized(um(CLEARANCE)) - region(GATPOLY).sized(um(CLEARANCE))
+for origin in ((0.0, 0.0), (2.4, 0.0), (0.0, 2.4), (2.4, 2.4)):
+    placed = region(ACTIV_FILL, nested=True) + region(GATPOLY_FILL, nested=True)
+    top.fill_region(tile_free - placed.sized(um(1.0)), tile.cell_index(), tile.bbox(),
+                    pya.Vector(pitch, 0), pya.Vector(0, pitch), pya.Point(um(origin[0]), um(origin[1])),
+                    None, pya.Vector(), None, pya.Box())
 
-
-activ_cell = fill_cell("zamora_activ_fill", ACTIV_FILL, 3.4, 3.4)
-gatpoly_cell = fill_cell("zamora_gatpoly_fill", GATPOLY_FILL, 5.0, 1.4)
-metal1_cell = fill_cell("zamora_metal1_fill", METAL1_FILL, 3.0, 3.0)
-
-pitch = pya.Vector(um(5.0), 0)
-row = pya.Vector(0, um(5.0))
-activ_free = free - region(ACTIV).sized(um(CLEARANCE)) - region(GATPOLY).sized(um(1.1))
-top.fill_region(activ_free, activ_cell.cell_index(), activ_cell.bbox(), pitch, row,
-                pya.Point(0, 0), None, pya.Vector(), None, pya.Box())
-
-gatpoly_free = free - region(GATPOLY).sized(um(CLEARANCE)) - region(ACTIV_FILL).sized(um(1.1)) \
-    - region(ACTIV).sized(um(1.1))
-top.fill_region(gatpoly_free, gatpoly_cell.cell_index(), gatpoly_cell.bbox(),
-                pya.Vector(um(10.0), 0), pya.Vector(0, um(5.0)), pya.Point(0, um(3.8)),
-                None, pya.Vector(), None, pya.Box())
-
+# Metal1 squares
+metal1 = layout.create_cell("zamora_metal1_fill")
+metal1.shapes(layout.layer(*METAL1_FILL)).insert(pya.Box(0, 0, um(3.0), um(3.0)))
 metal1_free = free - region(METAL1).sized(um(CLEARANCE)) \
     - region(METAL1_FILL, nested=True).sized(um(CLEARANCE))
-top.fill_region(metal1_free, metal1_cell.cell_index(), metal1_cell.bbox(), pitch, row,
-                pya.Point(0, 0), None, pya.Vector(), None, pya.Box())
+top.fill_region(metal1_free, metal1.cell_index(), metal1.bbox(), pya.Vector(um(5.0), 0),
+                pya.Vector(0, um(5.0)), pya.Point(0, 0), None, pya.Vector(), None, pya.Box())
 
 # A fill cell that found no room would be left as a second top cell.
-for cell in (activ_cell, gatpoly_cell, metal1_cell):
+for cell in (tile, metal1):
     if cell.parent_cells() == 0:
         layout.delete_cell(cell.cell_index())
 
