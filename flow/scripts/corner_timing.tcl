@@ -10,7 +10,7 @@ foreach lib $::env(FLOW_LIBS) {
 read_db $::env(FLOW_CHECK_DB)
 set ::clock_tree_built 1
 read_sdc $::env(ZAMORA_SDC)
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source [file dirname [info script]]/rc.tcl
 if {$::env(FLOW_PARASITICS) eq "global_routing"} {
     source [file dirname [info script]]/fastroute.tcl
     read_guides $::env(FLOW_GUIDES)
