@@ -2,10 +2,11 @@
 // idle, its egress FIFO has a head cell and the synchronized eg_clav[k] is
 // high, and the two PHYs take turns when both can start. The cell goes out as
 // 27 consecutive words from output registers, the head is popped with word 26,
-// and the bus then stays idle for at least one cycle. The word select is
-// registered once ahead of the output registers, because the slot and word
-// muxes and the wire to the pads do not fit one egress cycle. LAUNCH_MAX is
-// measured here as well and counts that stage.
+// and the bus then stays idle for at least one cycle. Each word after the
+// first is fetched into a register one cycle ahead, because the slot and word
+// muxes and the wire to the pads do not fit one egress cycle. An output stage
+// would do that too, but it would let a cell start five cycles after eg_clav
+// falls, one more than the framers allow. LAUNCH_MAX is measured here as well.
 module egress_port
     import zamora_pkg::*;
 (
@@ -37,14 +38,13 @@ module egress_port
     logic        send_port;
     logic        last_port;
     logic [4:0]  next_word;
+    logic [4:0]  fetch_word;
+    logic [15:0] prefetch;
     logic        more_words;
     logic [15:0] head_word_0;
     logic [15:0] head_word_1;
     logic [15:0] word_next;
     logic [15:0] data_next;
-    logic [1:0]  stage_enb_n;
-    logic        stage_soc;
-    logic [15:0] stage_data;
     logic        clear_synced;
     logic        clear_seen;
     logic        latency_clear;
@@ -95,32 +95,32 @@ module egress_port
     assign head_pop[0] = sending && !send_port && (next_word == LAST_WORD);
     assign head_pop[1] = sending && send_port && (next_word == LAST_WORD);
 
-    // word select
-    assign head_word_0 = head_cell_0[16*next_word +: 16];
-    assign head_word_1 = head_cell_1[16*next_word +: 16];
+    // word fetch, one word ahead of the bus
+    // fetch_word is the word that the next edge fetches, and 27 after word 26.
+    assign head_word_0 = (fetch_word < 5'(CELL_WORDS)) ? head_cell_0[16*fetch_word +: 16] : '0;
+    assign head_word_1 = (fetch_word < 5'(CELL_WORDS)) ? head_cell_1[16*fetch_word +: 16] : '0;
     assign word_next = send_port ? head_word_1 : head_word_0;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fetch_word <= '0;
+            prefetch   <= '0;
+        end else if (start) begin
+            fetch_word <= 5'd2;
+            prefetch   <= start_port ? head_cell_1[31:16] : head_cell_0[31:16];
+        end else if (more_words) begin
+            fetch_word <= fetch_word + 1'b1;
+            prefetch   <= word_next;
+        end
+    end
 
     always_comb begin
         if (start) begin
             data_next = start_port ? head_cell_1[15:0] : head_cell_0[15:0];
         end else if (more_words) begin
-            data_next = word_next;
+            data_next = prefetch;
         end else begin
             data_next = '0;
-        end
-    end
-
-    // word stage
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            stage_enb_n <= 2'b11;
-            stage_soc   <= 1'b0;
-            stage_data  <= '0;
-        end else begin
-            stage_enb_n[0] <= !((start && !start_port) || (more_words && !send_port));
-            stage_enb_n[1] <= !((start && start_port) || (more_words && send_port));
-            stage_soc      <= start;
-            stage_data     <= data_next;
         end
     end
 
@@ -131,17 +131,17 @@ module egress_port
             eg_soc   <= 1'b0;
             eg_data  <= '0;
         end else begin
-            eg_enb_n <= stage_enb_n;
-            eg_soc   <= stage_soc;
-            eg_data  <= stage_data;
+            eg_enb_n[0] <= !((start && !start_port) || (more_words && !send_port));
+            eg_enb_n[1] <= !((start && start_port) || (more_words && send_port));
+            eg_soc      <= start;
+            eg_data     <= data_next;
         end
     end
 
     // launch latency
     // head_valid rises one cycle after the two-stage synchronizer shows the
-    // cell (pointer_sync retimes it once more), and the first word leaves two
-    // cycles after the start, so a cell that starts in that cycle is counted
-    // as 3.
+    // cell (pointer_sync retimes it once more), so a cell that starts in
+    // that cycle is counted as 2.
     sync_2ff u_clear_sync (
         .clk      (clk),
         .rst_n    (rst_n),
@@ -158,7 +158,7 @@ module egress_port
         if (start) begin
             if (arrival[start_port]) begin
                 sample_valid = 1'b1;
-                sample = 8'd3;
+                sample = 8'd2;
             end else if (measuring[start_port]) begin
                 sample_valid = 1'b1;
                 sample = wait_count[start_port];
@@ -176,7 +176,7 @@ module egress_port
                     measuring[port] <= 1'b0;
                 end else if (arrival[port] && !sending) begin
                     measuring[port]  <= 1'b1;
-                    wait_count[port] <= 8'd4;
+                    wait_count[port] <= 8'd3;
                 end else if (measuring[port] && (wait_count[port] != 8'hFF)) begin
                     wait_count[port] <= wait_count[port] + 1'b1;
                 end
