@@ -38,8 +38,9 @@ xcheck:
 
 # sign-off: the command, then the checks that it does not make
 FINAL := $(FLOW_FINAL)
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 signoff: gds views
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(FINAL_VARIANT) -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks
 
 own-checks:
@@ -50,7 +51,7 @@ own-checks:
 	    $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
 signoff-only:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(FINAL_VARIANT) -j $(THREADS) $(SIGNOFF_FLAGS)
 
 ci:
 	bash .ci/run

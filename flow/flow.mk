@@ -9,9 +9,9 @@ FLOW_CORES ?= 8
 FLOW_CPUS ?= 0-7
 FLOW_BUILD := build/flow
 FLOW_RESULTS := $(FLOW_BUILD)/results/ihp-sg13g2/zamora/base
-# The finishing stage takes the routed database (base) until the ECO stage
-# routes cleanly. FINAL_VARIANT=eco puts the ECO in front of it.
-FINAL_VARIANT ?= base
+# The finishing stage takes the ECO's database (eco). FINAL_VARIANT=base
+# finishes the routed database without it.
+FINAL_VARIANT ?= eco
 FLOW_ECO := $(FLOW_BUILD)/results/ihp-sg13g2/zamora/eco
 FLOW_FINAL := $(FLOW_BUILD)/results/ihp-sg13g2/zamora/$(FINAL_VARIANT)
 FLOW_REPORTS := $(FLOW_BUILD)/reports/ihp-sg13g2/zamora/base
