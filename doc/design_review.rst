@@ -50,8 +50,10 @@ Findings
    * - Ingress data is stable 5.0 to 10.5 ns after the rising edge, so capture
        on the falling edge had about -1.4 ns of setup slack on all 18 inputs.
      - high
-     - Capture on the rising edge in registers beside the west pads, on a short
-       clock branch, with hold at the fast corner made up by delay cells.
+     - Capture on the rising edge in registers beside the west pads, on a clock
+       branch of their own. The branch is delayed to clk_in's mean arrival,
+       where port skew counts from, and delay cells on the data make up the
+       hold at the pins.
      - sign-off timing, port budgets of ``in_*`` at both corners
    * - A core soft reset moved an egress FIFO pointer under a cell at word 12,
        and an ingress soft reset left the Johnson-coded pointer reading five

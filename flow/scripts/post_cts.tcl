@@ -317,6 +317,11 @@ repair_design
 set_case_analysis 0 [get_ports test_mode]
 estimate_parasitics -placement
 
+# Sign-off read route-1's macro data pins up to 0.22 ns short of hold at the
+# fast corner, beyond the general margin, so in this session their clock pins
+# carry extra hold uncertainty for the repair. The committed SDC is unchanged.
+set_clock_uncertainty -hold 0.3 [get_pins -hierarchical */u_macro/A_CLK]
+
 # repair
 repair_timing_helper
 detailed_placement
