@@ -55,6 +55,12 @@ The nets named in DRT-1010 are new nets (``netNNNN``) whose wires end on pins
 that moved during legalization. We have not found which cells carry them, so
 the ECO stays open and the hold misses below stand.
 
+That reading was wrong. The named nets were never touched by the repair. The
+stage extracted parasitics in the session that then routed, and extraction
+writes every wire of the database back in a form that this router release
+reads as diagonal segments (1,498 nets after extraction, none before). The
+stage now extracts in a session of its own (see route-2).
+
 Sign-off (signoff-1)
 --------------------
 
