@@ -162,6 +162,16 @@ set drc_report $final/eco_route_drc.rpt
 file delete $drc_report
 detailed_route -output_drc $drc_report -verbose 1
 
+# Rerouted nets can break an antenna rule again (route-2: one hold buffer's
+# input at a ratio of 204 against 200), so diodes go in and the router runs
+# again, as in the flow's own routing step.
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < 3} {
+    repair_antennas
+    detailed_route -output_drc $drc_report -verbose 1
+    incr antenna_rounds
+}
+
 # router result
 if {![file exists $drc_report]} {
     error "ECO: the detailed router wrote no report"
@@ -175,7 +185,6 @@ if {$violations || !$routed} {
     write_db $final/5_route-failed.odb
     error "ECO: routing is not clean, see $drc_report"
 }
-check_antennas
 
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
