@@ -2,8 +2,9 @@
 #
 # Each stage keeps a hash of its own inputs and of the previous stage's
 # result under build/flow/stamps. A stage runs again only when that hash
-# changes, so touching a file without changing it redoes nothing, and a stage
-# whose result comes out the same leaves the later stages alone.
+# changes or its result is missing, so touching a file without changing it
+# redoes nothing, and a stage whose result comes out the same leaves the later
+# stages alone.
 
 FLOW_CORES ?= 8
 FLOW_CPUS ?= 0-7
@@ -66,9 +67,8 @@ final_RUN = $(ORFS) FLOW_VARIANT=$(FINAL_VARIANT) do-finish do-gds && \
 define FLOW_STAGE
 $(FLOW_STAMPS)/$(1).hash: FORCE | $(if $(2),$(FLOW_STAMPS)/$(2).done)
 	@mkdir -p $(FLOW_STAMPS)
-	@{ cat $(FLOW_CONFIG) $$($(1)_INPUTS) $(if $(2),$(FLOW_STAMPS)/$(2).done); \
-	   test -e $$($(1)_RESULT) || echo missing; } | sha256sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@cat $(FLOW_CONFIG) $$($(1)_INPUTS) $(if $(2),$(FLOW_STAMPS)/$(2).done) | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@ && test -e $$($(1)_RESULT); then rm $$@.new; else mv $$@.new $$@; fi
 
 $(FLOW_STAMPS)/$(1).done: $(FLOW_STAMPS)/$(1).hash
 	@echo "flow: $(1)"
