@@ -72,10 +72,70 @@ figures come from its multi-corner session, and the sign-off figures from
      - n/a
      - n/a
      - 59.7%
+   * - grt-10
+     - global route (stopped)
+     - -2.58 (in_clav)
+     - -5.2
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - 61%
+   * - grt-11
+     - global route (stopped)
+     - -0.018
+     - 0.0
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - 61%
+   * - grt-12
+     - global route
+     - +0.160
+     - 0.0
+     - +0.070
+     - 0
+     - n/a
+     - n/a
+     - 61.5%
+   * - route-2
+     - detailed route, ECO
+     - -10.92 (signoff)
+     - -1,111
+     - -0.038 (fast), -1.05 (shift)
+     - 0
+     - 0
+     - n/a
+     - 61.5%
+   * - grt-13
+     - global route
+     - -0.126
+     - -1.3
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - n/a
+   * - route-3
+     - sign-off
+     - R3_SETUP
+     - R3_TNS
+     - R3_HOLD
+     - 0
+     - 0
+     - R3_DRC
+     - R3_UTIL
 
-grt-6 and grt-7 are the flow's first global routes of the whole design. route-1
-took the grt-7 database through detailed routing, and every sign-off figure in
-the README comes from it. grt-9 is the flow as committed, which moved the header
-macro on end and has not been routed yet.
+grt-6 and grt-7 are the flow's first global routes of the whole design, and
+route-1 took grt-7 through detailed routing. grt-10 to grt-12 and route-2 carry
+the timing fixes of route-1's sign-off and a flow whose wire estimates follow
+sign-off's extraction; route-2 had the egress output stage that was later
+replaced. route-3 is the frozen RTL from a clean clone through ``make signoff``
+in one run, and the README's figures come from it. Flow figures are the
+flow's own (both corners in one session); sign-off figures are ``signoff``'s,
+one corner at a time.
 
-Records: ``route-1.rst`` covers route-1, the failed ECO runs and signoff-1.
+Records: ``route-1.rst`` (route-1, the failed ECO runs and signoff-1),
+``route-2.rst`` (grt-10 to grt-12, route-2 and its ECO), ``route-3.rst``
+(grt-13, route-3 and its sign-off).

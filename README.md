@@ -11,63 +11,67 @@ the part that it replaces.
 
 ![layout](runs/layout.png)
 
-**Not signed off.** The first routed database (run route-1) passes the
-function, logic and most layout checks of `signoff`, including IR drop, but
-misses setup, hold, clock and electrical limits. The figures
-below come from the runs named in the last column, built from the RTL of commit
-4ebc4a2 with the flow as it stood at global route grt-7 (records in runs/). Since
-then the flow stands the header macro on end and in_clav has a 16 mA pad, and
-neither change has been routed. The picture is route-1.
+**Not signed off.** The frozen RTL has been taken from a clean clone through synthesis, the
+ECO stage, fill and seal (route-3), and its one complete `make signoff` run is
+still going. Until it lands, the layout figures below come from route-2, the
+same flow on the RTL before the last egress change, and the function figures
+from the bench on the frozen RTL. Records are in runs/. The picture is route-3
+after routing.
+
+Two things stand between the design and sign-off. The calendar's three visits
+per slot can starve a CBR VC when many wrapped VCs share its slots (review case
+2, a failing bench run), and the global router sends some nets the long way
+round, where the flow's estimate cannot see them, so setup at the slow corner
+misses.
+
+**RTL freeze.** The RTL is frozen at commit 60e7d6b. A later RTL change needs a
+reason from a report, a review or a failing test. The one known reason is review
+case 2 below.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core clock | 8.474 ns (118 MHz) | setup -4.54 ns (in_clav), -2.91 ns internal, at slow | signoff-1 |
-| hold, all modes and corners | 0 ns | -0.22 ns func, -2.92 ns shift | signoff-1 |
+| core clock, setup at slow | 8.474 ns (118 MHz) | -10.92 ns (664 endpoints), -2.76 ns at typical | route-2 |
+| hold, all modes and corners | 0 ns | -0.038 ns func at fast (1 endpoint), -1.05 ns in shift mode | route-2 |
 | cycles per cell in (capacity run) | 40 | 40.0 | bench workload |
 | cycles per cell out (capacity run) | 40 | 40.0 | bench workload |
 | reinsert and merge latency | 40 core cycles | 10 | bench workload |
 | first egress word on an idle bus | 100.84 ns | 65.42 ns | bench workload |
 | BIST, all 12 macros | 14,999 cycles | 5,126 | bench bist |
-| size (planned 31,000 cells) | 62,000 | 24,173 logic cells (26,030 with buffers) | signoff-1 size |
-| utilization at start | 52% | 53.9% after placement, 59.7% routed | grt-7, route-1 |
-| static IR drop per rail | 3% | 0.27% (3.2 mV) at 63 mW | signoff-1 |
-| supply current density | technology LEF DC limits | at most 50% of a layer's limit | signoff-1, own check |
-| scan chains | 6, within 10% | 1,253 to 1,254 flops, shift simulated through all six | route-1, own check |
-| no control output unknown after reset | four-state simulation | pass on the final netlist | route-1, own check |
-| coverage | 90% lines and branches | 99.8% and 99.8% | signoff-1 |
-| mutants | 85% and 70% caught | 93% and 85% | signoff-1 |
-| LVS | clean | clean (27 of 27 items) | signoff-1 |
-| DRC with density | clean | fill only: global Activ 33.8% (35%) and GatPoly 13.9% (15%), and 3,798 GFil.j end caps of the tiled fill | signoff-1 |
+| utilization at start | 52% | 61.5% routed | route-2 |
+| static IR drop per rail | 3% | 0.37% (4.4 mV) at 67.6 mW | route-2 |
+| static IR drop in BIST (estimate, set powers) | 3% | 1.73% VDD, 1.57% VSS at 125 mW | route-2 grid |
+| coverage | 90% lines and branches | 99.81% and 99.77%, review case 2 left out | lead-nocase2b |
+| mutants | 85% and 70% caught | 27 of 30 and 18 of 20, review case 2 left out | lead-nocase2b |
 
 ### Closed
 
-- Testbench on the RTL and on both netlists (gatesim), coverage and mutants.
-- Equivalence of the final netlist with the synthesized one and with the RTL,
-  netlist structure and every clock-domain crossing.
-- Constraints: sdc, constrained and exceptions pass in all three modes.
-- LVS of the sealed and filled GDS of route-1.
-- Placement, macros, grid, antenna, power and IR drop of route-1, with the
-  current density, signal layers, scan shift and four-state checks of our own.
+- Second design review: cases 1 and 4 fixed in the engine (ageing of queued
+  VCs, TATs restarted on a port move), cases 3 and 5 already handled by the
+  design, each shown by a directed run of the bench (`+test=review`).
+- The ECO stage routes cleanly: it repairs hold with extracted parasitics and
+  antennas after the reroute (route-2, route-3).
+- The tiled fill gives the densities and end caps that the decks ask for
+  (checked on a rebuilt route-1 GDS; route-3's DRC is in its sign-off run).
 
 ### Open
 
 Each open item stands in `signoff/pending` with its figure and cause.
 
-- Setup in the egress port's head-cell word select (-2.91 ns) and on in_clav's
-  4 mA pad (-4.54 ns).
-- Hold at the payload macros' data pins (fast corner) and on the domain
-  handshakes in shift mode, both meant for the ECO stage, which does not run yet.
-- Clock slew behind the egress FIFO's clock gates and the skew of the ingress
-  port registers.
-- Slew and capacitance limits on the test_mode tree and the payload capture
-  registers.
+- Review case 2: with three wrapped VCs in each of 166 neighbouring slots, a
+  CBR VC due every 4 slots gets 38 to 53 cells per turn instead of 64. The
+  bench run `+test=review +case=2` fails, and coverage and mutants do not run
+  while it fails. The fix (a due and a wrapped list per slot) is not built.
+- Setup at slow: detoured nets that the global-route estimate reads at a
+  fraction of their load. The ECO stage repairs hold only.
+- Hold in shift mode, two ingress port registers off clk_in's mean, 14 clock
+  pins over 150 ps of slew, and the slew and capacitance limits on the detoured
+  nets.
 - routing top_layer: `signoff` counts the kit's bond-pad pins on TopMetal2 as
-  signal routing. Our own check (tests/check_signal_layers.py) finds no signal
-  wire above Metal5.
-- DRC: the global Activ and GatPoly densities are just short of their minimum,
-  and the tiled GatPoly fill lacks its end cap over Activ (GFil.j). Every
-  other counted rule is clean.
-- The hand-off views of a routed database, and the scripted ECO stage.
+  signal routing (again with 1.6d). Our own check finds no signal wire above
+  Metal5.
+- The top-level bench's framer model does not hold the chip to the four-cycle
+  eg_clav rule; the unit bench does, and it caught an output stage that broke
+  it.
 
 ## Layout of the repository
 
@@ -93,10 +97,10 @@ installed sign-off command `signoff`, which judges every result.
 
 | Command | What it does |
 |---|---|
-| `make gds views` | synthesis, scan, floorplan, placement, clock tree, routing, GDS with seal ring and fill, and the hand-off views under build/ (`FINAL_VARIANT=eco` puts the ECO stage in front of finishing) |
+| `make gds views` | synthesis, scan, floorplan, placement, clock tree, routing, the hold ECO, GDS with seal ring and fill, and the hand-off views under build/ (`FINAL_VARIANT=base` finishes without the ECO stage) |
 | `make bench` | the testbench on the RTL through `signoff` |
 | `make unit` | the unit benches |
-| `make signoff` | everything from a clean checkout, then `signoff` and the own checks (`make own-checks`) |
+| `make signoff` | everything from a clean checkout, then `signoff` and the own checks (`make own-checks`); `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
 | `bash .ci/run` | the test command, as CI runs it: lock, design, bench, coverage and mutants through `signoff`, the flow through global placement with its floorplan, scan and constraint checks, and `signoff --early` on the placed database |
 
 `build/` is a scratch folder and is not committed. Each flow stage is redone when
