@@ -119,13 +119,13 @@ figures come from its multi-corner session, and the sign-off figures from
      - n/a
    * - route-3
      - sign-off
-     - R3_SETUP
-     - R3_TNS
-     - R3_HOLD
+     - (running)
+     - (running)
+     - (running)
      - 0
      - 0
-     - R3_DRC
-     - R3_UTIL
+     - (running)
+     - (running)
 
 grt-6 and grt-7 are the flow's first global routes of the whole design, and
 route-1 took grt-7 through detailed routing. grt-10 to grt-12 and route-2 carry
