@@ -119,13 +119,13 @@ figures come from its multi-corner session, and the sign-off figures from
      - n/a
    * - route-3
      - sign-off
-     - (running)
-     - (running)
-     - (running)
+     - -2.88 (signoff)
+     - -57.4
+     - +0.040 (fast), -2.24 (shift)
      - 0
      - 0
-     - (running)
-     - (running)
+     - 0
+     - 62.0%
 
 grt-6 and grt-7 are the flow's first global routes of the whole design, and
 route-1 took grt-7 through detailed routing. grt-10 to grt-12 and route-2 carry

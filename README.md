@@ -11,18 +11,20 @@ the part that it replaces.
 
 ![layout](runs/layout.png)
 
-**Not signed off.** The frozen RTL has been taken from a clean clone through synthesis, the
-ECO stage, fill and seal (route-3), and its one complete `make signoff` run is
-still going. Until it lands, the layout figures below come from route-2, the
-same flow on the RTL before the last egress change, and the function figures
-from the bench on the frozen RTL. Records are in runs/. The picture is route-3
-after routing.
+**Not signed off.** The frozen RTL went from a clean clone through the whole flow and one
+complete `make signoff` (run route-3, from commit 647fcde, RTL of commit
+60e7d6b; records in runs/). Every figure below comes from that run unless the
+last column says otherwise, and the picture is route-3 after routing. The
+verdict is FAIL: besides the open items below, two pending rows of hold in the
+functional and BIST modes no longer matched a failure, and the gatesim runs of
+review case 2 had no pending row. With the list corrected, the same two
+checks run again on route-3 read OPEN (run route3-recheck).
 
 Two things stand between the design and sign-off. The calendar's three visits
 per slot can starve a CBR VC when many wrapped VCs share its slots (review case
-2, a failing bench run), and the global router sends some nets the long way
-round, where the flow's estimate cannot see them, so setup at the slow corner
-misses.
+2, a failing bench run), and setup at the slow corner misses by 2.88 ns on long
+nets around the egress FIFOs that the flow's global-route estimate reads far
+too light.
 
 **RTL freeze.** The RTL is frozen at commit 60e7d6b. A later RTL change needs a
 reason from a report, a review or a failing test. The one known reason is review
@@ -30,28 +32,39 @@ case 2 below.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core clock, setup at slow | 8.474 ns (118 MHz) | -10.92 ns (664 endpoints), -2.76 ns at typical | route-2 |
-| hold, all modes and corners | 0 ns | -0.038 ns func at fast (1 endpoint), -1.05 ns in shift mode | route-2 |
-| cycles per cell in (capacity run) | 40 | 40.0 | bench workload |
-| cycles per cell out (capacity run) | 40 | 40.0 | bench workload |
-| reinsert and merge latency | 40 core cycles | 10 | bench workload |
-| first egress word on an idle bus | 100.84 ns | 65.42 ns | bench workload |
-| BIST, all 12 macros | 14,999 cycles | 5,126 | bench bist |
-| utilization at start | 52% | 61.5% routed | route-2 |
-| static IR drop per rail | 3% | 0.37% (4.4 mV) at 67.6 mW | route-2 |
-| static IR drop in BIST (estimate, set powers) | 3% | 1.73% VDD, 1.57% VSS at 125 mW | route-2 grid |
-| coverage | 90% lines and branches | 99.81% and 99.77%, review case 2 left out | lead-nocase2b |
-| mutants | 85% and 70% caught | 27 of 30 and 18 of 20, review case 2 left out | lead-nocase2b |
+| core clock, setup at slow | 8.474 ns (118 MHz) | -2.88 ns (126 endpoints) | route-3 |
+| hold, all modes and corners | 0 ns | met in func and bist; -2.24 ns in shift mode | route-3 |
+| cycles per cell in (capacity run) | 40 | 40.0 | route-3 bench workload |
+| cycles per cell out (capacity run) | 40 | 40.0 | route-3 bench workload |
+| reinsert and merge latency | 40 core cycles | 10 | route-3 bench workload |
+| first egress word on an idle bus | 100.84 ns | 65.42 ns | route-3 bench workload |
+| BIST, all 12 macros | 14,999 cycles | 5,126 | route-3 bench bist |
+| size (planned 31,000 cells) | 62,000 | 24,419 cells, buffers and ties aside | route-3 |
+| utilization at start | 52% | 62.0% routed | route-3 |
+| supply current density | technology LEF DC limits | at most 63% of a layer's limit | route-3, own check |
+| static IR drop per rail | 3% | 0.37% (4.4 mV) at 68.9 mW | route-3 |
+| static IR drop in BIST (estimate, set powers) | 3% | 1.73% VDD, 1.57% VSS at 125 mW | route-2 grid (same as route-3) |
+| scan chains | 6, within 10% | 1,293 to 1,294 stages, shift simulated through all six | route-3, own check |
+| no control output unknown after reset | four-state simulation | pass on the final netlist | route-3, own check |
+| coverage | 90% lines and branches | 99.81% and 99.77%, review case 2 left out | nocase2 |
+| mutants | 85% and 70% caught | 27 of 30 and 18 of 20, review case 2 left out | nocase2 |
+| LVS | clean | clean (28 of 28 items) | route-3 |
+| DRC with density | clean | clean, density included (the kit's 949 Pad.fR markers inside its pads are not counted) | route-3 |
 
 ### Closed
 
 - Second design review: cases 1 and 4 fixed in the engine (ageing of queued
   VCs, TATs restarted on a port move), cases 3 and 5 already handled by the
   design, each shown by a directed run of the bench (`+test=review`).
-- The ECO stage routes cleanly: it repairs hold with extracted parasitics and
-  antennas after the reroute (route-2, route-3).
-- The tiled fill gives the densities and end caps that the decks ask for
-  (checked on a rebuilt route-1 GDS; route-3's DRC is in its sign-off run).
+- Bench, gatesim on both netlists, equivalence, RTL, structure and every
+  clock-domain crossing, apart from review case 2.
+- Hold in the functional and BIST modes at every corner, after the ECO stage,
+  which now routes cleanly and repairs antennas after its reroute.
+- Constraints (sdc, constrained, exceptions), corners and parasitics.
+- Placement, macros, grid, antenna, power, IR drop and LVS of the sealed and
+  filled GDS, and DRC with density.
+- The hand-off views (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC)
+  from the finished database.
 
 ### Open
 
@@ -59,19 +72,22 @@ Each open item stands in `signoff/pending` with its figure and cause.
 
 - Review case 2: with three wrapped VCs in each of 166 neighbouring slots, a
   CBR VC due every 4 slots gets 38 to 53 cells per turn instead of 64. The
-  bench run `+test=review +case=2` fails, and coverage and mutants do not run
-  while it fails. The fix (a due and a wrapped list per slot) is not built.
-- Setup at slow: detoured nets that the global-route estimate reads at a
-  fraction of their load. The ECO stage repairs hold only.
-- Hold in shift mode, two ingress port registers off clk_in's mean, 14 clock
-  pins over 150 ps of slew, and the slew and capacitance limits on the detoured
-  nets.
+  bench run `+test=review +case=2` fails on the RTL and both netlists, and
+  coverage and mutants do not run while it fails. The fix (a due and a
+  wrapped list per slot) is not built.
+- Setup at slow (-2.88 ns): the egress word fetch and other long nets driven by
+  small gates. The global-route estimate reads such nets far below their
+  extracted load, and the ECO stage repairs hold only.
+- Hold in shift mode (-2.24 ns on the FIFO handshakes), two ingress port
+  registers off clk_in's mean, 23 clock pins over 150 ps of slew, and 83 slew
+  and 49 capacitance misses.
 - routing top_layer: `signoff` counts the kit's bond-pad pins on TopMetal2 as
   signal routing (again with 1.6d). Our own check finds no signal wire above
   Metal5.
+- The current density with all macros in BIST is not estimated.
 - The top-level bench's framer model does not hold the chip to the four-cycle
-  eg_clav rule; the unit bench does, and it caught an output stage that broke
-  it.
+  eg_clav rule; the unit bench does, and it caught an egress output stage that
+  broke it.
 
 ## Layout of the repository
 
