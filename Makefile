@@ -39,9 +39,12 @@ xcheck:
 # sign-off: the command, then the checks that it does not make
 FINAL := $(FLOW_FINAL)
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
+# The own checks run whatever the command's verdict, and either failing fails.
 signoff: gds views
-	signoff run $(SIGNOFF_CONFIG) -D variant=$(FINAL_VARIANT) -j $(THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) own-checks
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(FINAL_VARIANT) -j $(THREADS) $(SIGNOFF_FLAGS) || status=$$?; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
 
 own-checks:
 	bash tests/run_xcheck.sh $(FINAL)/6_final.v
