@@ -347,20 +347,23 @@ Shaping
 Each port p has a slot counter S_p of 15 bits, which is 0 after the engine is
 initialized and counts up by one each time the port sends a cell. Cell slot s of
 port p is the cell that the port sends while S_p is s. The engine serves one slot
-in each frame of 40 core cycles. A port is due when its egress FIFO has room for
-a whole cell. When both ports are due, the one not served last goes first.
+in each frame of 40 core cycles.
 
-A CBR or VBR VC that holds cells is on exactly one slot list of its port's
-calendar, which has 256 slots. A UBR VC that holds cells is in its port's UBR
-queue. A VC that holds no cells is on neither.
+A CBR or VBR VC that holds cells is on exactly one list of its port's calendar:
+the due list of one of the 256 wheel slots, or one of the 256 half-turn lists. A
+UBR VC that holds cells is in its port's UBR queue. A VC that holds no cells is
+on none of them. Half-turn h of port p is the 128 slots with S_p div 128 = h.
+
+A port is due when its egress FIFO has room for a whole cell and half-turn list
+(S_p div 128) mod 256 is empty. The second condition holds back a port only
+when the spreading below has fallen behind. When both ports are due, the one not
+served last goes first.
 
 Serving slot s of port p:
 
-1. The engine visits up to three VCs from the head of slot s mod 256. A VC with a
-   wrap count above zero has the count decremented and stays on slot s. The first
-   VC with a wrap count of zero departs, and the visits stop there.
-2. The VCs after the last one visited are moved, in their order, ahead of the VCs
-   already on slot s + 1.
+1. If the due list of slot s mod 256 holds VCs, its head departs.
+2. The VCs after the head are moved, in their order, ahead of the VCs already on
+   the due list of slot s + 1.
 3. If no VC departed from the calendar, the VC at the head of the UBR queue
    departs, and goes to the back of the queue if it still holds cells.
 4. If no VC departed, an idle cell is sent.
@@ -371,24 +374,43 @@ updates its theoretical arrival times, in units:
     PEAK_TAT = max(PEAK_TAT, 16 t) + peak increment
     SUSTAINED_TAT = max(SUSTAINED_TAT, 16 t) + sustained increment (VBR only)
 
-If it still holds cells, it is put at the tail of slot T with a wrap count of
-floor((T - t - 1) / 256), where
+If it still holds cells, it is put on the calendar for slot T, where
 
     E = PEAK_TAT - 16 CDVT (CBR)
     E = max(PEAK_TAT - 16 CDVT, SUSTAINED_TAT - 16 BURST_TOLERANCE) (VBR)
     T = max(ceil(E / 16), t + 1)
 
-A cell that arrives for a CBR or VBR VC with no cells puts the VC at the tail of
-slot T = max(ceil(E / 16), S_p) with a wrap count of floor((T - S_p) / 256),
-with E from its stored times. A cell that arrives for a UBR VC with no cells puts
-the VC at the back of its port's UBR queue.
+A cell that arrives for a CBR or VBR VC with no cells puts the VC on the calendar
+for slot T = max(ceil(E / 16), S_p), with E from its stored times. A cell that
+arrives for a UBR VC with no cells puts the VC at the back of its port's UBR
+queue.
+
+A VC is put on the calendar for slot T as follows, with S_p the port's slot
+counter at that moment (t + 1 after a departure in slot t). T - S_p is never more
+than 28,672, and all slot arithmetic below is modulo 2^15.
+
+- If T div 128 is at most S_p div 128 + 1, the VC goes to the tail of the due
+  list of slot T mod 256.
+- Otherwise it goes to the head of half-turn list (T div 128) mod 256, and its
+  link word keeps T mod 128.
+
+In each frame the engine spreads one half-turn list. For port p the list is
+(S_p div 128) mod 256 while that list holds VCs, and (S_p div 128 + 1) mod 256
+otherwise. Up to three VCs are taken from the head of the list, in its order,
+and each goes to the tail of the due list of slot 128 k + (T mod 128), taken mod
+256, where k is the list's number. A list that the engine has found empty stays
+empty until its port enters the next half-turn, because no VC is put on it in the
+meantime. The frame goes to a port whose list to be spread is not known to be
+empty, and when both ports have one, to the port not spread last. The spreading
+comes after the arrival in the frame, and a spread VC may join a due list before
+or after a VC put there directly in the same half-turn, so the order of those two
+in a due list is free.
 
 The theoretical arrival times are kept modulo 2^19 units. A stored time that is
 at most 4,096 slots behind the current slot is taken as behind it, and any other
 as ahead of it. E and T then follow from these signed distances, the increments
 and the tolerances without a further modulo, because E can lie further behind
-than 4,096 slots when the burst tolerance is large. A wrap count is at most
-127. Every fourth frame the engine visits one VC, in turn from VC 0 in the first frame
+than 4,096 slots when the burst tolerance is large. Every fourth frame the engine visits one VC, in turn from VC 0 in the first frame
 after initialization, and sets each of its times that is behind the current slot
 of its port to that slot. This is done whether or not the VC holds cells. For a
 queued VC it changes no departure, because the next departure takes

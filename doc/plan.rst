@@ -53,9 +53,10 @@ VC state          512x64 peak TAT, sustained TAT, queue head, tail,   784 x 191
                          count
 VC descriptor     512x64 class, port, increments, CDVT, tolerance,    784 x 191
                          allocation
-calendar          512x32 valid, head and tail VC of slot s of port p  417 x 191
+calendar          512x32 due list of slot s and half-turn list s of   417 x 191
+                         port p
 header            512x32 GFC, VPI, VCI of VC n                       417 x 191
-slot-list links   512x16 next VC, wrap count                          237 x 191
+slot-list links   512x16 next VC, slot within the half-turn           237 x 191
 buffer links      512x16 next buffer, the cell's PTI and CLP         237 x 191
 ================= ====== =========================================== ========
 
@@ -75,20 +76,57 @@ same frame wrote.
 ========== =========================================================================
 Cycles     Work
 ========== =========================================================================
-0 to 15    departure for the due port: slot read, up to three list heads, state,
+0 to 15    departure for the due port: slot read, due list head, state,
            descriptor and link reads, GCRA, dequeue, header and payload reads,
            reinsert, merge into the next slot, state write, buffer release
 16 to 29   arrival: state and descriptor read, allocation check, free-list pop,
            payload write to the six banks, queue append, first insertion
+27 to 39   calendar spreading: up to three VCs move from a half-turn list to
+           their due lists
 30 to 39   SPI access, TAT ageing. SPI also has a slot at cycle 15.
 ========== =========================================================================
 
 The cell engine's own notes give the exact cycle of every access.
 
-Up to three heads are visited in one slot. With all 512 VCs on one port and
-slower than the wheel, each turn of the wheel must visit every VC once, which is
-two visits per slot on average against three available. VCs beyond the third
-visit move to the next slot, so a crowded slot makes them late but never early.
+The calendar
+------------
+
+Each port has a wheel of 256 slots and, beside it, 256 half-turn lists. Every
+calendar word holds both: word 256p + s has the due list of slot s of port p
+(valid, head, tail) and half-turn list s of port p (valid, head).
+
+============ ================ ====================================================
+Bits         Field            Meaning
+============ ================ ====================================================
+8:0          DUE_HEAD         first VC due in slot s
+17:9         DUE_TAIL         last VC due in slot s
+18           DUE_VALID        the due list is not empty
+27:19        HALF_HEAD        first VC of half-turn list s
+28           HALF_VALID       the half-turn list is not empty
+31:29                         0
+============ ================ ====================================================
+
+The slot-list link word of a VC holds NEXT in bits 8:0 and, while the VC is on a
+half-turn list, its slot within the half-turn (T mod 128) in bits 15:9. A due
+list ends at its tail. A half-turn list is pushed at its head and its last VC
+points at itself, so it needs no tail.
+
+A due list only ever holds VCs that are due in the slot, so serving a slot takes
+one visit: the head departs, and the rest of the list moves ahead of the next
+slot's list in one step. A VC whose target slot T lies beyond the next half-turn
+waits instead on half-turn list (T div 128) mod 256, which plays the part of the
+wrap count. While port p is in half-turn h (h = S_p div 128), the engine spreads
+list h + 1 onto the due lists, in frames of its own, at up to three VCs a frame.
+Each VC is therefore touched once when it is put on a half-turn list and once
+when it is spread, however far ahead it waits.
+
+The budget is ample. A half-turn is 128 of the port's slots. With both ports at
+line rate that is about 267 frames, and 801 spreading steps against at most 512
+VCs on both ports' lists together. A port sending every frame (the other idle)
+gets 384 steps per half-turn, which covers 384 VCs due in one half-turn. Should a
+list still hold VCs when its port reaches the half-turn, the port is not served
+until the list is spread. Its slots are then simply sent later, so no departure
+moves earlier than its contract allows.
 
 Clocks
 ------
