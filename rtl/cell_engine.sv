@@ -1,7 +1,7 @@
 // The cell engine is the only master of the twelve memories. A fixed frame
 // of 40 cycles gives each unit its own cycles on each memory, with the TAT
 // sweep first, then the departure of the due port, the arrival of one ingress
-// cell and the SPI slot. The units drive their requests to zero outside their
+// cell, the calendar spreading and the SPI slot. The units drive their requests to zero outside their
 // cycles, so each memory input is the OR of the requests.
 module cell_engine
     import zamora_pkg::*;
@@ -113,7 +113,7 @@ module cell_engine
     logic [18:0] gcra_sustained_tat;
     logic        gcra_slot_valid;
     logic [14:0] gcra_target_slot;
-    logic [6:0]  gcra_wrap;
+    logic        gcra_half_turn;
 
     logic        departure_gcra_load;
     logic [14:0] departure_slot;
@@ -140,7 +140,7 @@ module cell_engine
         .sustained_tat (gcra_sustained_tat),
         .slot_valid    (gcra_slot_valid),
         .target_slot   (gcra_target_slot),
-        .wrap          (gcra_wrap)
+        .half_turn     (gcra_half_turn)
     );
 
     logic        departure_insert;
@@ -153,6 +153,7 @@ module cell_engine
     logic        insert_calendar_wen;
     logic [8:0]  insert_calendar_addr;
     calendar_t   insert_calendar_wdata;
+    logic [31:0] insert_calendar_wmask;
     logic        insert_link_men;
     logic [8:0]  insert_link_addr;
     slot_link_t  insert_link_wdata;
@@ -164,13 +165,14 @@ module cell_engine
         .start          (departure_insert | arrival_insert),
         .port           (arrival_insert ? arrival_port : departure_port),
         .slot           (gcra_target_slot),
-        .wrap           (gcra_wrap),
+        .half_turn      (gcra_half_turn),
         .vc             (arrival_insert ? arrival_vc : departure_vc),
         .calendar_rdata (calendar_rdata),
         .calendar_men   (insert_calendar_men),
         .calendar_wen   (insert_calendar_wen),
         .calendar_addr  (insert_calendar_addr),
         .calendar_wdata (insert_calendar_wdata),
+        .calendar_wmask (insert_calendar_wmask),
         .link_men       (insert_link_men),
         .link_addr      (insert_link_addr),
         .link_wdata     (insert_link_wdata),
@@ -239,6 +241,7 @@ module cell_engine
     logic             departure_calendar_wen;
     logic [8:0]       departure_calendar_addr;
     calendar_t        departure_calendar_wdata;
+    logic [31:0]      departure_calendar_wmask;
     logic             departure_link_men;
     logic             departure_link_wen;
     logic [8:0]       departure_link_addr;
@@ -260,6 +263,8 @@ module cell_engine
     logic             assemble;
     logic             departure_idle;
     logic [1:0][14:0] slot_counter;
+    logic             slot_advance;
+    logic [1:0]       list_empty;
     logic             decision;
     logic             list_write;
 
@@ -270,6 +275,7 @@ module cell_engine
         .running            (running),
         .cycle              (cycle),
         .eg_fifo_ready      (eg_fifo_ready),
+        .list_empty         (list_empty),
         .ubr_valid          (ubr_valid),
         .ubr_head           (ubr_head),
         .ubr_rotate         (ubr_rotate),
@@ -285,6 +291,7 @@ module cell_engine
         .calendar_wen       (departure_calendar_wen),
         .calendar_addr      (departure_calendar_addr),
         .calendar_wdata     (departure_calendar_wdata),
+        .calendar_wmask     (departure_calendar_wmask),
         .link_men           (departure_link_men),
         .link_wen           (departure_link_wen),
         .link_addr          (departure_link_addr),
@@ -317,12 +324,48 @@ module cell_engine
         .assemble           (assemble),
         .departure_idle     (departure_idle),
         .slot_counter       (slot_counter),
+        .slot_advance       (slot_advance),
         .decision           (decision),
         .list_write         (list_write)
     );
 
     assign slot_0 = slot_counter[0];
     assign slot_1 = slot_counter[1];
+
+    // calendar spreading
+    logic        spread_calendar_men;
+    logic        spread_calendar_wen;
+    logic [8:0]  spread_calendar_addr;
+    calendar_t   spread_calendar_wdata;
+    logic [31:0] spread_calendar_wmask;
+    logic        spread_link_men;
+    logic        spread_link_wen;
+    logic [8:0]  spread_link_addr;
+    slot_link_t  spread_link_wdata;
+    logic [15:0] spread_link_wmask;
+
+    engine_spread u_spread (
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .running        (running),
+        .cycle          (cycle),
+        .slot_counter   (slot_counter),
+        .slot_advance   (slot_advance),
+        .advance_port   (departure_port),
+        .calendar_rdata (calendar_rdata),
+        .link_rdata     (slot_link_rdata),
+        .current_empty  (list_empty),
+        .calendar_men   (spread_calendar_men),
+        .calendar_wen   (spread_calendar_wen),
+        .calendar_addr  (spread_calendar_addr),
+        .calendar_wdata (spread_calendar_wdata),
+        .calendar_wmask (spread_calendar_wmask),
+        .link_men       (spread_link_men),
+        .link_wen       (spread_link_wen),
+        .link_addr      (spread_link_addr),
+        .link_wdata     (spread_link_wdata),
+        .link_wmask     (spread_link_wmask)
+    );
 
     // arrival
     logic         arrival_state_men;
@@ -500,6 +543,7 @@ module cell_engine
     logic        calendar_wen;
     logic [8:0]  calendar_addr;
     logic [31:0] calendar_wdata;
+    logic [31:0] calendar_wmask;
     logic        header_men;
     logic        header_wen;
     logic [8:0]  header_addr;
@@ -531,21 +575,22 @@ module cell_engine
     assign descriptor_addr = (init_busy ? init_address : 9'd0) | departure_descriptor_addr | arrival_descriptor_addr | sweep_descriptor_addr | spi_descriptor_addr;
     assign descriptor_wdata = spi_descriptor_wdata;
 
-    assign calendar_men = init_busy | departure_calendar_men | insert_calendar_men;
-    assign calendar_wen = init_busy | departure_calendar_wen | insert_calendar_wen;
-    assign calendar_addr = (init_busy ? init_address : 9'd0) | departure_calendar_addr | insert_calendar_addr;
-    assign calendar_wdata = departure_calendar_wdata | insert_calendar_wdata;
+    assign calendar_men = init_busy | departure_calendar_men | insert_calendar_men | spread_calendar_men;
+    assign calendar_wen = init_busy | departure_calendar_wen | insert_calendar_wen | spread_calendar_wen;
+    assign calendar_addr = (init_busy ? init_address : 9'd0) | departure_calendar_addr | insert_calendar_addr | spread_calendar_addr;
+    assign calendar_wdata = departure_calendar_wdata | insert_calendar_wdata | spread_calendar_wdata;
+    assign calendar_wmask = {32{init_busy}} | departure_calendar_wmask | insert_calendar_wmask | spread_calendar_wmask;
 
     assign header_men = clear_configuration | departure_header_men | spi_header_men;
     assign header_wen = clear_configuration | spi_header_wen;
     assign header_addr = (init_busy ? init_address : 9'd0) | departure_header_addr | spi_header_addr;
     assign header_wdata = spi_header_wdata;
 
-    assign slot_link_men = init_busy | departure_link_men | insert_link_men | ubr_link_men;
-    assign slot_link_wen = init_busy | departure_link_wen | insert_link_men | ubr_link_men;
-    assign slot_link_addr = (init_busy ? init_address : 9'd0) | departure_link_addr | insert_link_addr | ubr_link_addr;
-    assign slot_link_wdata = departure_link_wdata | insert_link_wdata | ubr_link_wdata;
-    assign slot_link_wmask = {16{init_busy}} | departure_link_wmask | insert_link_wmask | ubr_link_wmask;
+    assign slot_link_men = init_busy | departure_link_men | insert_link_men | ubr_link_men | spread_link_men;
+    assign slot_link_wen = init_busy | departure_link_wen | insert_link_men | ubr_link_men | spread_link_wen;
+    assign slot_link_addr = (init_busy ? init_address : 9'd0) | departure_link_addr | insert_link_addr | ubr_link_addr | spread_link_addr;
+    assign slot_link_wdata = departure_link_wdata | insert_link_wdata | ubr_link_wdata | spread_link_wdata;
+    assign slot_link_wmask = {16{init_busy}} | departure_link_wmask | insert_link_wmask | ubr_link_wmask | spread_link_wmask;
 
     assign buffer_link_men = init_busy | departure_buffer_link_men | arrival_buffer_link_men | free_link_men;
     assign buffer_link_wen = init_busy | arrival_buffer_link_wen | free_link_men;
@@ -726,7 +771,7 @@ module cell_engine
         .wen        (calendar_wen),
         .addr       (calendar_addr),
         .wdata      (calendar_wdata),
-        .wmask      ({32{1'b1}}),
+        .wmask      (calendar_wmask),
         .rdata      (calendar_raw),
         .bist_en    (bist_en),
         .bist_bus   (bist_bus),
@@ -796,13 +841,13 @@ module cell_engine
         at_most_one(8'({init_busy, departure_descriptor_men, arrival_descriptor_men, sweep_descriptor_men, spi_descriptor_men})));
 
     assert property (@(posedge clk) disable iff (!rst_n)
-        at_most_one(8'({init_busy, departure_calendar_men, insert_calendar_men})));
+        at_most_one(8'({init_busy, departure_calendar_men, insert_calendar_men, spread_calendar_men})));
 
     assert property (@(posedge clk) disable iff (!rst_n)
         at_most_one(8'({init_busy, departure_header_men, spi_header_men})));
 
     assert property (@(posedge clk) disable iff (!rst_n)
-        at_most_one(8'({init_busy, departure_link_men, insert_link_men, ubr_link_men})));
+        at_most_one(8'({init_busy, departure_link_men, insert_link_men, ubr_link_men, spread_link_men})));
 
     assert property (@(posedge clk) disable iff (!rst_n)
         at_most_one(8'({init_busy, departure_buffer_link_men, arrival_buffer_link_men, free_link_men})));

@@ -1,5 +1,8 @@
-// Appends one VC to the tail of a calendar slot: slot read, slot and
-// old-tail link write two cycles later, then the VC's own link word.
+// Puts one VC on its port's calendar for slot T. A VC due within the next
+// half-turn is appended to the due list of slot T mod 256, any other is
+// pushed at the head of half-turn list (T div 128) mod 256. Both read the
+// calendar word, write their own fields two cycles later through the bit
+// mask, and write the VC's link word in the cycle after.
 module engine_calendar_insert
     import engine_pkg::*;
 (
@@ -8,7 +11,7 @@ module engine_calendar_insert
     input  logic        start,
     input  logic        port,
     input  logic [14:0] slot,
-    input  logic [6:0]  wrap,
+    input  logic        half_turn,
     input  logic [8:0]  vc,
     input  calendar_t   calendar_rdata,
 
@@ -16,6 +19,7 @@ module engine_calendar_insert
     output logic        calendar_wen,
     output logic [8:0]  calendar_addr,
     output calendar_t   calendar_wdata,
+    output logic [31:0] calendar_wmask,
     output logic        link_men,
     output logic [8:0]  link_addr,
     output slot_link_t  link_wdata,
@@ -23,63 +27,79 @@ module engine_calendar_insert
 );
 
     logic [3:1] step;
-    logic [8:0] slot_address;
+    logic [8:0] word_address;
     logic [8:0] insert_vc;
-    logic [6:0] insert_wrap;
+    logic [6:0] insert_offset;
+    logic       insert_half;
+    logic [8:0] start_address;
+
+    assign start_address = half_turn ? {port, slot[14:7]} : {port, slot[7:0]};
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            step         <= '0;
-            slot_address <= '0;
-            insert_vc    <= '0;
-            insert_wrap  <= '0;
+            step          <= '0;
+            word_address  <= '0;
+            insert_vc     <= '0;
+            insert_offset <= '0;
+            insert_half   <= 1'b0;
         end else begin
             step <= {step[2:1], start};
             if (start) begin
-                slot_address <= {port, slot[7:0]};
-                insert_vc    <= vc;
-                insert_wrap  <= wrap;
+                word_address  <= start_address;
+                insert_vc     <= vc;
+                insert_offset <= slot[6:0];
+                insert_half   <= half_turn;
             end
         end
     end
 
-    // slot read, then the slot word with the new tail
+    // word read, then the due or the half-turn fields
     assign calendar_men = start | step[2];
     assign calendar_wen = step[2];
 
     always_comb begin
         calendar_addr  = '0;
         calendar_wdata = '0;
+        calendar_wmask = '0;
         if (start) begin
-            calendar_addr = {port, slot[7:0]};
+            calendar_addr = start_address;
+        end else if (step[2] && insert_half) begin
+            calendar_addr             = word_address;
+            calendar_wdata.half_valid = 1'b1;
+            calendar_wdata.half_head  = insert_vc;
+            calendar_wmask            = MASK_HALF;
         end else if (step[2]) begin
-            calendar_addr        = slot_address;
-            calendar_wdata.valid = 1'b1;
-            calendar_wdata.head  = calendar_rdata.valid ? calendar_rdata.head : insert_vc;
-            calendar_wdata.tail  = insert_vc;
+            calendar_addr            = word_address;
+            calendar_wdata.due_valid = 1'b1;
+            calendar_wdata.due_head  = calendar_rdata.due_valid ? calendar_rdata.due_head : insert_vc;
+            calendar_wdata.due_tail  = insert_vc;
+            calendar_wmask           = MASK_DUE;
         end
     end
 
-    // old tail points to the VC, then the VC gets its wrap count
+    // Old due tail points to the VC, then the VC's own word. The capture
+    // register still holds the calendar word in step 3, because the frame
+    // has no calendar read in the cycle after an insert's own.
     always_comb begin
         link_men   = 1'b0;
         link_addr  = '0;
         link_wdata = '0;
         link_wmask = '0;
-        if (step[2] && calendar_rdata.valid) begin
+        if (step[2] && !insert_half && calendar_rdata.due_valid) begin
             link_men        = 1'b1;
-            link_addr       = calendar_rdata.tail;
+            link_addr       = calendar_rdata.due_tail;
             link_wdata.next = insert_vc;
             link_wmask      = MASK_NEXT;
         end else if (step[3]) begin
-            link_men        = 1'b1;
-            link_addr       = insert_vc;
-            link_wdata.wrap = insert_wrap;
-            link_wmask      = '1;
+            link_men          = 1'b1;
+            link_addr         = insert_vc;
+            link_wdata.offset = insert_offset;
+            link_wdata.next   = (insert_half && calendar_rdata.half_valid) ? calendar_rdata.half_head : insert_vc;
+            link_wmask        = '1;
         end
     end
 
-    // the slot word must have come back from the read two cycles earlier
+    // the word must have come back from the read two cycles earlier
     assert property (@(posedge clk) disable iff (!rst_n) !(step[2] && start));
 
 endmodule

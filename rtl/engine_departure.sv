@@ -1,9 +1,10 @@
 // The calendar service makes one departure per frame for the due port. We
-// read the slot word in cycle 1 and visit up to three VCs from its head.
-// Each visit reads the VC's link word and, speculatively, its state, so the
-// queue head is at hand in the decision cycle (3, 5, 7 or 9). Every later step
-// runs at a fixed distance from the decision, which puts the FIFO write three
-// cycles and the end of the reinsert ten cycles after it.
+// read slot s in cycle 1 and slot s + 1 in cycle 2. A due list holds only VCs
+// due in its slot, so its head departs: the head's link word and state are
+// read in cycle 3 and the decision falls in cycle 5, or in cycle 3 for an
+// empty slot. Every later step runs at a fixed distance from the decision,
+// which puts the FIFO write three cycles and the end of the reinsert ten
+// cycles after it.
 module engine_departure
     import zamora_pkg::*;
     import engine_pkg::*;
@@ -14,6 +15,7 @@ module engine_departure
     input  logic              running,
     input  logic [5:0]        cycle,
     input  logic [1:0]        eg_fifo_ready,
+    input  logic [1:0]        list_empty,
 
     input  logic [1:0]        ubr_valid,
     input  logic [1:0][8:0]   ubr_head,
@@ -32,6 +34,7 @@ module engine_departure
     output logic              calendar_wen,
     output logic [8:0]        calendar_addr,
     output calendar_t         calendar_wdata,
+    output logic [31:0]       calendar_wmask,
     output logic              link_men,
     output logic              link_wen,
     output logic [8:0]        link_addr,
@@ -68,18 +71,22 @@ module engine_departure
     output logic              departure_idle,
 
     output logic [1:0][14:0]  slot_counter,
+    output logic              slot_advance,
     output logic              decision,
     output logic              list_write
 );
 
     // port choice
     logic       choose;
+    logic [1:0] port_due;
     logic       pick_port;
     logic       departure_active;
     logic       last_served;
 
-    assign choose = running && (cycle == 6'(CYCLE_CHOOSE)) && (eg_fifo_ready != 2'b00);
-    assign pick_port = (eg_fifo_ready == 2'b11) ? ~last_served : eg_fifo_ready[1];
+    // A port waits while its current half-turn list may still hold VCs.
+    assign port_due = eg_fifo_ready & list_empty;
+    assign choose = running && (cycle == 6'(CYCLE_CHOOSE)) && (port_due != 2'b00);
+    assign pick_port = (port_due == 2'b11) ? ~last_served : port_due[1];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -97,12 +104,11 @@ module engine_departure
         end
     end
 
-    // slot word and UBR head state, both back in cycle 3
-    logic      first_visit;
-    logic      slot_clk;
-    calendar_t slot_word;
-    logic [8:0] ubr_buffer_held;
-    logic [7:0] ubr_count_held;
+    // due list of slot s, back in cycle 3
+    logic       first_visit;
+    logic       slot_clk;
+    logic [8:0] slot_head;
+    logic [8:0] slot_tail;
 
     assign first_visit = departure_active && (cycle == 6'(CYCLE_FIRST_VISIT));
 
@@ -114,112 +120,29 @@ module engine_departure
     );
 
     always_ff @(posedge slot_clk) begin
-        slot_word       <= calendar_rdata;
-        ubr_buffer_held <= state_rdata.head;
-        ubr_count_held  <= state_rdata.count;
+        slot_head  <= calendar_rdata.due_head;
+        slot_tail  <= calendar_rdata.due_tail;
     end
 
-    // visits
+    // head visit
     logic       visit_issue;
-    logic [8:0] visit_target;
-    logic       visit_evaluate;
     logic [1:0] visit_wait;
-    logic [8:0] visit_vc;
-    logic [1:0] visit_number;
-    logic [1:0] kept_count;
-    logic [8:0] last_kept;
-    logic       kept_now;
-    logic       at_tail;
-    logic       kept_write;
-    logic [8:0] kept_vc;
-    logic [6:0] kept_wrap;
-
     logic       decide;
     logic       decide_calendar;
     logic       decide_ubr;
-    logic       decide_rest;
     logic [8:0] decide_vc;
-    logic [8:0] decide_buffer;
-    logic [7:0] decide_count;
 
-    assign visit_evaluate = visit_wait[1];
-    assign at_tail = visit_vc == slot_word.tail;
-
-    always_comb begin
-        decide          = 1'b0;
-        decide_calendar = 1'b0;
-        decide_rest     = 1'b0;
-        visit_issue     = 1'b0;
-        visit_target    = '0;
-        kept_now        = 1'b0;
-        if (first_visit) begin
-            if (calendar_rdata.valid) begin
-                visit_issue  = 1'b1;
-                visit_target = calendar_rdata.head;
-            end else begin
-                decide = 1'b1;
-            end
-        end else if (visit_evaluate) begin
-            if (link_rdata.wrap == 7'd0) begin
-                decide          = 1'b1;
-                decide_calendar = 1'b1;
-                decide_rest     = !at_tail;
-            end else begin
-                kept_now = 1'b1;
-                if (at_tail || visit_number == 2'd3) begin
-                    decide      = 1'b1;
-                    decide_rest = !at_tail;
-                end else begin
-                    visit_issue  = 1'b1;
-                    visit_target = link_rdata.next;
-                end
-            end
-        end
-    end
-
+    assign visit_issue = first_visit && calendar_rdata.due_valid;
+    assign decide_calendar = visit_wait[1];
+    assign decide = decide_calendar || (first_visit && !calendar_rdata.due_valid);
     assign decide_ubr = !decide_calendar && ubr_valid[departure_port];
-
-    // In cycle 3 the UBR head state is still in the capture register.
-    always_comb begin
-        if (decide_calendar) begin
-            decide_vc     = visit_vc;
-            decide_buffer = state_rdata.head;
-            decide_count  = state_rdata.count;
-        end else begin
-            decide_vc     = ubr_head[departure_port];
-            decide_buffer = first_visit ? state_rdata.head : ubr_buffer_held;
-            decide_count  = first_visit ? state_rdata.count : ubr_count_held;
-        end
-    end
+    assign decide_vc = decide_calendar ? slot_head : ubr_head[departure_port];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            visit_wait   <= '0;
-            visit_vc     <= '0;
-            visit_number <= '0;
-            kept_count   <= '0;
-            last_kept    <= '0;
-            kept_write   <= 1'b0;
-            kept_vc      <= '0;
-            kept_wrap    <= '0;
+            visit_wait <= '0;
         end else begin
             visit_wait <= {visit_wait[0], visit_issue};
-            kept_write <= kept_now;
-            if (first_visit) begin
-                kept_count   <= '0;
-                visit_number <= 2'd1;
-            end else if (visit_issue) begin
-                visit_number <= visit_number + 2'd1;
-            end
-            if (visit_issue) begin
-                visit_vc <= visit_target;
-            end
-            if (kept_now) begin
-                kept_count <= kept_count + 2'd1;
-                last_kept  <= visit_vc;
-                kept_vc    <= visit_vc;
-                kept_wrap  <= link_rdata.wrap - 7'd1;
-            end
         end
     end
 
@@ -254,11 +177,11 @@ module engine_departure
                 departure_calendar <= decide_calendar;
                 departure_ubr      <= decide_ubr;
                 departure_idle     <= !decide_calendar && !decide_ubr;
-                rest_valid         <= decide_rest;
+                rest_valid         <= decide_calendar && (slot_head != slot_tail);
                 rest_head          <= link_rdata.next;
                 departure_vc       <= decide_vc;
-                departure_buffer   <= decide_buffer;
-                departure_count    <= decide_count;
+                departure_buffer   <= state_rdata.head;
+                departure_count    <= state_rdata.count;
             end
             if (step[2]) begin
                 departure_vbr <= descriptor_rdata.service_class == CLASS_VBR;
@@ -270,47 +193,48 @@ module engine_departure
     assign decision = decide;
     assign reinsert = departure_calendar && (departure_count > 8'd1);
 
-    // header, descriptor and head buffer link in the decision cycle, payload
-    // in the next one
+    // Header, descriptor and head buffer link in the decision cycle, payload
+    // in the next one. The state read of cycle 1 (UBR head) or of cycle 3
+    // (due head) is in the capture register then.
     assign header_men = decide && (decide_calendar || decide_ubr);
     assign header_addr = header_men ? decide_vc : '0;
     assign descriptor_men = decide_calendar;
-    assign descriptor_addr = decide_calendar ? visit_vc : '0;
+    assign descriptor_addr = decide_calendar ? slot_head : '0;
     assign buffer_link_men = header_men;
-    assign buffer_link_addr = header_men ? decide_buffer : '0;
+    assign buffer_link_addr = header_men ? state_rdata.head : '0;
     assign payload_read_next = header_men;
-    assign payload_addr_next = header_men ? decide_buffer : '0;
+    assign payload_addr_next = header_men ? state_rdata.head : '0;
 
-    // calendar: slot s and s + 1 reads, kept list, merge
+    // calendar: slot s and s + 1 reads, slot s cleared, merge
     always_comb begin
         calendar_men   = 1'b0;
         calendar_wen   = 1'b0;
         calendar_addr  = '0;
         calendar_wdata = '0;
+        calendar_wmask = '0;
         if (departure_active && cycle == 6'(CYCLE_SLOT_READ)) begin
             calendar_men  = 1'b1;
             calendar_addr = {departure_port, departure_slot[7:0]};
         end else if (departure_active && cycle == 6'(CYCLE_NEXT_SLOT_READ)) begin
             calendar_men  = 1'b1;
             calendar_addr = {departure_port, departure_slot[7:0] + 8'd1};
-        end else if (step[1] && slot_word.valid) begin
-            calendar_men         = 1'b1;
-            calendar_wen         = 1'b1;
-            calendar_addr        = {departure_port, departure_slot[7:0]};
-            calendar_wdata.valid = kept_count != 2'd0;
-            calendar_wdata.head  = slot_word.head;
-            calendar_wdata.tail  = last_kept;
+        end else if (step[1] && departure_calendar) begin
+            calendar_men   = 1'b1;
+            calendar_wen   = 1'b1;
+            calendar_addr  = {departure_port, departure_slot[7:0]};
+            calendar_wmask = MASK_DUE;
         end else if (step[2] && rest_valid) begin
-            calendar_men         = 1'b1;
-            calendar_wen         = 1'b1;
-            calendar_addr        = {departure_port, departure_slot[7:0] + 8'd1};
-            calendar_wdata.valid = 1'b1;
-            calendar_wdata.head  = rest_head;
-            calendar_wdata.tail  = calendar_rdata.valid ? calendar_rdata.tail : slot_word.tail;
+            calendar_men             = 1'b1;
+            calendar_wen             = 1'b1;
+            calendar_addr            = {departure_port, departure_slot[7:0] + 8'd1};
+            calendar_wdata.due_valid = 1'b1;
+            calendar_wdata.due_head  = rest_head;
+            calendar_wdata.due_tail  = calendar_rdata.due_valid ? calendar_rdata.due_tail : slot_tail;
+            calendar_wmask           = MASK_DUE;
         end
     end
 
-    // slot links: visits, wrap decrements, merge, UBR head
+    // slot links: head visit, merge, UBR head
     always_comb begin
         link_men   = 1'b0;
         link_wen   = 1'b0;
@@ -319,18 +243,12 @@ module engine_departure
         link_wmask = '0;
         if (visit_issue) begin
             link_men  = 1'b1;
-            link_addr = visit_target;
-        end else if (kept_write) begin
+            link_addr = calendar_rdata.due_head;
+        end else if (step[2] && rest_valid && calendar_rdata.due_valid) begin
             link_men        = 1'b1;
             link_wen        = 1'b1;
-            link_addr       = kept_vc;
-            link_wdata.wrap = kept_wrap;
-            link_wmask      = MASK_WRAP;
-        end else if (step[2] && rest_valid && calendar_rdata.valid) begin
-            link_men        = 1'b1;
-            link_wen        = 1'b1;
-            link_addr       = slot_word.tail;
-            link_wdata.next = calendar_rdata.head;
+            link_addr       = slot_tail;
+            link_wdata.next = calendar_rdata.due_head;
             link_wmask      = MASK_NEXT;
         end else if (step[3] && departure_ubr) begin
             link_men  = 1'b1;
@@ -338,7 +256,7 @@ module engine_departure
         end
     end
 
-    // state: UBR head, visited VCs, then the departing VC's update
+    // state: UBR head, due head, then the departing VC's update
     always_comb begin
         state_men   = 1'b0;
         state_wen   = 1'b0;
@@ -350,7 +268,7 @@ module engine_departure
             state_addr = ubr_head[departure_port];
         end else if (visit_issue) begin
             state_men  = 1'b1;
-            state_addr = visit_target;
+            state_addr = calendar_rdata.due_head;
         end else if (step[5] && !departure_idle) begin
             state_men                 = 1'b1;
             state_wen                 = 1'b1;
@@ -383,6 +301,8 @@ module engine_departure
     assign insert_start = step[7] && reinsert;
 
     // slot counters count the cells handed to each port
+    assign slot_advance = step[3];
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             slot_counter <= '0;
@@ -391,7 +311,7 @@ module engine_departure
         end
     end
 
-    assign list_write = (step[1] && slot_word.valid)
+    assign list_write = (step[1] && departure_calendar)
                       || (step[2] && rest_valid)
                       || (step[5] && departure_ubr)
                       || (step[9] && reinsert)
@@ -401,7 +321,5 @@ module engine_departure
     assert property (@(posedge clk) disable iff (!rst_n) !(step[5] && departure_calendar) || gcra_times_valid);
 
     assert property (@(posedge clk) disable iff (!rst_n) !(step[7] && departure_calendar) || gcra_slot_valid);
-
-    assert property (@(posedge clk) disable iff (!rst_n) !(visit_issue && kept_write));
 
 endmodule

@@ -2,8 +2,9 @@
 // Times are taken relative to the base slot, where a time up to 4,096 slots
 // behind reads as behind, so every later step is exact signed arithmetic on
 // 21 bits. A departure adds the increments to max(TAT, 16t) and aims at
-// T >= t + 1 with the wrap count of T - t - 1. An arrival keeps the stored
-// times and aims at T >= S_p with the wrap count of T - S_p.
+// T >= t + 1, an arrival keeps the stored times and aims at T >= S_p. With
+// S_p = t + 1 after a departure, the last stage also tells whether T lies
+// beyond the port's next half-turn.
 module engine_gcra
     import zamora_pkg::*;
     import engine_pkg::*;
@@ -21,7 +22,7 @@ module engine_gcra
     output logic [18:0] sustained_tat,
     output logic        slot_valid,
     output logic [14:0] target_slot,
-    output logic [6:0]  wrap
+    output logic        half_turn
 );
 
     // stage strobes
@@ -169,8 +170,13 @@ module engine_gcra
         base_4    <= base_3;
     end
 
-    // stage 5: target slot and wrap count
-    logic clk_5;
+    // stage 5: target slot, and whether T div 128 is past S_p div 128 + 1
+    logic        clk_5;
+    logic [6:0]  current_low;
+    logic [15:0] span;
+
+    assign current_low = base_4[6:0] + {6'b0, ~arrival_4};
+    assign span = {9'b0, current_low} + offset_4;
 
     clock_gate u_gate_5 (
         .clk         (clk),
@@ -181,7 +187,7 @@ module engine_gcra
 
     always_ff @(posedge clk_5) begin
         target_slot <= base_4 + offset_4[14:0] + {14'b0, ~arrival_4};
-        wrap        <= offset_4[15] ? 7'd127 : offset_4[14:8];
+        half_turn   <= span > 16'd255;
     end
 
 endmodule

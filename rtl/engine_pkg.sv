@@ -28,17 +28,19 @@ package engine_pkg;
         logic [15:0] vci;
     } header_t;
 
-    // slot s of port p at address 256p + s
+    // due list of slot s and half-turn list s of port p at address 256p + s
     typedef struct packed {
-        logic [12:0] unused;
-        logic        valid;
-        logic [8:0]  tail;
-        logic [8:0]  head;
+        logic [2:0] unused;
+        logic       half_valid;
+        logic [8:0] half_head;
+        logic       due_valid;
+        logic [8:0] due_tail;
+        logic [8:0] due_head;
     } calendar_t;
 
     // per VC, links the slot lists and the UBR queues
     typedef struct packed {
-        logic [6:0] wrap;
+        logic [6:0] offset;
         logic [8:0] next;
     } slot_link_t;
 
@@ -57,7 +59,8 @@ package engine_pkg;
     localparam logic [63:0] MASK_TAIL = 64'h00FF_8000_0000_0000;
     localparam logic [63:0] MASK_COUNT = 64'hFF00_0000_0000_0000;
     localparam logic [15:0] MASK_NEXT = 16'h01FF;
-    localparam logic [15:0] MASK_WRAP = 16'hFE00;
+    localparam logic [31:0] MASK_DUE = 32'h0007_FFFF;
+    localparam logic [31:0] MASK_HALF = 32'h1FF8_0000;
 
     // 458,752 units (28,672 slots), the reach of a TAT ahead of the slot
     localparam logic [20:0] REACH_UNITS = 21'd458752;
@@ -78,6 +81,10 @@ package engine_pkg;
     localparam int CYCLE_ARRIVAL_LINK = 20;
     localparam int CYCLE_ARRIVAL_APPEND = 21;
     localparam int CYCLE_ARRIVAL_INSERT = 23;
+    localparam int CYCLE_SPREAD_CHOOSE = 26;
+    localparam int CYCLE_SPREAD_READ = 27;
+    localparam int CYCLE_SPREAD_OPEN = 29;
+    localparam int CYCLE_SPREAD_CLOSE = 38;
     localparam int CYCLE_SPI_FIRST = 30;
     localparam int CYCLE_SPI_WRITE_LAST = 36;
 
