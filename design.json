@@ -22,6 +22,7 @@
     "rtl/engine_init.sv",
     "rtl/engine_latency.sv",
     "rtl/engine_spi_slot.sv",
+    "rtl/engine_spread.sv",
     "rtl/engine_sweep.sv",
     "rtl/engine_ubr_queue.sv",
     "rtl/ingress_fifo.sv",

@@ -67,7 +67,7 @@ fi
 if build cell_engine_tb --assert \
     rtl/zamora_pkg.sv rtl/engine_pkg.sv rtl/engine_frame.sv rtl/engine_init.sv rtl/engine_gcra.sv \
     rtl/engine_calendar_insert.sv rtl/engine_ubr_queue.sv rtl/engine_free_list.sv \
-    rtl/engine_departure.sv rtl/engine_arrival.sv rtl/engine_sweep.sv rtl/engine_spi_slot.sv \
+    rtl/engine_departure.sv rtl/engine_arrival.sv rtl/engine_spread.sv rtl/engine_sweep.sv rtl/engine_spi_slot.sv \
     rtl/engine_egress.sv rtl/engine_latency.sv rtl/cell_engine.sv rtl/sram_sp.sv rtl/mbist_collar.sv \
     rtl/clock_gate.sv tb/unit/cell_engine_tb.sv $ram_models $cells/sg13g2_stdcell.v $cells/sg13g2_udp.v; then
     for test in shaping collision wrap visits sweep drops tables latency reset bist; do
