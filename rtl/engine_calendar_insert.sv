@@ -1,8 +1,8 @@
-// Puts one VC on its port's calendar for slot T. A VC due within the next
-// half-turn is appended to the due list of slot T mod 256, any other is
-// pushed at the head of half-turn list (T div 128) mod 256. Both read the
-// calendar word, write their own fields two cycles later through the bit
-// mask, and write the VC's link word in the cycle after.
+// Puts one VC on its port's calendar for slot T. A VC whose T lies in the
+// port's current or next half-turn goes to the tail of the due list of slot
+// T mod 256, any other to the head of half-turn list (T div 128) mod 256.
+// Both read the calendar word, write their own fields two cycles later
+// through the bit mask, and write the VC's link word in the cycle after.
 module engine_calendar_insert
     import engine_pkg::*;
 (
