@@ -140,12 +140,11 @@ third was already handled by the design.
        wrapped VCs on unvisited, and that backlog grows by three at each of its
        departures. It got 38 to 53 cells per 256-slot turn instead of 64.
      - high
-     - Open. Three visits per slot cannot keep up with more than three VCs a
-       slot, and the specification's own list rules give the same figures.
-       Two lists per slot, due and wrapped, with the due list served first,
-       would keep a due VC clear of wrapped ones; it changes the calendar word,
-       the departure and the insertion, and is not built.
-     - bench ``review`` case 2 (fails, listed as open)
+     - Three visits per slot cannot keep up with more than three VCs a slot.
+       The calendar was rebuilt with due lists and half-turn lists (see the
+       calendar review below), so a slot's visit never meets a VC that is not
+       due.
+     - bench ``review`` case 2
    * - Raising spi_cs_n 20 ns after the last SCLK edge of a write would clear
        the request toggle and the held command while the core still takes them.
      - high
@@ -168,6 +167,80 @@ third was already handled by the design.
        VC holds cells. The host drains the VC (a higher rate drains it sooner),
        waits for COUNT 0 and then switches it off.
      - bench ``review`` case 5 (refused, drained, accepted, switched on again)
+
+Calendar review
+---------------
+
+The calendar with due lists and half-turn lists was reviewed in the same way
+before its RTL was written, from the requirements and the plan alone. The
+reviewer worked the cases on a slot-level model of the interface's rules and by
+hand. Each finding is a directed case of the bench run ``calendar``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 37 25
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A CBR VC at 4 slots (CDVT 2) on a port where 498 VCs at 9,360 slots
+       fall due one per slot got 9 cells in its worst 256-slot window and left
+       up to 29 slots late, because each reinsert landed behind the backlog
+       that the merge kept moving ahead of the next slot.
+     - high
+     - A VC faster than the wheel joins its due list at the head, any other at
+       the tail, and the rest of a served list is appended behind the next
+       slot's list, as requirement 1 words it. The slow VCs then wait longer
+       but conform.
+     - bench ``calendar`` case 1
+   * - A VC ran 101 slots ahead on CDVT 100, then the host wrote an increment
+       of 458,752 units with CDVT 0. The next departure put PEAK_TAT 28,771
+       slots ahead, which reads as 3,997 behind, so the next cell could leave
+       at once.
+     - medium
+     - A departure limits each new time to 16 t + 458,752.
+     - bench ``calendar`` case 2
+   * - One calendar word holds a due list and a half-turn list, and a frame
+       can touch a word twice (a reinsert onto the list being cleared, a push
+       onto the half-turn list of the served slot, spreading list k onto due
+       list k, three spreads to one due list). A whole-word write or a stale
+       read loses a VC.
+     - medium
+     - Every update writes one list's fields through the bit mask, and a read
+       comes after the frame's earlier writes to the word.
+     - bench ``calendar`` case 3
+   * - With S_p = 32,520 a VC at 348 slots gets T = 99 after the counter wraps.
+       A plain comparison of half-turn numbers puts it on due list 99, a turn
+       early.
+     - medium
+     - The rule is the modular difference (T div 128 - S_p div 128) mod 256.
+     - bench ``calendar`` case 4
+   * - Requirement 1 asks for a wrap count, for the rest of a list to be
+       appended, and for skew to be recovered.
+     - medium
+     - The half-turn list number stands in for the wrap count, the rest is
+       appended, and skew is recovered within each VC's tolerance. The plan
+       records this reading.
+     - none (documented)
+   * - The spreading's 13 cycles end at cycle 39 with none spare, and the plan
+       let the arrival run to cycle 29.
+     - low
+     - The arrival is done with the calendar and the slot-list links by cycle
+       26, as the plan now says.
+     - bench ``calendar`` case 5, the engine's one-requester assertions
+   * - WRITE_MAX 3 could not be derived from the plan's read timing.
+     - low
+     - The plan now says that the head's state is read with the visit, before
+       the decision.
+     - bench ``workload`` LATENCY check
+
+Cases that held: 512 VCs due in one half-turn on a port served every frame stall
+it once for 42 frames and never deadlock, because a held port's list is never
+known to be empty and so gets the spreading frames. With both ports at line rate
+nothing stalls. A VC on a half-turn list can be neither switched off nor moved,
+because such writes are refused while it holds cells, and an engine reset clears
+both lists of every word.
 
 Budgets that held
 -----------------

@@ -362,7 +362,7 @@ served last goes first.
 Serving slot s of port p:
 
 1. If the due list of slot s mod 256 holds VCs, its head departs.
-2. The VCs after the head are moved, in their order, ahead of the VCs already on
+2. The VCs after the head are appended, in their order, behind the VCs already on
    the due list of slot s + 1.
 3. If no VC departed from the calendar, the VC at the head of the UBR queue
    departs, and goes to the back of the queue if it still holds cells.
@@ -371,8 +371,12 @@ Serving slot s of port p:
 The departing VC sends its oldest cell. A departing CBR or VBR VC at slot t then
 updates its theoretical arrival times, in units:
 
-    PEAK_TAT = max(PEAK_TAT, 16 t) + peak increment
-    SUSTAINED_TAT = max(SUSTAINED_TAT, 16 t) + sustained increment (VBR only)
+    PEAK_TAT = min(max(PEAK_TAT, 16 t) + peak increment, 16 t + 458,752)
+    SUSTAINED_TAT = min(max(SUSTAINED_TAT, 16 t) + sustained increment, 16 t + 458,752) (VBR only)
+
+The limit matters only after the host has changed a contract while the VC ran
+ahead on its old tolerance. It keeps every stored time within 28,672 slots ahead,
+where it is still read as ahead.
 
 If it still holds cells, it is put on the calendar for slot T, where
 
@@ -387,18 +391,20 @@ queue.
 
 A VC is put on the calendar for slot T as follows, with S_p the port's slot
 counter at that moment (t + 1 after a departure in slot t). T - S_p is never more
-than 28,672, and all slot arithmetic below is modulo 2^15.
+than 28,672. Let d = (T div 128 - S_p div 128) mod 256, with T and S_p taken
+modulo 2^15, so d is at most 225.
 
-- If T div 128 is at most S_p div 128 + 1, the VC goes to the tail of the due
-  list of slot T mod 256.
+- If d is at most 1, the VC goes on the due list of slot T mod 256. A VC whose
+  peak increment is less than 4,096 units (faster than the wheel) goes to the
+  head of that list, and any other VC to its tail.
 - Otherwise it goes to the head of half-turn list (T div 128) mod 256, and its
   link word keeps T mod 128.
 
 In each frame the engine spreads one half-turn list. For port p the list is
 (S_p div 128) mod 256 while that list holds VCs, and (S_p div 128 + 1) mod 256
 otherwise. Up to three VCs are taken from the head of the list, in its order,
-and each goes to the tail of the due list of slot 128 k + (T mod 128), taken mod
-256, where k is the list's number. A list that the engine has found empty stays
+and each goes in turn to the tail of the due list of slot 128 k + (T mod 128),
+taken mod 256, where k is the list's number. A list that the engine has found empty stays
 empty until its port enters the next half-turn, because no VC is put on it in the
 meantime. The frame goes to a port whose list to be spread is not known to be
 empty, and when both ports have one, to the port not spread last. The spreading
@@ -417,6 +423,11 @@ queued VC it changes no departure, because the next departure takes
 max(TAT, 16 t) anyway, but it keeps the peak time of a slow VBR VC from falling
 out of the window while the VC waits on the calendar. So no stored time falls far
 enough behind to be read as ahead.
+
+Every update of a calendar word writes only the fields of one list, through the
+macro's bit mask, and a read of a word comes after every earlier write to it in
+the frame. A departure's clear of slot s and a reinsert onto the same due list
+(T = s + 256) are therefore taken in that order.
 
 With these rules every departure of a CBR or VBR VC conforms to GCRA(peak
 increment, 16 CDVT) and, for VBR, to GCRA(sustained increment, 16

@@ -82,11 +82,15 @@ Cycles     Work
 16 to 29   arrival: state and descriptor read, allocation check, free-list pop,
            payload write to the six banks, queue append, first insertion
 27 to 39   calendar spreading: up to three VCs move from a half-turn list to
-           their due lists
+           their due lists (the arrival is done with the calendar and the
+           slot-list links by cycle 26)
 30 to 39   SPI access, TAT ageing. SPI also has a slot at cycle 15.
 ========== =========================================================================
 
-The cell engine's own notes give the exact cycle of every access.
+The cell engine's own notes give the exact cycle of every access. The head of a
+due list has its link and state words read with the slot's visit, before the
+decision, so the payload read starts in the decision cycle and the cell is in the
+egress FIFO three cycles after it.
 
 The calendar
 ------------
@@ -112,10 +116,17 @@ list ends at its tail. A half-turn list is pushed at its head and its last VC
 points at itself, so it needs no tail.
 
 A due list only ever holds VCs that are due in the slot, so serving a slot takes
-one visit: the head departs, and the rest of the list moves ahead of the next
-slot's list in one step. A VC whose target slot T lies beyond the next half-turn
-waits instead on half-turn list (T div 128) mod 256, which plays the part of the
-wrap count. While port p is in half-turn h (h = S_p div 128), the engine spreads
+one visit: the head departs, and the rest of the list is appended to the next
+slot's list in one step. A VC faster than the wheel (peak increment under 256
+slots) joins its due list at the head and any other VC at the tail, so a CBR VC
+at a quarter of the line rate is not held behind a run of late slow VCs. Late VCs
+recover their delay within their own tolerance (CDVT, burst tolerance), which is
+how we read requirement 1's recovery of accumulated skew: every departure still
+conforms to its contract. The host must keep each port's contracted load under
+its line rate, because on an oversubscribed port the fast VCs keep their slots
+and the late slow ones wait. A VC whose target slot T lies beyond the next half-turn
+waits instead on half-turn list (T div 128) mod 256. The list's number stands in
+for the wrap count of requirement 1, which no VC carries as a field any more. While port p is in half-turn h (h = S_p div 128), the engine spreads
 list h + 1 onto the due lists, in frames of its own, at up to three VCs a frame.
 Each VC is therefore touched once when it is put on a half-turn list and once
 when it is spread, however far ahead it waits.
