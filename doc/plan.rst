@@ -76,6 +76,8 @@ same frame wrote.
 ========== =========================================================================
 Cycles     Work
 ========== =========================================================================
+0 to 4     TAT ageing in every fourth frame (VC state read in cycle 0, write in
+           cycle 4, between the departure's accesses)
 0 to 15    departure for the due port: slot read, due list head, state,
            descriptor and link reads, GCRA, dequeue, header and payload reads,
            reinsert, merge into the next slot, state write, buffer release
@@ -84,7 +86,7 @@ Cycles     Work
 27 to 39   calendar spreading: up to three VCs move from a half-turn list to
            their due lists (the arrival is done with the calendar and the
            slot-list links by cycle 26)
-30 to 39   SPI access, TAT ageing. SPI also has a slot at cycle 15.
+30 to 39   SPI access. SPI also has a slot at cycle 15.
 ========== =========================================================================
 
 The cell engine's own notes give the exact cycle of every access. The head of a
