@@ -1,10 +1,10 @@
 // GCRA recompute for departures and first insertions, five stages.
 // Times are taken relative to the base slot, where a time up to 4,096 slots
 // behind reads as behind, so every later step is exact signed arithmetic on
-// 21 bits. A departure adds the increments to max(TAT, 16t) and aims at
-// T >= t + 1, an arrival keeps the stored times and aims at T >= S_p. With
-// S_p = t + 1 after a departure, the last stage also tells whether T lies
-// beyond the port's next half-turn.
+// 21 bits. A departure adds the increments to max(TAT, 16t), keeps each sum
+// within 458,752 units of 16t and aims at T >= t + 1. An arrival keeps the
+// stored times and aims at T >= S_p. With S_p = t + 1 after a departure, the
+// last stage also tells whether T lies beyond the port's next half-turn.
 module engine_gcra
     import zamora_pkg::*;
     import engine_pkg::*;
@@ -77,12 +77,17 @@ module engine_gcra
         base_1                <= base_slot;
     end
 
-    // stage 2: max with the slot and the increment added, or the stored time
+    // stage 2: max with the slot, the increment added and the limit, or the
+    // stored time
     logic        clk_2;
     logic        peak_behind;
     logic        sustained_behind;
     logic [20:0] peak_start;
     logic [20:0] sustained_start;
+    logic [20:0] peak_sum;
+    logic [20:0] sustained_sum;
+    logic [20:0] peak_limited;
+    logic [20:0] sustained_limited;
     logic [20:0] peak_relative_2;
     logic [20:0] sustained_relative_2;
     logic [20:0] peak_reach_2;
@@ -104,6 +109,13 @@ module engine_gcra
         end
     end
 
+    // The limit keeps a time that ran ahead on an old tolerance from reading
+    // as behind after the host writes a slower contract.
+    assign peak_sum = peak_start + {2'b0, peak_increment_1};
+    assign sustained_sum = sustained_start + {2'b0, sustained_increment_1};
+    assign peak_limited = (peak_sum > REACH_UNITS) ? REACH_UNITS : peak_sum;
+    assign sustained_limited = (sustained_sum > REACH_UNITS) ? REACH_UNITS : sustained_sum;
+
     clock_gate u_gate_2 (
         .clk         (clk),
         .enable      (stage[1]),
@@ -112,8 +124,8 @@ module engine_gcra
     );
 
     always_ff @(posedge clk_2) begin
-        peak_relative_2      <= peak_start + (arrival_1 ? 21'd0 : {2'b0, peak_increment_1});
-        sustained_relative_2 <= sustained_start + (arrival_1 ? 21'd0 : {2'b0, sustained_increment_1});
+        peak_relative_2      <= arrival_1 ? peak_start : peak_limited;
+        sustained_relative_2 <= arrival_1 ? sustained_start : sustained_limited;
         peak_reach_2         <= peak_reach_1;
         sustained_reach_2    <= sustained_reach_1;
         vbr_2                <= vbr_1;
@@ -153,9 +165,12 @@ module engine_gcra
     logic [15:0] offset_4;
     logic        arrival_4;
     logic [14:0] base_4;
+    logic [14:0] current_slot;
+    logic [7:0]  current_half_4;
 
     assign take_sustained = vbr_3 && ($signed(sustained_earliest_3) > $signed(peak_earliest_3));
     assign earliest = take_sustained ? sustained_earliest_3 : peak_earliest_3;
+    assign current_slot = base_3 + {14'b0, ~arrival_3};
 
     clock_gate u_gate_4 (
         .clk         (clk),
@@ -165,18 +180,19 @@ module engine_gcra
     );
 
     always_ff @(posedge clk_4) begin
-        offset_4  <= earliest[20] ? 16'd0 : earliest[19:4];
-        arrival_4 <= arrival_3;
-        base_4    <= base_3;
+        offset_4       <= earliest[20] ? 16'd0 : earliest[19:4];
+        arrival_4      <= arrival_3;
+        base_4         <= base_3;
+        current_half_4 <= current_slot[14:7];
     end
 
-    // stage 5: target slot, and whether T div 128 is past S_p div 128 + 1
+    // stage 5: target slot, and d = (T div 128 - S_p div 128) mod 256 past 1
     logic        clk_5;
-    logic [6:0]  current_low;
-    logic [15:0] span;
+    logic [14:0] target;
+    logic [7:0]  half_distance;
 
-    assign current_low = base_4[6:0] + {6'b0, ~arrival_4};
-    assign span = {9'b0, current_low} + offset_4;
+    assign target = base_4 + offset_4[14:0] + {14'b0, ~arrival_4};
+    assign half_distance = target[14:7] - current_half_4;
 
     clock_gate u_gate_5 (
         .clk         (clk),
@@ -186,8 +202,8 @@ module engine_gcra
     );
 
     always_ff @(posedge clk_5) begin
-        target_slot <= base_4 + offset_4[14:0] + {14'b0, ~arrival_4};
-        half_turn   <= span > 16'd255;
+        target_slot <= target;
+        half_turn   <= half_distance > 8'd1;
     end
 
 endmodule
