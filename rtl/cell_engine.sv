@@ -144,9 +144,11 @@ module cell_engine
     );
 
     logic        departure_insert;
+    logic        departure_fast;
     logic        departure_port;
     logic [8:0]  departure_vc;
     logic        arrival_insert;
+    logic        arrival_fast;
     logic        arrival_port;
     logic [8:0]  arrival_vc;
     logic        insert_calendar_men;
@@ -166,6 +168,7 @@ module cell_engine
         .port           (arrival_insert ? arrival_port : departure_port),
         .slot           (gcra_target_slot),
         .half_turn      (gcra_half_turn),
+        .fast           (arrival_insert ? arrival_fast : departure_fast),
         .vc             (arrival_insert ? arrival_vc : departure_vc),
         .calendar_rdata (calendar_rdata),
         .calendar_men   (insert_calendar_men),
@@ -317,6 +320,7 @@ module cell_engine
         .gcra_sustained_tat (gcra_sustained_tat),
         .gcra_slot_valid    (gcra_slot_valid),
         .insert_start       (departure_insert),
+        .insert_fast        (departure_fast),
         .departure_port     (departure_port),
         .departure_vc       (departure_vc),
         .release_buffer     (release_buffer),
@@ -418,6 +422,7 @@ module cell_engine
         .arrival_slot       (arrival_slot),
         .gcra_slot_valid    (gcra_slot_valid),
         .insert_start       (arrival_insert),
+        .insert_fast        (arrival_fast),
         .arrival_port       (arrival_port),
         .arrival_vc         (arrival_vc),
         .ubr_append         (ubr_append),

@@ -45,6 +45,7 @@ module engine_arrival
     output logic [14:0]       arrival_slot,
     input  logic              gcra_slot_valid,
     output logic              insert_start,
+    output logic              insert_fast,
     output logic              arrival_port,
     output logic [8:0]        arrival_vc,
     output logic              ubr_append,
@@ -124,6 +125,7 @@ module engine_arrival
             buffer             <= '0;
             shaped             <= 1'b0;
             ubr                <= 1'b0;
+            insert_fast        <= 1'b0;
             arrival_port       <= 1'b0;
             ev_cell_in         <= 1'b0;
             ev_drop_unknown    <= 1'b0;
@@ -144,6 +146,7 @@ module engine_arrival
                 buffer       <= free_head;
                 shaped       <= shaped_class;
                 ubr          <= descriptor_rdata.service_class == CLASS_UBR;
+                insert_fast  <= increment_units(descriptor_rdata.peak_increment) < 19'd4096;
                 arrival_port <= descriptor_rdata.port;
             end else if (cycle == 6'(CYCLE_ARRIVAL_INSERT)) begin
                 store <= 1'b0;

@@ -61,6 +61,7 @@ module engine_departure
     input  logic [18:0]       gcra_sustained_tat,
     input  logic              gcra_slot_valid,
     output logic              insert_start,
+    output logic              insert_fast,
     output logic              departure_port,
     output logic [8:0]        departure_vc,
 
@@ -155,6 +156,7 @@ module engine_departure
     logic [8:0]  departure_buffer;
     logic [7:0]  departure_count;
     logic        departure_vbr;
+    logic        departure_fast;
     logic [8:0]  next_buffer;
     logic        reinsert;
 
@@ -170,6 +172,7 @@ module engine_departure
             departure_buffer   <= '0;
             departure_count    <= '0;
             departure_vbr      <= 1'b0;
+            departure_fast     <= 1'b0;
             next_buffer        <= '0;
         end else begin
             step <= {step[9:1], decide};
@@ -184,8 +187,9 @@ module engine_departure
                 departure_count    <= state_rdata.count;
             end
             if (step[2]) begin
-                departure_vbr <= descriptor_rdata.service_class == CLASS_VBR;
-                next_buffer   <= buffer_link_rdata.next;
+                departure_vbr  <= descriptor_rdata.service_class == CLASS_VBR;
+                departure_fast <= increment_units(descriptor_rdata.peak_increment) < 19'd4096;
+                next_buffer    <= buffer_link_rdata.next;
             end
         end
     end
@@ -299,6 +303,7 @@ module engine_departure
     assign ubr_rotate_keep = departure_count > 8'd1;
 
     assign insert_start = step[7] && reinsert;
+    assign insert_fast = departure_fast;
 
     // slot counters count the cells handed to each port
     assign slot_advance = step[3];
