@@ -209,7 +209,7 @@ module engine_departure
     assign payload_read_next = header_men;
     assign payload_addr_next = header_men ? state_rdata.head : '0;
 
-    // calendar: slot s and s + 1 reads, slot s cleared, merge
+    // calendar: slot s and s + 1 reads, slot s cleared, rest behind slot s + 1
     always_comb begin
         calendar_men   = 1'b0;
         calendar_wen   = 1'b0;
@@ -232,13 +232,13 @@ module engine_departure
             calendar_wen             = 1'b1;
             calendar_addr            = {departure_port, departure_slot[7:0] + 8'd1};
             calendar_wdata.due_valid = 1'b1;
-            calendar_wdata.due_head  = rest_head;
-            calendar_wdata.due_tail  = calendar_rdata.due_valid ? calendar_rdata.due_tail : slot_tail;
+            calendar_wdata.due_head  = calendar_rdata.due_valid ? calendar_rdata.due_head : rest_head;
+            calendar_wdata.due_tail  = slot_tail;
             calendar_wmask           = MASK_DUE;
         end
     end
 
-    // slot links: head visit, merge, UBR head
+    // slot links: head visit, old tail of slot s + 1, UBR head
     always_comb begin
         link_men   = 1'b0;
         link_wen   = 1'b0;
@@ -251,8 +251,8 @@ module engine_departure
         end else if (step[2] && rest_valid && calendar_rdata.due_valid) begin
             link_men        = 1'b1;
             link_wen        = 1'b1;
-            link_addr       = slot_tail;
-            link_wdata.next = calendar_rdata.due_head;
+            link_addr       = calendar_rdata.due_tail;
+            link_wdata.next = rest_head;
             link_wmask      = MASK_NEXT;
         end else if (step[3] && departure_ubr) begin
             link_men  = 1'b1;
