@@ -860,4 +860,9 @@ module cell_engine
     assert property (@(posedge clk) disable iff (!rst_n)
         !(payload_read_next && payload_write_next));
 
+    // cycles 27 to 39 leave the calendar and the slot links to the spreading
+    assert property (@(posedge clk) disable iff (!rst_n)
+        !(running && cycle >= 6'(CYCLE_SPREAD_READ))
+        || !(departure_calendar_men || insert_calendar_men || departure_link_men || insert_link_men || ubr_link_men));
+
 endmodule
