@@ -43,12 +43,13 @@ export DONT_USE_CELLS = sg13g2_IOPad*
 #-------------------------------------------------------------------------
 # floorplan
 #-------------------------------------------------------------------------
-# Die 2,400 x 3,060 um. Each side gives about 350 um to the ring: 70 seal
-# ring, 70 bond pad, 180 pad cell and 30 for the core supply ring. The core of
-# 1,700 x 2,360 um starts on a site corner counted from the die origin (0.48 x
-# 3.78 um), so its 624 rows end at 2,358.72 um as the macro rows expect.
-export DIE_AREA = 0 0 2400 3060
-export CORE_AREA = 350.40 351.54 2050.08 2711.54
+# Die 2,423 x 3,094 um (7.497 mm2). Each side gives about 350 um to the ring:
+# 70 seal ring, 70 bond pad, 180 pad cell and 30 for the core supply ring. The
+# core starts on a site corner counted from the die origin (0.48 x 3.78 um)
+# and holds 3,589 sites by 633 rows, 1,722.72 x 2,392.74 um, for 52.0%
+# starting utilization.
+export DIE_AREA = 0 0 2423 3094
+export CORE_AREA = 350.40 351.54 2073.12 2744.28
 
 export FOOTPRINT_TCL = $(ZAMORA_FLOW)/scripts/pads.tcl
 export MAKE_TRACKS = $(ZAMORA_FLOW)/scripts/tracks.tcl

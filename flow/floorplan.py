@@ -12,17 +12,18 @@ import sys
 SITE_WIDTH = 0.48
 
 # The macros' pins lie on one long edge. MX turns them up, R0 leaves them down.
+# R270 turns them west, where R90 would turn them east.
 PINS_UP = "MX"
 PINS_DOWN = "R0"
-PINS_WEST = "R90"
+PINS_WEST = "R270"
 
 # Facing pairs share a channel for both capture registers and both collars.
+# Pairs and the link row stand 10 um apart, so no row fits between them.
 CHANNEL = 140.0
-PAYLOAD_X = 457.44
-PAYLOAD_BOTTOM = 110.0
-PAYLOAD_TOP = 1697.0
-LINK_ROW_Y = 1707.0
-NORTH_ROW_Y = 2167.38
+SOUTH_STRIP = 110.0
+PAIR_GAP = 10.0
+LINK_GAP = 10.0
+ENGINE_CHANNEL_MIN = 250.0
 HEADER_LANE = 30.0
 
 # Soft blockages keep the placer from packing the mouths of the channels,
@@ -46,12 +47,23 @@ def place(core_width, core_height, row_height, sizes):
     macros = []
     blockages = []
 
-    # payload column: three facing pairs, the gap between pairs shared out
+    # The payload column is centred and stands on the south strip. The north
+    # row is flush with the last full row, and the engine channel below it
+    # takes whatever height the column and the link row leave.
     pair_height = 2 * height + CHANNEL
-    gap = (PAYLOAD_TOP - PAYLOAD_BOTTOM - 3 * pair_height) / 2
-    x = snap_near(PAYLOAD_X)
+    column_x = snap_near((core_width - payload_width) / 2)
+    column_top = SOUTH_STRIP + 3 * pair_height + 2 * PAIR_GAP
+    link_row_y = column_top + LINK_GAP
+    north_row_y = rows_top - height
+    engine_channel = north_row_y - (link_row_y + height)
+    if engine_channel < ENGINE_CHANNEL_MIN:
+        sys.exit(f"floorplan: the engine channel is {engine_channel:.2f} um, "
+                 f"at least {ENGINE_CHANNEL_MIN} needed")
+
+    # payload column: three facing pairs
+    x = column_x
     for pair in range(3):
-        bottom = PAYLOAD_BOTTOM + pair * (pair_height + gap)
+        bottom = SOUTH_STRIP + pair * (pair_height + PAIR_GAP)
         top = bottom + height + CHANNEL
         macros.append((f"u_payload_{2 * pair}", x, bottom, PINS_UP, "512x64"))
         macros.append((f"u_payload_{2 * pair + 1}", x, top, PINS_DOWN, "512x64"))
@@ -65,14 +77,14 @@ def place(core_width, core_height, row_height, sizes):
     link_names = (("u_calendar", "512x32"), ("u_slot_link", "512x16"), ("u_buffer_link", "512x16"))
     spacing = 10.0
     row_width = sum(sizes[kind][0] for _, kind in link_names) + spacing * (len(link_names) - 1)
-    x = snap_near(PAYLOAD_X + payload_width / 2 - row_width / 2)
+    x = snap_near(column_x + payload_width / 2 - row_width / 2)
     for name, kind in link_names:
-        macros.append((name, x, LINK_ROW_Y, PINS_UP, kind))
+        macros.append((name, x, link_row_y, PINS_UP, kind))
         x = snap_near(x + sizes[kind][0] + spacing)
 
     # north row, pins down to the engine, flush with the west and east edges
-    macros.append(("u_state", 0.0, NORTH_ROW_Y, PINS_DOWN, "512x64"))
-    macros.append(("u_descriptor", snap_down(east_edge - payload_width), NORTH_ROW_Y, PINS_DOWN, "512x64"))
+    macros.append(("u_state", 0.0, north_row_y, PINS_DOWN, "512x64"))
+    macros.append(("u_descriptor", snap_down(east_edge - payload_width), north_row_y, PINS_DOWN, "512x64"))
 
     # Header in the east band at mid height, beside the egress assembly. It
     # stands on end with its pins to the west: lying flat it left only 41 um

@@ -3,10 +3,11 @@
 # Sizing, for 3% static drop per rail (36 mV at 1.2 V). The grid is sized for
 # about 110 mA per rail, the functional estimate with all twelve macros in BIST
 # on top. Current enters only on the north and south edges, so the TopMetal1
-# straps carry it over the full 2,360 um height. A strap fed from both ends with
+# straps carry it over the full 2,393 um height. A strap fed from both ends with
 # an even load drops I R L / 8 W, so the drop over the straps of one net is
-#   0.11 A * 0.021 ohm/sq * 2,360 um / (8 * W)
-# and 22 straps of 5 um (W = 110 um) give 6.2 mV. That leaves room for the ring,
+#   0.11 A * 0.021 ohm/sq * 2,393 um / (8 * W)
+# and the 23 straps of 5 um that the 75.6 um pitch fits across the core
+# (W = 115 um) give 6.0 mV. That leaves room for the ring,
 # the via stacks and the Metal1 rails, where a rail between straps 75.6 um
 # apart drops about 2 mV. The technology LEF's DC limits are 15 mA/um on
 # TopMetal1, 16 on TopMetal2, 2 on Metal2 to Metal5, 1 on Metal1 and 0.4 mA per
