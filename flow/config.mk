@@ -64,6 +64,7 @@ export POST_FLOORPLAN_TCL = $(ZAMORA_FLOW)/scripts/scan_replace.tcl
 export ZAMORA_FLOORPLAN = $(ZAMORA_FLOW)/floorplan.py
 export MACRO_PLACEMENT_TCL = $(ZAMORA_FLOW)/scripts/macros.tcl
 export TAPCELL_TCL = $(ZAMORA_FLOW)/scripts/rows.tcl
+export POST_TAPCELL_TCL = $(ZAMORA_FLOW)/scripts/capture_place.tcl
 export PDN_TCL = $(ZAMORA_FLOW)/scripts/pdn.tcl
 
 #-------------------------------------------------------------------------
