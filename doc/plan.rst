@@ -206,32 +206,52 @@ above the pads' Liberty limit of 2.63 pF but inside their tables.
 Floorplan
 ---------
 
-The macros take 1.451 mm2 and the standard cells about 0.64 mm2 (31,000 cells at
-about 20 um2), so 52% starting utilization gives a core of about 4.0 mm2. The
-core is 1,700 x 2,360 um inside a die of 2,400 x 3,060 um. Each side of the ring
-takes 350 um: 70 um of seal ring, 70 um of bond pad, 180 um of pad and the core
-ring. The east side's 26 pads need 2,080 um of its 2,420 um.
+The outline is set from the frozen RTL as the floorplan holds it, after scan
+replacement and before any buffer. The twelve macros take 1,450,878 um2 and the
+31,736 standard cells 692,466 um2, so 2,143,343 um2 in all (the flow inserts no
+tap cells in this kit). At 52% starting utilization the core needs
+2,143,343 / 0.52 = 4,121,813 um2. With the core 1.388 times as tall as it is
+wide, long on the west and east, this gives 1,723 x 2,392 um. On the grid of
+0.48 um sites and 3.78 um rows, counted from the die origin, that is 3,589 sites
+by 633 rows, a core of 1,722.72 x 2,392.74 um (4,122,021 um2, 52.0%) from
+(350.40, 351.54). Each side of the ring takes about 350 um: 70 um of seal ring,
+70 um of bond pad, 180 um of pad and 30 um for the core ring. The die is
+therefore 2,423 x 3,094 um, or 7,496,762 um2, within the 7.5 mm2 die-area goal.
+The east side's 26 pads need 2,080 um of its 2,454 um.
 
 Coordinates are in um from the core's lower left corner. Each macro sits on the
 0.48 um site grid inside the last full row. The macros' pins lie on one long edge,
 so they stand in pairs whose pin edges face a shared channel of 140 um that holds
-both capture registers and both BIST collars.
+both capture registers and both BIST collars. The floorplan generator finds every
+place from the core's size and the macros' sizes. The payload column is centred
+and stands on the south strip, pairs and the link row stand 10 um apart, and the
+north row is flush with the last row, so the engine channel takes the height
+that is left.
 
 ============================================ ===============================================
 Block                                        Place
 ============================================ ===============================================
-payload banks 0 to 5                         a column at x 457.44 to 1,241.92, three facing
-                                             pairs from y 110 to 1,697
-calendar, slot-list links, buffer links      a row at y 1,707, pins up
-VC state, VC descriptor                      the north row at y 2,167.38, pins down, flush
+payload banks 0 to 5                         a column at x 468.96 to 1,253.44, three facing
+                                             pairs from y 110 to 1,698.04
+calendar, slot-list links, buffer links      a row at y 1,708.04, pins up
+VC state, VC descriptor                      the north row at y 2,201.40, pins down, flush
                                              with the west and east core edges
-engine, scheduler, registers, SPI, BIST      the 271 um channel between the northern rows
-header                                       the east band at mid height, on end (R90,
+engine, scheduler, registers, SPI, BIST      the 302 um channel between the northern rows
+header                                       the east band at mid height, on end (R270,
                                              pins west) with a 30 um lane to the edge
-ingress port and FIFO, arrival staging       the west band, x 0 to 458
-egress assembly, egress FIFOs, egress port   the east band, x 1,242 to 1,700
+ingress port and FIFO, arrival staging       the west band, x 0 to 469
+egress assembly, egress FIFOs, egress port   the east band, x 1,253 to 1,723
 clock roots, reset synchronizers, test muxes the south strip, y 0 to 110
 ============================================ ===============================================
+
+Every capture register is placed at the free site nearest its A_DOUT pin, in the
+rows in front of the pin, before global placement. It is fixed there, and its
+read data net is kept from the resizer, because nothing may be added between a
+macro's read data and its capture register. A register must stand within 146 um
+of its pin: a routed net of twice that length on Metal3 (0.21 fF/um) plus the
+register's D pin (2.6 fF) stays within the pin's 64 fF. The header is turned
+R270 so that its pins face west. Turned R90, they would face the lane, where no
+register can stand.
 
 Data moves west to east through the payload column, and the engine sits with its
 five control memories at the north end. The longest single-cycle path runs from a

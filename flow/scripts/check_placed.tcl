@@ -1,6 +1,9 @@
 # Placed design against the floorplan and scan targets
 # usage: FLOW_CHECK_DB=placed.odb openroad -exit check_placed.tcl
-set utilization_range {45.0 62.0}
+# The starting utilization is read from 2_floorplan.odb beside the placed
+# database, or from FLOW_CHECK_FLOORPLAN.
+set utilization_target 52.0
+set utilization_tolerance 0.5
 set macro_keepout 10.0
 set mouth_blockages 6
 set chain_count 6
@@ -19,32 +22,57 @@ proc um {dbu} {
     return [ord::dbu_to_microns $dbu]
 }
 
-# utilization: cells and macros over the core
+# Returns the standard cell and macro area of a block over its core, in %.
+proc utilization {block} {
+    set used 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set type [$master getType]
+        if {$type eq "BLOCK" || $type eq "CORE" || [string match CORE_* $type]} {
+            set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+        }
+    }
+    set core [$block getCoreArea]
+    return [expr {100.0 * $used / ([um [$core dx]] * [um [$core dy]])}]
+}
+
+# utilization at the start and once placed
+# The starting figure counts the floorplan's cells after scan replacement and
+# before any buffer, since placement adds buffers and lockup latches.
 set core [$block getCoreArea]
-set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-set used 0.0
+set die [$block getDieArea]
+puts [format "die %.2f x %.2f um, %.0f um2; core %.2f x %.2f um" [um [$die dx]] [um [$die dy]] \
+    [expr {[um [$die dx]] * [um [$die dy]]}] [um [$core dx]] [um [$core dy]]]
+set floorplan_db [file join [file dirname $::env(FLOW_CHECK_DB)] 2_floorplan.odb]
+if {[info exists ::env(FLOW_CHECK_FLOORPLAN)]} {
+    set floorplan_db $::env(FLOW_CHECK_FLOORPLAN)
+}
+if {[file exists $floorplan_db]} {
+    set floorplan [odb::dbDatabase_create]
+    odb::read_db $floorplan $floorplan_db
+    set start [utilization [[$floorplan getChip] getBlock]]
+    puts [format "utilization at the start %.2f%% (%s)" $start $floorplan_db]
+    if {abs($start - $utilization_target) > $utilization_tolerance} {
+        fail [format "starting utilization %.2f%% is more than %.1f points from %.1f%%" \
+            $start $utilization_tolerance $utilization_target]
+    }
+} else {
+    fail "no floorplan database $floorplan_db for the starting utilization"
+}
+puts [format "utilization placed %.2f%%" [utilization $block]]
+
 set macros {}
 set cells {}
 foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set type [$master getType]
+    set type [[$inst getMaster] getType]
     if {$type eq "BLOCK"} {
         lappend macros $inst
-    } elseif {$type ne "CORE" && ![string match CORE_* $type]} {
-        continue
-    } else {
+    } elseif {$type eq "CORE" || [string match CORE_* $type]} {
         lappend cells $inst
     }
-    set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set buffers [llength [lsearch -all -glob [lmap inst $cells {[$inst getMaster] getName}] sg13g2_buf_*]]
 puts "cells [llength $cells], [expr {[llength $cells] - $buffers}] without buffers"
-set utilization [expr {100.0 * $used / $core_area}]
-puts [format "utilization %.1f%% of %.0f um2" $utilization $core_area]
-lassign $utilization_range low high
-if {$utilization < $low || $utilization > $high} {
-    fail "utilization [format %.1f $utilization]% is outside $low to $high%"
-}
 
 # macros: the generator's places and orientations, on the site grid
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
@@ -104,6 +132,97 @@ if {$planned != [llength $macros]} {
 }
 puts "macros [llength $macros] checked against the floorplan"
 
+# capture registers: each A_DOUT pin drives its register's D alone, from
+# close by, and the register is fixed
+# A routed net of twice the distance on Metal3 (0.21 fF/um in the flow's wire
+# model) plus the register's D pin (2.6 fF) stays within the pin's 64 fF.
+set capture_limit [expr {(64.0 - 2.6) / (2 * 0.21)}]
+set capture_distances {}
+foreach macro $macros {
+    set farthest 0.0
+    set far 0
+    set alone 0
+    set loose 0
+    set open 0
+    foreach pin [$macro getITerms] {
+        if {![string match A_DOUT* [[$pin getMTerm] getName]] || [$pin getNet] eq "NULL"} {
+            continue
+        }
+        set net [$pin getNet]
+        set loads [lsearch -all -inline -not [$net getITerms] $pin]
+        set load [lindex $loads 0]
+        if {[llength $loads] != 1 || [[$load getMTerm] getName] ne "D" ||
+            [[$load getInst] findITerm CLK] eq "NULL"} {
+            incr alone
+            continue
+        }
+        set pin_box [$pin getBBox]
+        set load_box [$load getBBox]
+        set distance [um [expr {abs([$pin_box xMin] + [$pin_box xMax] - [$load_box xMin] - [$load_box xMax]) / 2 +
+            abs([$pin_box yMin] + [$pin_box yMax] - [$load_box yMin] - [$load_box yMax]) / 2}]]
+        lappend capture_distances $distance
+        set farthest [expr {max($farthest, $distance)}]
+        if {$distance > $capture_limit} {
+            incr far
+        }
+        if {[[$load getInst] getPlacementStatus] ni {FIRM LOCKED}} {
+            incr loose
+        }
+        if {![$net isDoNotTouch]} {
+            incr open
+        }
+    }
+    set name [lindex [split [$macro getName] .] 2]
+    puts [format "capture: %s at most %.1f um from its registers" $name $farthest]
+    if {$alone} {
+        fail "$name: $alone data pins drive something other than a lone register"
+    }
+    if {$far} {
+        fail [format "%s: %d registers beyond %.0f um, the farthest %.1f um" $name $far $capture_limit $farthest]
+    }
+    if {$loose} {
+        fail "$name: $loose capture registers are not fixed"
+    }
+    if {$open} {
+        fail "$name: $open data nets are open to the resizer"
+    }
+}
+if {[llength $capture_distances]} {
+    puts [format "capture: %d registers, %.1f um mean, %.1f um farthest, limit %.0f um" \
+        [llength $capture_distances] [expr {[tcl::mathop::+ {*}$capture_distances] / [llength $capture_distances]}] \
+        [tcl::mathfunc::max {*}$capture_distances] $capture_limit]
+} else {
+    fail "no macro data pin drives a capture register"
+}
+
+# macro controls: each payload control net is shared by a pair of banks, so
+# its driver and reach are reported for repair to buffer
+foreach macro $macros {
+    set line {}
+    foreach name {A_MEN A_WEN A_REN A_ADDR[0]} {
+        set pin [$macro findITerm $name]
+        set net [$pin getNet]
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "NULL"} {
+            lappend line "$name undriven"
+            continue
+        }
+        set pin_box [$pin getBBox]
+        set driver_box [$driver getBBox]
+        set reach [$net getTermBBox]
+        lappend line [format "%s %s %.0f um away, %d loads over %.0f um" $name \
+            [[[$driver getInst] getMaster] getName] \
+            [um [expr {abs([$pin_box xMin] - [$driver_box xMin]) + abs([$pin_box yMin] - [$driver_box yMin])}]] \
+            [expr {[llength [$net getITerms]] - 1}] [um [expr {[$reach dx] + [$reach dy]}]]]
+    }
+    puts "controls: [lindex [split [$macro getName] .] 2]: [join $line {; }]"
+}
+
 # keep-outs: no row and, once legalized here, no cell on a macro or within
 # its halo, and the channel mouths still carry their partial blockages
 set halo [ord::microns_to_dbu $macro_keepout]
@@ -155,7 +274,6 @@ puts "keep-outs: $intruders cells in macro halos, $partial mouth blockages"
 
 
 # pads on their sides
-set die [$block getDieArea]
 set pad_sides {
     west {pad_in_ pad_iovdd_w pad_iovss_w}
     east {pad_eg_ pad_iovdd_e pad_iovss_e}
