@@ -89,8 +89,7 @@ export POST_CTS_TCL = $(ZAMORA_FLOW)/scripts/post_cts.tcl
 # Sign-off read route-1's long nets' setup 0.5 ns and more below the flow's,
 # so setup repair keeps a margin. A hold margin of 0.15 took 6,575 hold
 # buffers after the tree (grt-11), and the legalization that followed moved
-# cells so far that the incremental global route stalled. The macro data pins,
-# which sign-off read 0.22 ns short, get their own margin in post_cts.tcl.
+# cells so far that the incremental global route stalled.
 export HOLD_SLACK_MARGIN = 0.08
 export SETUP_SLACK_MARGIN = 0.2
 

@@ -35,7 +35,8 @@ proc prune {net} {
     }
 }
 
-# ingress port registers: flops fed straight from the ingress data pads
+# ingress port registers: flops fed from the ingress data pads through
+# buffers and inverters, the latter where a register resets to 1
 set capture {}
 foreach pad [$block getInsts] {
     if {![regexp {^pad_in_(data_\d+|soc|enb_n)$} [$pad getName]]} {
@@ -49,8 +50,11 @@ foreach pad [$block getInsts] {
                 continue
             }
             set inst [$iterm getInst]
-            if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            set master [[$inst getMaster] getName]
+            if {[string match sg13g2_buf_* $master]} {
                 lappend nets [[$inst findITerm X] getNet]
+            } elseif {[string match sg13g2_inv_* $master]} {
+                lappend nets [[$inst findITerm Y] getNet]
             } elseif {[[$iterm getMTerm] getName] eq "D" && [$inst findITerm CLK] ne "NULL"} {
                 lappend capture $inst
             }
@@ -165,14 +169,13 @@ global_connect
 # which span up to a millimetre across the egress FIFO, and those clock pins
 # see up to 0.7 ns of slew against 0.15. Registers on a long net that sit
 # away from its driver get a buffer of their own, one for each group of
-# neighbours.
+# neighbours. The long-wire buffers that the tree builder's own net repair
+# adds (wire*) drive such nets too, and their nets are not marked as clock,
+# so every buffer-driven net is looked at for clock pins.
 set far_groups 0
 foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-        continue
-    }
     set driver [driver_of $net]
-    if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} {
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
         continue
     }
     set box [$net getTermBBox]
@@ -316,11 +319,6 @@ unset_case_analysis [get_ports test_mode]
 repair_design
 set_case_analysis 0 [get_ports test_mode]
 estimate_parasitics -placement
-
-# Sign-off read route-1's macro data pins up to 0.22 ns short of hold at the
-# fast corner, beyond the general margin, so in this session their clock pins
-# carry extra hold uncertainty for the repair. The committed SDC is unchanged.
-set_clock_uncertainty -hold 0.3 [get_pins -hierarchical */u_macro/A_CLK]
 
 # repair
 repair_timing_helper
