@@ -15,9 +15,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Test mode on, so every register runs on clk_core and every asynchronous
-# reset follows rst_n. Shift is timed with scan_en high.
+# reset follows rst_n. scan_en is left free, so that both the shift cycles
+# and the capture cycle are timed. In capture every domain crossing is a
+# path on clk_core.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # The tester holds rst_n high and the functional clocks low while it shifts.
 set_case_analysis 1 [get_ports rst_n]
@@ -39,7 +40,7 @@ set_timing_derate -late -net_delay 1.05
 # strobes the outputs 10 ns before the next one. The fixed input change keeps
 # the clock tree's 4 ns of insertion from reading as a hold miss at the
 # first flops. Scan data enters on in_data[5:0] and leaves on eg_data[5:0].
-set tester_inputs [get_ports {in_data[*] in_soc in_enb_n eg_clav[*] spi_mosi spi_cs_n}]
+set tester_inputs [get_ports {in_data[*] in_soc in_enb_n eg_clav[*] spi_mosi spi_cs_n scan_en}]
 set_input_delay -clock clk_core -max 10.0 $tester_inputs
 set_input_delay -clock clk_core -min 10.0 $tester_inputs
 
