@@ -1,12 +1,12 @@
 # Clock tree touch-ups and timing repair once the tree is built
 #
-# The tree gets three changes first. The ingress port registers leave the
-# deep clk_in tree for a short branch of their own beside the west pads, no
-# clock buffer keeps more than 8 loads, and each macro's clock pins are
-# delayed to the mean arrival of its capture registers, which sit behind a
-# clock gate one level further down. Then the constraints are read again with
-# the tree marked as built, since the port budgets count from it, and setup
-# and hold are repaired at both corners.
+# The ingress port registers leave the deep clk_in tree for a short branch of
+# their own beside the west pads, no clock buffer keeps more than 8 loads, and
+# registers far from their tree driver get a buffer of their own. With the
+# constraints read again on the built tree, each macro is delayed to its
+# capture registers. Setup and hold are then repaired at both corners, first
+# in the functional mode and then in the shift mode, whose test clock inputs
+# are balanced against clk_core first.
 set block [ord::get_db_block]
 set db [ord::get_db]
 source $::env(ZAMORA_RC)
@@ -231,6 +231,30 @@ foreach net [$block getNets] {
 global_connect
 puts "Clock: $far_groups buffers for registers far from their tree driver"
 
+# clock mux test inputs
+# The tree builder hung each clock mux's test input on a late leaf of
+# clk_core's gate tree, so in shift mode the other domains' registers were
+# clocked 2.9 ns after clk_core's own. The test inputs take clk_core where
+# its tree branches instead, and the shift section below delays them to
+# clk_core's mean arrival. The functional mode disables this arc.
+set core_root [[[$block findInst pad_clk_core] findITerm p2c] getNet]
+while {[llength [set loads [lsearch -all -inline -not [$core_root getITerms] [driver_of $core_root]]]] == 1 &&
+       [regexp {^sg13g2_buf_} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    set core_root [[[[lindex $loads 0] getInst] findITerm X] getNet]
+}
+set muxes {}
+foreach inst [$block getInsts] {
+    if {[string match *u_clock_reset.*_mux.u_mux [$inst getName]]} {
+        lappend muxes $inst
+        set test_input [$inst findITerm A1]
+        set old_net [$test_input getNet]
+        $test_input disconnect
+        $test_input connect $core_root
+        prune $old_net
+    }
+}
+puts "Clock muxes: [llength $muxes] test inputs on [$core_root getName]"
+
 # constraints as sign-off reads them, with one addition for the flow alone
 set ::clock_tree_built 1
 read_sdc $::env(ZAMORA_SDC)
@@ -240,6 +264,46 @@ read_sdc $::env(ZAMORA_SDC)
 # 3 ns short where one corner at a time shows 2.4 ns to spare. Repair would
 # chase that, so these outputs are judged by corner_timing.tcl instead.
 set_false_path -to [get_ports {eg_data[*] eg_soc eg_enb_n[*]}]
+
+# tree walks
+proc tree_cell {inst} {
+    regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]
+}
+
+proc clock_gate {inst} {
+    string match *lgcp* [[$inst getMaster] getName]
+}
+
+# From a clock pin up through the tree's buffers to the first other driver,
+# a clock gate, a clock mux or a pad. Returns that cell and the buffers
+# passed, lowest first.
+proc climb {iterm} {
+    set buffers {}
+    while {[set net [$iterm getNet]] ne "NULL" && [set driver [driver_of $net]] ne "NULL"} {
+        set inst [$driver getInst]
+        if {![tree_cell $inst]} {
+            return [list $inst $buffers]
+        }
+        lappend buffers $inst
+        set iterm [$inst findITerm A]
+    }
+    return [list NULL $buffers]
+}
+
+# Test inputs are balanced at the fast corner, where hold is tightest.
+proc arrival {inst pin} {
+    get_property [get_pins "[$inst getName]/$pin"] arrival_min_rise
+}
+
+proc mean {values} {
+    expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+proc delay_pins {pins count name} {
+    for {set i 0} {$i < $count} {incr i} {
+        insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $pins -buffer_name $name
+    }
+}
 
 # macro clocks
 estimate_parasitics -placement
@@ -321,6 +385,92 @@ set_case_analysis 0 [get_ports test_mode]
 estimate_parasitics -placement
 
 # repair
+repair_timing_helper
+report_worst_slack -min
+
+# scan shift and capture
+# Sign-off times the shift mode by itself, where clk_core reaches every
+# register, so each mux's test input is delayed to clk_core's mean arrival
+# there and hold is repaired with those constraints. The timer's constraints
+# are cleared between the modes, which takes the flow's don't-use list too.
+sta::clear_sta
+set_dont_use $::env(DONT_USE_CELLS)
+read_sdc [file join [file dirname $::env(ZAMORA_SDC)] shift.sdc]
+source $::env(ZAMORA_RC)
+estimate_parasitics -placement
+
+proc domain_arrivals {block} {
+    set domains {}
+    foreach inst [$block getInsts] {
+        set pin [$inst findITerm CLK]
+        if {$pin eq "NULL" || [$pin getNet] eq "NULL" || [clock_gate $inst]} {
+            continue
+        }
+        set top [lindex [climb $pin] 0]
+        if {$top ne "NULL" && [clock_gate $top]} {
+            set top [lindex [climb [$top findITerm CLK]] 0]
+        }
+        dict lappend domains $top [arrival $inst CLK]
+    }
+    return $domains
+}
+
+# Two rounds: the first places one delay cell on the earliest domain to read
+# its step and then counts conservatively, the second takes up the rest.
+set before [domain_arrivals $block]
+set step 0.0
+for {set round 0} {$round < 2} {incr round} {
+    set domains [domain_arrivals $block]
+    set target [tcl::mathfunc::max {*}[lmap {top arrivals} $domains {mean $arrivals}]]
+    set order [lsort -real -decreasing -index 0 [lmap {top arrivals} $domains {
+        list [expr {$target - [mean $arrivals]}] $top
+    }]]
+    foreach item $order {
+        lassign $item deficit top
+        if {$top eq "NULL" || $deficit <= 0.0} {
+            continue
+        }
+        if {$top in $muxes} {
+            set pins [get_pins "[$top getName]/A1"]
+            set name clk_test_delay
+        } else {
+            set pins [lmap iterm [$core_root getITerms] {
+                if {[$iterm isOutputSignal] || [$iterm getInst] in $muxes} {
+                    continue
+                }
+                get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            }]
+            set name clk_core_delay
+        }
+        if {$step == 0.0} {
+            set pin [lindex $pins 0]
+            set start [get_property $pin arrival_min_rise]
+            delay_pins $pins 1 $name
+            set step [expr {[get_property $pin arrival_min_rise] - $start}]
+            set deficit [expr {$deficit - $step}]
+        }
+        set count [expr {$round ? round($deficit / $step) : int($deficit / $step)}]
+        if {$count > 0} {
+            delay_pins $pins $count $name
+        }
+    }
+    estimate_parasitics -placement
+}
+dict for {top arrivals} [domain_arrivals $block] {
+    puts [format "Shift mode: %d registers behind %s, mean %.2f ns at the fast corner, before %.2f ns" \
+        [llength $arrivals] [expr {$top eq "NULL" ? "none" : [$top getName]}] [mean $arrivals] \
+        [mean [dict get $before $top]]]
+}
+repair_timing_helper
+report_worst_slack -min
+
+# back to the functional mode
+sta::clear_sta
+set_dont_use $::env(DONT_USE_CELLS)
+read_sdc $::env(ZAMORA_SDC)
+source $::env(ZAMORA_RC)
+set_false_path -to [get_ports {eg_data[*] eg_soc eg_enb_n[*]}]
+estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose
