@@ -386,6 +386,7 @@ estimate_parasitics -placement
 
 # repair
 repair_timing_helper
+detailed_placement
 report_worst_slack -min
 
 # scan shift and capture
