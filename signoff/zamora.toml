@@ -41,12 +41,6 @@ name = "fast_1p32V_m40C"
 role = "fast"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
-# coverage
-[[coverage.exclude]]
-module = "engine_gcra"
-text = ["wrap <= offset_4[15] ? 7'd127 : offset_4[14:8];"]
-reason = "the descriptor checks keep every accepted contract within 28,672 slots, so an offset of 32,768 slots or more needs a tolerance change on a VC that holds cells, which no run makes"
-
 # ports that the specification leaves to the design: board drivers, the
 # loads of the 4 mA outputs, in_clav's window and the scan-shift budgets
 [[timing.port]]
