@@ -6,10 +6,11 @@ does not judge it. Each wire segment is matched to the supply wire of the
 routed DEF that covers it, whose width gives the limit (DCCURRENTDENSITY
 AVERAGE, mA per um of width); each via segment is held to one cut's limit,
 which is the worst case for a via array. A segment that no supply wire covers
-(the macros' own pins) is held to the layer's minimum width. Segments in the
-pad ring, outside the core area of the DEF, run in the kit's pad cells and
-are counted but not judged.
-usage: check_current_density.py SIGNOFF_OUT DESIGN.def TECH.lef
+runs in a macro's own supply pin: with the macros' LEFs given, the pin's
+width sets the limit, and without them the layer's minimum width does.
+Segments in the pad ring, outside the core area of the DEF, run in the kit's
+pad cells and are counted but not judged.
+usage: check_current_density.py SIGNOFF_OUT DESIGN.def TECH.lef [MACRO.lef ...]
 """
 import collections
 import csv
@@ -38,7 +39,38 @@ def lef_limits(path):
     return limits, widths
 
 
-def def_wires(path):
+def macro_pins(paths):
+    macros = {}
+    for path in paths:
+        name = pin = layer = None
+        for line in open(path):
+            words = line.replace(";", " ").split()
+            if words[:1] == ["MACRO"]:
+                name = words[1]
+                macros[name] = {"size": None, "rects": []}
+            elif name and words[:1] == ["SIZE"]:
+                macros[name]["size"] = (float(words[1]), float(words[3]))
+            elif name and words[:1] in (["PIN"], ["OBS"]):
+                pin = None
+            elif name and words[:2] in (["USE", "POWER"], ["USE", "GROUND"]):
+                pin = True
+            elif pin and words[:1] == ["LAYER"]:
+                layer = words[1]
+            elif pin and words[:1] == ["RECT"]:
+                macros[name]["rects"].append((layer, *map(float, words[1:5])))
+    return macros
+
+
+def place(point, size, orient):
+    x, y = point
+    w, h = size
+    return {
+        "N": (x, y), "S": (w - x, h - y), "E": (y, w - x), "W": (h - y, x),
+        "FN": (w - x, y), "FS": (x, h - y), "FE": (y, x), "FW": (h - y, w - x),
+    }[orient]
+
+
+def def_wires(path, macros):
     units = 1000.0
     core = None
     wires = collections.defaultdict(list)
@@ -52,6 +84,15 @@ def def_wires(path):
             x, y = float(words[3]) / units, float(words[4]) / units
             right = x + int(words[7]) * float(words[11]) / units
             core = [x, y, right, y] if core is None else [min(core[0], x), min(core[1], y), max(core[2], right), max(core[3], y)]
+        words = line.split()
+        if words[:1] == ["-"] and len(words) > 9 and words[2] in macros and words[4] in ("FIXED", "PLACED"):
+            macro = macros[words[2]]
+            origin = (float(words[6]) / units, float(words[7]) / units)
+            for layer, x0, y0, x1, y1 in macro["rects"]:
+                corners = [place(p, macro["size"], words[9]) for p in ((x0, y0), (x1, y1))]
+                box = (origin[0] + min(c[0] for c in corners), origin[1] + min(c[1] for c in corners),
+                       origin[0] + max(c[0] for c in corners), origin[1] + max(c[1] for c in corners))
+                add_wire(wires, grid, layer, (*box, min(box[2] - box[0], box[3] - box[1])))
         if line.startswith("SPECIALNETS"):
             section = True
             continue
@@ -68,13 +109,16 @@ def def_wires(path):
             x1 = x0 if match.group(5) == "*" else float(match.group(5)) / units
             y1 = y0 if match.group(6) == "*" else float(match.group(6)) / units
             half = width / 2
-            box = (min(x0, x1) - half, min(y0, y1) - half, max(x0, x1) + half, max(y0, y1) + half, width)
-            index = len(wires[layer])
-            wires[layer].append(box)
-            for bx in range(int(box[0] // BUCKET), int(box[2] // BUCKET) + 1):
-                for by in range(int(box[1] // BUCKET), int(box[3] // BUCKET) + 1):
-                    grid[(layer, bx, by)].append(index)
+            add_wire(wires, grid, layer, (min(x0, x1) - half, min(y0, y1) - half, max(x0, x1) + half, max(y0, y1) + half, width))
     return wires, grid, core
+
+
+def add_wire(wires, grid, layer, box):
+    index = len(wires[layer])
+    wires[layer].append(box)
+    for bx in range(int(box[0] // BUCKET), int(box[2] // BUCKET) + 1):
+        for by in range(int(box[1] // BUCKET), int(box[3] // BUCKET) + 1):
+            grid[(layer, bx, by)].append(index)
 
 
 def covering_width(wires, grid, layer, x, y):
@@ -86,9 +130,9 @@ def covering_width(wires, grid, layer, x, y):
     return best
 
 
-def main(out, design, tech):
+def main(out, design, tech, *macro_lefs):
     limits, min_widths = lef_limits(tech)
-    wires, grid, core = def_wires(design)
+    wires, grid, core = def_wires(design, macro_pins(macro_lefs))
     if core is None:
         print("CURRENT FAIL no core rows in the DEF")
         return 1
@@ -154,7 +198,7 @@ def main(out, design, tech):
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 4:
+    if len(sys.argv) < 4:
         print(__doc__)
         sys.exit(2)
     sys.exit(main(*sys.argv[1:]))
