@@ -125,13 +125,16 @@ flow-picture: $(PICTURE_STAGE)
 	klayout -zz -r $(FLOW_SCRIPTS)/picture.py -rd boxes=$(FLOW_BUILD)/pictures/$(PICTURE_STAGE).txt \
 	    -rd image=$(FLOW_BUILD)/pictures/$(PICTURE_STAGE).png
 
-# static drop estimate on the built tree, set powers at the typical corner
+# static drop estimate on the built tree with all macros in BIST, set
+# powers at the typical corner
 FLOW_TYP_LIBS = $(shell $(ORFS) print-TYP_LIB_FILES | sed -n 's/^TYP_LIB_FILES: //p')
 .PHONY: flow-ir
 flow-ir: cts
 	mkdir -p $(FLOW_BUILD)/ir
-	FLOW_CHECK_DB=$(cts_RESULT) FLOW_LIBS="$(FLOW_TYP_LIBS)" FLOW_IR_DIR=$(FLOW_BUILD)/ir \
-	    $(OPENROAD_FLOW) $(FLOW_SCRIPTS)/ir_estimate.tcl | tee $(FLOW_BUILD)/ir/report.txt
+	FLOW_CHECK_DB=$(cts_RESULT) FLOW_LIBS="$(FLOW_TYP_LIBS)" IR_POWER_OUT=$(FLOW_BUILD)/ir/power.tsv \
+	    $(OPENROAD_FLOW) $(FLOW_SCRIPTS)/bist_power.tcl | tee $(FLOW_BUILD)/ir/report.txt
+	FLOW_CHECK_DB=$(cts_RESULT) FLOW_IR_DIR=$(FLOW_BUILD)/ir IR_POWER=$(FLOW_BUILD)/ir/power.tsv \
+	    $(OPENROAD_FLOW) $(FLOW_SCRIPTS)/ir_estimate.tcl | tee -a $(FLOW_BUILD)/ir/report.txt
 
 # single-corner timing of a stage's database, as sign-off reads it
 # (make flow-timing TIMING_STAGE=cts or grt)

@@ -1,68 +1,90 @@
-# Static drop estimate of the core grid
-# Powers are set, not simulated: all twelve macros in BIST at 80 pJ a cycle
-# for a 512x64 macro at 118 MHz (in proportion for the narrower ones), and
-# 30 mW of logic spread by cell area. Current enters where the core ring
-# meets each supply pad, since the grid has no other feed. The pads and the
-# pad ring's own buses are left out.
-# usage: FLOW_CHECK_DB=... FLOW_LIBS="..." FLOW_IR_DIR=... openroad -exit ir_estimate.tcl
-define_corners typ
-foreach lib $::env(FLOW_LIBS) {
-    read_liberty -corner typ $lib
-}
+# Static drop and segment currents of the core grid for a table of instance powers
+# The table (IR_POWER) has sign-off's columns, as its power table or as
+# bist_power.tcl writes it. Pads are left out, and each rail is fed at its
+# supply pads' bond pads. No Liberty is read here: with the cells' Liberty
+# loaded, the solver drew about five times the current of the powers set.
+set out $::env(FLOW_IR_DIR)
+file mkdir $out/ir
 read_db $::env(FLOW_CHECK_DB)
 set block [ord::get_db_block]
-set corner [sta::cmd_scene]
-set logic_power 0.030
-set macro_power 9.4e-3
+set tech [ord::get_db_tech]
+set scene [sta::cmd_scene]
 
-# instance powers
-set cell_area 0.0
-set cells {}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master getType] eq "CORE"} {
-        set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
-        set cell_area [expr {$cell_area + $area}]
-        lappend cells [list $inst $area]
+set power [dict create]
+set table [open $::env(IR_POWER)]
+gets $table
+while {[gets $table line] >= 0} {
+    set fields [split $line \t]
+    dict set power [lindex $fields 0] [lindex $fields 5]
+}
+close $table
+
+# The solver turns each power into a current at the net's voltage as it
+# stands when the power is set, so the voltages come first.
+foreach net [$block getNets] {
+    switch [$net getSigType] {
+        POWER { set_pdnsim_net_voltage -net [$net getName] -voltage 1.2 }
+        GROUND { set_pdnsim_net_voltage -net [$net getName] -voltage 0.0 }
     }
 }
-foreach entry $cells {
-    lassign $entry inst area
-    psm::set_inst_power $inst $corner [expr {$logic_power * $area / $cell_area}]
-}
-set macros_total 0.0
+
+# Every instance gets a power, so the solver takes no figure of its own.
+set total 0.0
 foreach inst [$block getInsts] {
-    if {[regexp {RM_IHPSG13_1P_512x(\d+)_} [[$inst getMaster] getName] -> width]} {
-        set power [expr {$macro_power * (0.25 + 0.75 * $width / 64.0)}]
-        psm::set_inst_power $inst $corner $power
-        set macros_total [expr {$macros_total + $power}]
+    set name [string map {\\ {}} [$inst getName]]
+    set watts 0.0
+    if {![[$inst getMaster] isPad] && [dict exists $power $name]} {
+        set watts [dict get $power $name]
+    }
+    psm::set_inst_power $inst $scene $watts
+    set total [expr {$total + $watts}]
+}
+puts [format "core power %.1f mW from %s" [expr {$total * 1e3}] $::env(IR_POWER)]
+
+# The database carries the flow's scaled layer values, so the sheet and cut
+# resistances are taken again from the technology LEF.
+set lef [open $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef]
+set layer ""
+while {[gets $lef line] >= 0} {
+    if {[regexp {^LAYER\s+(\S+)} $line -> name]} {
+        set layer [$tech findLayer $name]
+    } elseif {[regexp {^[A-Z]} $line]} {
+        set layer ""
+    } elseif {$layer ni {"" NULL} && [regexp {^\s*RESISTANCE\s+(?:RPERSQ\s+)?([0-9.]+)\s*;} $line -> ohms]} {
+        $layer setResistance $ohms
     }
 }
-puts [format "Macros %.1f mW, logic %.1f mW" [expr {$macros_total * 1e3}] [expr {$logic_power * 1e3}]]
+close $lef
 
-# sources on the ring in front of each supply pad, then the analysis
-foreach {net pattern volts} {VDD pad_vdd_* 1.2 VSS pad_vss_* 0.0} {
-    set ring_y {}
-    foreach swire [[$block findNet $net] getSWires] {
-        foreach wire [$swire getWires] {
-            if {![$wire isVia] && [[$wire getTechLayer] getName] eq "TopMetal2" && [$wire getDX] > 1000000} {
-                lappend ring_y [expr {([$wire yMin] + [$wire yMax]) / 2}]
+# The solver feeds a net at all of its block pins, and those include the
+# core ring's. Each pin becomes a plain wire, and one new pin covers the
+# net's bond pads, so current enters only where the package delivers it.
+set top_layer [$tech findLayer TopMetal2]
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set wire [odb::dbSWire_create $net ROUTED]
+    foreach term [$net getBTerms] {
+        foreach pin [$term getBPins] {
+            foreach box [$pin getBoxes] {
+                odb::dbSBox_create $wire [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] STRIPE
+            }
+            odb::dbBPin_destroy $pin
+        }
+    }
+    set pin [odb::dbBPin_create [lindex [$net getBTerms] 0]]
+    foreach inst [$block getInsts] {
+        if {![string match bondpad* [[$inst getMaster] getName]]} {
+            continue
+        }
+        foreach term [$inst getITerms] {
+            if {[$term getNet] ne "NULL" && [[$term getNet] getName] eq $net_name} {
+                set box [$inst getBBox]
+                odb::dbBox_create $pin $top_layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
             }
         }
     }
-    set ring_y [lsort -integer $ring_y]
-    set sources $::env(FLOW_IR_DIR)/sources_$net.loc
-    set file [open $sources w]
-    foreach inst [$block getInsts] {
-        if {![string match $pattern [$inst getName]]} {
-            continue
-        }
-        set box [$inst getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
-        set y [expr {([$box yMin] > [[$block getDieArea] yCenter] ? [lindex $ring_y end] : [lindex $ring_y 0]) / 1000.0}]
-        puts $file "$x, $y, 10, $volts"
-    }
-    close $file
-    set_pdnsim_net_voltage -net $net -voltage $volts
-    analyze_power_grid -net $net -vsrc $sources -voltage_file $::env(FLOW_IR_DIR)/voltage_$net.csv
+    $pin setPlacementStatus FIRM
+
+    analyze_power_grid -net $net_name -voltage_file $out/ir/$net_name.voltage.csv \
+        -enable_em -em_outfile $out/ir/$net_name.current.csv
 }
