@@ -12,7 +12,7 @@ KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdc
               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x16_c2_bm_bist.v
 
-.PHONY: all help bench unit xcheck signoff signoff-only own-checks ci
+.PHONY: all help bench unit xcheck signoff signoff-only own-checks ci reports
 
 all: gds views
 
@@ -22,6 +22,7 @@ help:
 	@echo "make unit          unit testbenches"
 	@echo "make xcheck        four-state reset check in Icarus"
 	@echo "make signoff       everything from a clean checkout, then signoff and own checks"
+	@echo "make reports       timing and IR reports of the final database, after make signoff"
 	@echo "make ci            what CI runs"
 
 include flow/flow.mk
@@ -58,3 +59,52 @@ signoff-only:
 
 ci:
 	bash .ci/run
+
+# hand-off reports of the final database, read with sign-off's parasitics and
+# power table, so they follow a make signoff (or point REPORTS_SIGNOFF at one)
+REPORTS := $(BUILD)/reports
+REPORTS_DB ?= $(FINAL)/6_final.odb
+REPORTS_DEF ?= $(FINAL)/6_final.def
+REPORTS_SIGNOFF ?= $(BUILD)/signoff/zamora
+REPORTS_MODES := func shift bist
+REPORTS_SPEF_slow := slow_1p08V_125C
+REPORTS_SPEF_fast := fast_1p32V_m40C
+REPORTS_SPEF_typ := typ_1p20V_25C
+TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+MACRO_LEFS := $(foreach width,64 32 16,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x$(width)_c2_bm_bist.lef)
+
+reports: $(REPORTS_DB) $(REPORTS_DEF) $(REPORTS_SIGNOFF)/power/instances.tsv \
+        $(foreach corner,slow fast typ,$(REPORTS_SIGNOFF)/parasitics/$(REPORTS_SPEF_$(corner)).spef)
+	rm -rf $(REPORTS)
+	mkdir -p $(REPORTS)/timing $(REPORTS)/ir
+	for corner in slow fast; do \
+	    libs="$(FLOW_SLOW_LIBS)"; [ $$corner = fast ] && libs="$(FLOW_FAST_LIBS)"; \
+	    spef=$(REPORTS_SIGNOFF)/parasitics/$(REPORTS_SPEF_slow).spef; \
+	    [ $$corner = fast ] && spef=$(REPORTS_SIGNOFF)/parasitics/$(REPORTS_SPEF_fast).spef; \
+	    for mode in $(REPORTS_MODES); do \
+	        REPORTS_DB=$(REPORTS_DB) REPORTS_LIBS="$$libs" REPORTS_SPEF=$$spef REPORTS_SDC=flow/constraints/$$mode.sdc \
+	        REPORTS_MODE=$$mode REPORTS_CORNER=$$corner REPORTS_OUT=$(REPORTS)/timing/$${mode}_$$corner \
+	            $(OPENROAD_FLOW) flow/scripts/reports.tcl > $(REPORTS)/timing/$${mode}_$$corner.log || exit 1; \
+	    done; \
+	done
+	cat $(REPORTS)/timing/*.summary > $(REPORTS)/timing/summary.txt
+	@# functional workload: sign-off's own drop, and the same power table through
+	@# our estimate, which should give the same figures
+	grep -E "^(Net|Total power|Worstcase IR drop|Percentage drop)" $(REPORTS_SIGNOFF)/ir/VDD.log \
+	    $(REPORTS_SIGNOFF)/ir/VSS.log > $(REPORTS)/ir/func_signoff.txt
+	python3 tests/check_current_density.py $(REPORTS_SIGNOFF) $(REPORTS_DEF) $(TECH_LEF) $(MACRO_LEFS) \
+	    > $(REPORTS)/ir/func_current.txt
+	FLOW_CHECK_DB=$(REPORTS_DB) FLOW_IR_DIR=$(REPORTS)/ir/func IR_POWER=$(REPORTS_SIGNOFF)/power/instances.tsv \
+	    $(OPENROAD_FLOW) flow/scripts/ir_estimate.tcl > $(REPORTS)/ir/func.log
+	@# all twelve macros in BIST, an estimate
+	FLOW_CHECK_DB=$(REPORTS_DB) FLOW_LIBS="$(FLOW_TYP_LIBS)" IR_POWER=$(REPORTS_SIGNOFF)/power/instances.tsv \
+	    IR_SPEF=$(REPORTS_SIGNOFF)/parasitics/$(REPORTS_SPEF_typ).spef IR_POWER_OUT=$(REPORTS)/ir/bist_power.tsv \
+	    $(OPENROAD_FLOW) flow/scripts/bist_power.tcl > $(REPORTS)/ir/bist_power.log
+	FLOW_CHECK_DB=$(REPORTS_DB) FLOW_IR_DIR=$(REPORTS)/ir/bist IR_POWER=$(REPORTS)/ir/bist_power.tsv \
+	    $(OPENROAD_FLOW) flow/scripts/ir_estimate.tcl > $(REPORTS)/ir/bist.log
+	python3 tests/check_current_density.py $(REPORTS)/ir/bist $(REPORTS_DEF) $(TECH_LEF) $(MACRO_LEFS) \
+	    > $(REPORTS)/ir/bist_current.txt
+	grep -h "^functional" $(REPORTS)/ir/bist_power.log > $(REPORTS)/ir/summary.txt
+	awk '/^core power/ {print} /^Net  *: / {net = $$3} /^Percentage drop/ {print "  " net, drop, "V,", $$4 "%"} \
+	    /^Worstcase IR drop/ {drop = $$4}' $(REPORTS)/ir/func.log $(REPORTS)/ir/bist.log >> $(REPORTS)/ir/summary.txt
+	tail -n 1 $(REPORTS)/ir/func_current.txt $(REPORTS)/ir/bist_current.txt >> $(REPORTS)/ir/summary.txt
