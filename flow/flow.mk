@@ -93,7 +93,7 @@ $(eval $(call FLOW_STAGE,final,$(if $(filter eco,$(FINAL_VARIANT)),eco,route)))
 .PHONY: gds
 gds: final
 
-# hand-off views of the signed-off database, each corner in its own session
+# hand-off views of the signed-off database, each corner and each mode in its own session
 VIEW_CORNERS := slow typ fast
 .PHONY: views
 views: final
@@ -102,6 +102,10 @@ views: final
 	for corner in $(VIEW_CORNERS); do \
 	    FLOW_FINAL=$(FLOW_FINAL) FLOW_VIEWS=$(FLOW_VIEWS) VIEW_CORNER=$$corner \
 	        $(OPENROAD_FLOW) $(FLOW_SCRIPTS)/liberty.tcl || exit 1; \
+	done
+	for mode in $(FLOW_MODES); do \
+	    FLOW_FINAL=$(FLOW_FINAL) FLOW_VIEWS=$(FLOW_VIEWS) VIEW_MODE=$$mode \
+	        $(OPENROAD_FLOW) $(FLOW_SCRIPTS)/views_sdc.tcl || exit 1; \
 	done
 
 # CI: the whole design through global placement, then its checks

@@ -1,4 +1,4 @@
-# Hand-off views of the finished chip: abstract, netlist, parasitics, SDC
+# Hand-off views of the finished chip: abstract, netlist, parasitics
 set final $::env(FLOW_FINAL)
 set views $::env(FLOW_VIEWS)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -17,5 +17,4 @@ write_verilog -remove_cells {sg13g2_fill_* sg13g2_decap_* bondpad_* sg13g2_Fille
     $views/zamora_chip.v
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $views/zamora_chip.spef
-write_sdc -no_timestamp $views/zamora_chip.sdc
 file copy -force $final/6_final.gds $views/zamora_chip.gds
