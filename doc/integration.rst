@@ -3,55 +3,101 @@ Integration notes
 
 Zamora-TM drops into the socket of the part that it replaces. The pinout, the
 supply pins and the board's clocks are unchanged, so these notes cover what the
-line card's software and the test floor need to know.
+line card's hardware and software need to know. The pads and their places are
+listed in the Zamora-TM pinout, and the tester's procedures in the Zamora-TM
+production test notes.
 
-Hand-off views
---------------
+Clocks and supplies
+-------------------
 
-``make gds views`` builds every view from the checkout. They land under
-``build/handoff/``.
+The core supply is 1.2 V on the eight VDD and VSS pads of the north and south
+sides, and the I/O supply is 3.3 V on the twelve IOVDD and IOVSS pads. All four
+clocks are independent of each other.
 
-=============== ==================================================================
-View            Content
-=============== ==================================================================
-GDS             the chip with seal ring and metal fill
-LEF             the chip's abstract, pads and outline
-Liberty         one file per corner (slow, typical, fast), written one corner a
-                session
-netlist         the final Verilog netlist with scan and the clock tree
-SPEF            extracted parasitics, one file per corner
-SDC             the three mode files (func, shift, bist)
-=============== ==================================================================
+=========== =========== ======== ======================================================
+Pin         Clock       Rate     Source
+=========== =========== ======== ======================================================
+clk_core    clk_core    118 MHz  its own oscillator (20 MHz in scan shift)
+in_clk      clk_in      100 MHz  forwarded by the SAR with the ingress data
+eg_osc      clk_eg      100 MHz  the egress oscillator
+spi_sclk    clk_spi     25 MHz   the host, at most 25 MHz and only during a transfer
+eg_clk      clk_eg_fwd  100 MHz  output, clk_eg inverted and delayed, to the framers
+=========== =========== ======== ======================================================
 
-Board clocks and supplies
--------------------------
+Timing sets aside 3% of each period for clock jitter on setup (0.255 ns on
+clk_core, 0.3 ns on in_clk and eg_osc, 1.2 ns on spi_sclk) and 50 ps on hold,
+so a board clock must stay within that.
 
-The core supply is 1.2 V on the eight VDD/VSS pads of the north and south sides,
-and the I/O supply is 3.3 V on the twelve IOVDD/IOVSS pads. clk_core is 118 MHz
-from its own oscillator, eg_osc is the 100 MHz egress oscillator, and in_clk is
-the SAR's forwarded 100 MHz clock. All three are independent. eg_clk drives the
-framers' transmit clock with the data, and the board's 8 pF per pin is the load
-that timing closes with.
+Board timing
+------------
 
-in_clav, irq_n and spi_miso are closed into 7 pF. in_clav leaves a register on
-the in_clk tree, and its pad alone takes 3.9 ns into that load at the slow
-corner, so in_clav is valid at most 9.0 ns and at least 1.0 ns after a rising
-in_clk edge at the pins. The SAR then has 1.0 ns for the trace and its own setup
-before it samples in_clav on the next edge.
+Every budget is taken at the pins, against the rising edge of the clock named.
+Outputs are timed into the loads in the last column.
+
+===================================== ========== =============================================== ======
+Pins                                  Clock      Budget                                          Load
+===================================== ========== =============================================== ======
+in_data[15:0], in_soc, in_enb_n       in_clk     change 0.5 to 5.0 ns after the edge, sampled
+                                                 on the next one
+in_clav                               in_clk     valid 1.0 to 9.0 ns after the edge              7 pF
+eg_data[15:0], eg_soc, eg_enb_n[1:0]  eg_clk     4.0 ns setup and 1.0 ns hold at the framer      8 pF
+eg_clk                                           the framers' sampling clock                     8 pF
+spi_mosi, spi_cs_n                    spi_sclk   change 0 to 15 ns after the edge
+spi_miso                              spi_sclk   valid 15 ns before the next edge                7 pF
+irq_n                                            asynchronous, one core cycle after IRQ_STATUS   7 pF
+rst_n, eg_clav[1:0]                              asynchronous
+===================================== ========== =============================================== ======
+
+in_clav leaves a register on the in_clk tree, and its pad alone takes 3.9 ns
+into 7 pF at the slow corner. The SAR therefore keeps 1.0 ns for the trace and
+its own setup before it samples in_clav on the next edge. Data on the egress
+bus leaves on the rising edge of clk_eg, and eg_clk is that clock inverted
+with a delay chain, so the framers sample near the middle of the data eye.
+
+In run route-3 the egress outputs met the framers' setup with at least 1.91 ns
+to spare at the slow corner and 1.30 ns at the fast corner, and their hold with
+0.42 ns and 2.15 ns. in_clav met its window with 1.00 ns at the slow corner.
+The timing reports of ``make reports`` give every port's path.
+
+eg_clav[k] goes through a two-flop synchronizer on clk_eg. A framer that cannot
+take another cell after the one in transfer must lower eg_clav[k] at least 4
+eg_clk cycles before that cell's last word. spi_cs_n must stay high for at
+least 80 ns between transfers.
+
+Reset
+-----
+
+rst_n is asynchronous. It resets every domain at once, and each domain leaves
+reset on its own clock within three of its cycles after rst_n rises, so each
+clock must run for its domain to come out of reset. The SPI logic is held in
+reset while rst_n is low or spi_cs_n is high, which lets the host start a
+transfer at any time after rst_n rises.
+
+While the chip is in reset, in_clav is low, both eg_enb_n are high with
+eg_data and eg_soc at 0, irq_n is high and spi_miso is low. After rst_n the
+engine initializes its memories in 512 core cycles and sets
+STATUS.ENGINE_READY 513 cycles after the release. in_clav stays low until
+CONTROL.TRAFFIC_ENABLE is set.
+
+The three soft resets in CONTROL (INGRESS_RESET, EGRESS_RESET, ENGINE_RESET)
+restart one domain each for as long as the bit is 1. ENGINE_RESET loses every
+queued cell and keeps the descriptors and headers. The interface specification
+(section Resets and initialization) gives what each one does to a cell in
+transfer.
 
 Bring-up
 --------
 
-After rst_n rises, the chip initializes its memories in 512 core cycles and then
-sets STATUS.ENGINE_READY. A typical start is:
+A typical start is:
 
-1. Read ID and expect 0x5A4D0100.
-2. Poll STATUS until ENGINE_READY is 1.
-3. Write INGRESS_BASE with the VPI and the upper VCI bits that the SAR uses.
-4. Write each VC's header (0x2000 + n), then its descriptor, low word
+1. Hold rst_n low with clk_core, in_clk and eg_osc running, then release it.
+2. Read ID and expect 0x5A4D0100.
+3. Poll STATUS until ENGINE_READY is 1.
+4. Write INGRESS_BASE with the VPI and the upper VCI bits that the SAR uses.
+5. Write each VC's header (0x2000 + n), then its descriptor, low word
    (0x1000 + 2n) before high word (0x1001 + 2n).
-5. Set IRQ_ENABLE for the events that the software handles.
-6. Set CONTROL.TRAFFIC_ENABLE.
+6. Set IRQ_ENABLE for the events that the software handles.
+7. Set CONTROL.TRAFFIC_ENABLE.
 
 As an example, a CBR VC 37 on port 1 at 10 Mb/s needs an increment of
 599.04 / 10 = 59.9 slots, which is 958 units (e = 0, m = 958, word 0x03BE). With a
@@ -61,27 +107,35 @@ Use a VBR entry for a contract with a sustained rate and a burst tolerance, and 
 UBR entry for best-effort traffic. A descriptor that changes the class or the port
 of a VC must wait until the VC holds no cells, which COUNT in its VC state shows.
 
-Memory BIST on the tester
--------------------------
+Memory BIST can be run from the line card's software as on the tester, with
+traffic stopped. It clears every table, so the software must configure them
+again afterwards.
 
-BIST is started over SPI, so the tester needs only the SPI pins, clk_core and
-rst_n:
+Hand-off views
+--------------
 
-1. Pulse rst_n low, run clk_core at 118 MHz, and wait for ENGINE_READY.
-2. Write CONTROL = 0x8 (ENGINE_RESET, traffic off).
-3. Write BIST_CONTROL = 0x1.
-4. Poll STATUS until BIST_DONE is 1. BIST_PASS is then 1 for a good part, and
-   BIST_FAIL names any failing macro.
-5. Write CONTROL = 0x0. The tables are cleared, so software must configure them
-   again.
+``make gds views`` builds every view from the checkout, and ``make views``
+writes them from the same finished database (``6_final.odb`` of the final
+variant) that ``make signoff`` judges. They land in ``build/flow/views/``.
 
-Scan on the tester
-------------------
+====================== =================================================================
+File                   Content
+====================== =================================================================
+zamora_chip.gds        the chip with seal ring and metal fill
+zamora_chip.lef        the chip's abstract, pads and outline
+zamora_chip_slow.lib   timing model at 1.08 V and 125 C, each corner written in a session
+zamora_chip_typ.lib    of its own
+zamora_chip_fast.lib
+zamora_chip.v          the final netlist with scan and the clock tree
+zamora_chip.spef       extracted parasitics, nominal
+zamora_chip_func.sdc   constraints of the functional, scan shift and BIST modes
+zamora_chip_shift.sdc
+zamora_chip_bist.sdc
+====================== =================================================================
 
-Hold test_mode high for the whole test. Every register is then clocked from
-clk_core and every asynchronous reset follows rst_n. Shift with scan_en high at
-up to 20 MHz, in on in_data[5:0] and out on eg_data[5:0], and capture with
-scan_en low. The timing assumes that the tester changes its inputs 10 ns after
-each rising edge of clk_core and strobes the outputs at least 10 ns before the
-next one. The chain lengths and the order of the registers in each chain come
-with each netlist (``build/flow/reports/.../scan_chains.txt``).
+The SPEF is the nominal extraction. Sign-off times the slow and the fast
+corner with its capacitance scaled by about 12% up and down.
+
+``make reports`` writes the timing reports of every mode at the slow and fast
+corners and the IR reports under ``build/reports/``. It reads the sign-off
+run's parasitics and power table, so it follows ``make signoff``.
