@@ -1,0 +1,180 @@
+Zamora-TM release 1.0
+=====================
+
+Zamora-TM is a dual OC-12c ATM traffic shaper on one flat IHP SG13G2 die,
+with twelve SRAM macros, memory BIST, full scan and a 72-pad ring in the
+pinout of the part that it replaces. Release 1.0 hands the chip to
+integration. Cells marked *figure* are filled from the final sign-off run,
+and every other figure names the run that made it.
+
+============ ==============================
+Final run    *figure*
+Commit       *figure*
+RTL          commit 60e7d6b (the freeze)
+Verdict      *figure*
+============ ==============================
+
+Contents
+--------
+
+=========================== =============================================== =======================
+Item                        Content                                         Built by
+=========================== =============================================== =======================
+RTL                         SystemVerilog, top zamora_chip                  
+Testbench                   top-level bench, unit benches, reference model  ``make bench``, ``make unit``
+Constraints                 func, shift and bist modes                      
+Flow                        synthesis to GDS with the hold ECO              ``make gds``
+Hand-off views              GDS, LEF, Liberty at three corners, netlist,    ``make views``
+                            SPEF, SDC of each mode
+Reports                     timing of every mode at the slow and fast       ``make reports``
+                            corners, static IR drop and supply current
+                            density, functional and BIST
+Documents                   specification, interface specification,
+                            integration notes, pinout, production test
+                            notes, design review
+Sign-off                    configuration, limits and the pending list      ``make signoff``
+=========================== =============================================== =======================
+
+The views and reports are built from the checkout and the installed tools and
+are not part of the repository.
+
+Sign-off state
+--------------
+
+The route-3 column is the run of the frozen RTL from a clean clone through
+``make signoff`` (records in runs/). Its BIST rows come from ``make reports``
+on route-3's database and sign-off output.
+
+============================== ===================== ========== ==========================================
+Check                          Limit                 Final run  route-3
+============================== ===================== ========== ==========================================
+sign-off verdict               SIGNOFF PASS          *figure*   FAIL: gatesim and slack failed, bench,
+                                                                coverage, mutants, routing, clocks and
+                                                                electrical open
+setup, slow corner             0 ns                  *figure*   -2.88 ns, 126 endpoints
+setup, fast corner             0 ns                  *figure*   +1.30 ns
+hold, func and bist            0 ns                  *figure*   +0.040 ns (fast), +0.082 ns (slow)
+hold, shift                    0 ns                  *figure*   -2.24 ns, 41 endpoints (slow)
+clock slew at typical          150 ps                *figure*   569 ps on 23 of 7,765 clock pins
+slew and capacitance           Liberty limits        *figure*   83 and 49 pins over at slow
+power, functional workload                           *figure*   68.9 mW, 40.3 mW of it in the pads
+static drop, functional        3%                    *figure*   0.37% (4.38 mV)
+static drop, BIST (estimate)   3%                    *figure*   1.44% on VDD, 1.26% on VSS at 136.7 mW
+current density, functional    LEF DC limits         *figure*   at most 63% of a limit (Metal1, VDD)
+current density, BIST          LEF DC limits         *figure*   at most 80% of a limit (Metal1, VSS)
+(estimate)
+DRC with density               clean                 *figure*   clean
+LVS                            clean                 *figure*   clean, 28 of 28 items
+equivalence                    proved                *figure*   proved
+bench and gatesim              every run passes      *figure*   every run but review case 2
+coverage                       90% lines, branches   *figure*   not run (99.81% and 99.77% in nocase2)
+mutants                        85% and 70%           *figure*   not run (27 of 30, 18 of 20 in nocase2)
+scan chains                    6, within 10%         *figure*   1,293 to 1,294 stages, shift simulated
+no unknown control output      after reset           *figure*   pass on the final netlist
+BIST cycles                    under 15,000          *figure*   5,126
+size                           62,000 cells          *figure*   24,419 cells
+============================== ===================== ========== ==========================================
+
+The BIST estimate
+-----------------
+
+Sign-off analyses the static drop for the functional workload only. With all
+twelve macros in BIST the drop and the supply currents are estimated on the
+final grid by ``make reports``, which feeds each rail at its four supply bond
+pads with the technology LEF's resistances and leaves the pads' own current
+out, as sign-off does. On sign-off's functional power table the same estimate
+reproduces sign-off's figures exactly (4.38 mV on VDD and 3.87 mV on VSS in
+route-3).
+
+The BIST powers rest on three assumptions. Every macro does one BIST operation
+a cycle at 118 MHz, half writes and half reads as in March C-, at its Liberty
+energy (80.0 pJ a write and 68.9 pJ a read for a 512x64 macro), which gives
+84.6 mW for the twelve. The BIST controller, the collars, the capture
+registers and the logic between them take the power of every net toggling
+once a cycle, 27.0 mW above their functional power, although March C- changes
+its data only once per element. Every other instance keeps its power in the
+functional workload, although the engine is held in reset during BIST. The
+estimate is therefore high, and it rests on the typical corner's Liberty and
+the typical extraction.
+
+At 136.7 mW the worst static drop is 17.3 mV (1.44%) on VDD and 15.1 mV
+(1.26%) on VSS, against 36 mV. No supply segment is over its DC limit. The
+TopMetal1 and TopMetal2 straps carry at most 4% and 7% of theirs, the macros'
+Metal4 supply pins 11%, and the worst segments are Metal1 rails at 80% and
+Via4 cuts at 73%, both on VSS.
+
+Open items
+----------
+
+Each stands in the pending list of the sign-off configuration with its figure.
+
+========================= ===================================================================
+Item                      Cause
+========================= ===================================================================
+review case 2             With three wrapped VCs in each of 166 neighbouring slots, the
+                          calendar's visits per slot fall behind and a CBR VC due every 4
+                          slots gets 38 to 53 cells per turn instead of 64. The fix (a due
+                          and a wrapped list per slot) is not built.
+coverage, mutants         not measured while the review case 2 run fails
+setup at slow             Small gates drive long nets around the egress FIFOs. The global
+                          route's estimate reads such nets far below their extracted load,
+                          and the ECO stage repairs hold only.
+hold in shift mode        The FIFO handshakes and pointers run on clk_core through trees of
+                          different depth in test mode, and hold is repaired in the
+                          functional mode only. The misses are on data inputs, so they
+                          corrupt capture and not shift.
+port skew                 Two ingress port registers are fed through an inverter that the
+                          branch script does not follow, and stand 0.75 ns from clk_in's
+                          mean against 0.5 ns. In shift mode two ingress FIFO registers at a
+                          chain end stand 2.10 ns from clk_core's mean against 1.5 ns.
+clock slew                23 of 7,765 clock pins over 150 ps at typical, the worst (569 ps)
+                          on an egress FIFO register
+slew and capacitance      83 slew and 49 capacitance misses, repair buffers and the macros'
+                          A_WEN and A_DOUT pins among them
+routing top layer         a fault of the sign-off command, which counts the kit's bond-pad
+                          pins on TopMetal2 as signal routing. Our own check finds no signal
+                          wire above Metal5.
+========================= ===================================================================
+
+What was checked
+----------------
+
+``make signoff`` runs every check of the sign-off command: the bench on the
+RTL and both netlists, coverage and mutants, size, equivalence, RTL match,
+structure and clock-domain crossings, placement, macros, grid, routing,
+antennas, power and static drop, DRC and LVS of the sealed and filled GDS, and
+timing in every mode at every corner with extracted parasitics (slack, clocks,
+electrical limits, constraints and exceptions). It then runs our own checks: a
+four-state simulation in which no control output is unknown after reset, a
+scan shift simulation through all six chains of the final netlist, the signal
+layers of the routed design, and the supply current density against the
+technology LEF's DC limits.
+
+The sign-off run leaves these out:
+
+- The SRAM macros, the pads, the bond pads, the corners and the I/O fillers
+  are black boxes to DRC, and the kit's 949 Pad.fR markers inside its own pads
+  are not counted.
+- The static drop leaves the pads' own current out, and IOVDD and IOVSS are
+  not analysed. Current density is judged by our own check only.
+- Power comes from a workload simulated without cell delays, so glitch power
+  is left out.
+- The BIST workload's drop and current density are estimates (see above).
+- Board loads above the output cells' Liberty limits are timed from the cells'
+  tables, and no transistor-level simulation of the pads was run.
+- The freeze, rebuilt-view, level and planted-fault checks had nothing to
+  judge.
+
+Limits of the tests
+-------------------
+
+- No run has made a macro fail BIST. The kit's macro models take no fault from
+  the pins, so the mismatch branch of the collar is never reached, and a
+  mutant that holds the collar's compare enable low survives.
+- The BIST procedure has been simulated with all clocks running only.
+- The scan shift simulation is a zero-delay simulation of the final netlist.
+  No ATPG patterns come with the release, and no fault coverage is measured.
+- The top-level bench's framer model does not hold the chip to the four-cycle
+  eg_clav rule. The egress unit bench does.
+- Coverage and mutants come from a copy of the bench list without review case
+  2 (run nocase2).
