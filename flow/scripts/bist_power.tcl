@@ -1,11 +1,4 @@
 # Instance powers with all twelve macros in BIST, for the static drop estimate
-# Every instance starts from its functional power, from sign-off's power table
-# (IR_POWER) when there is one, else from 30 mW of logic spread by cell area.
-# Each macro then takes its Liberty energy for one BIST operation a cycle,
-# half writes and half reads as in March C-, and the BIST controller, the
-# collars and the capture registers take their power with every net toggling
-# once a cycle where that is higher. The engine is in reset during BIST, so
-# keeping its functional power makes the estimate high.
 foreach lib $::env(FLOW_LIBS) {
     read_liberty $lib
 }
@@ -19,6 +12,9 @@ read_sdc [file dirname [info script]]/../constraints/bist.sdc
 set scene [sta::cmd_scene]
 
 # functional powers
+# Every instance starts from sign-off's figure for the functional workload, or
+# else from 30 mW of logic spread by cell area. The engine is held in reset
+# during BIST, so keeping its power makes the estimate high.
 set power [dict create]
 if {[info exists ::env(IR_POWER)]} {
     set table [open $::env(IR_POWER)]
@@ -102,7 +98,9 @@ foreach cell [dict values $cells] {
     incr bist_cells
 }
 
-# macros, one operation a cycle
+# macros
+# One BIST operation a cycle at the Liberty energy, half writes and half reads
+# as in March C-.
 set period [get_property [get_clocks clk_core] period]
 set macro_total 0.0
 set macro_before 0.0

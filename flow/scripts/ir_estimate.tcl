@@ -1,10 +1,9 @@
 # Static drop and segment currents of the core grid for a table of instance powers
-# The table (IR_POWER) has sign-off's columns, as its power table or as
-# bist_power.tcl writes it. Pads are left out, and each rail is fed at its
-# supply pads' bond pads. No Liberty is read here: with the cells' Liberty
-# loaded, the solver drew about five times the current of the powers set.
 set out $::env(FLOW_IR_DIR)
 file mkdir $out/ir
+
+# No Liberty is read here. With the cells' Liberty loaded, the solver drew
+# about five times the current of the powers set.
 read_db $::env(FLOW_CHECK_DB)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -19,8 +18,7 @@ while {[gets $table line] >= 0} {
 }
 close $table
 
-# The solver turns each power into a current at the net's voltage as it
-# stands when the power is set, so the voltages come first.
+# supply voltages
 foreach net [$block getNets] {
     switch [$net getSigType] {
         POWER { set_pdnsim_net_voltage -net [$net getName] -voltage 1.2 }
@@ -28,7 +26,8 @@ foreach net [$block getNets] {
     }
 }
 
-# Every instance gets a power, so the solver takes no figure of its own.
+# Every instance gets a power, pads none, so the solver takes no figure of
+# its own. The table has sign-off's columns, of which only the total is read.
 set total 0.0
 foreach inst [$block getInsts] {
     set name [string map {\\ {}} [$inst getName]]
