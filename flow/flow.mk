@@ -93,7 +93,7 @@ $(eval $(call FLOW_STAGE,final,$(if $(filter eco,$(FINAL_VARIANT)),eco,route)))
 .PHONY: gds
 gds: final
 
-# hand-off views of the signed-off database, each corner in its own session
+# hand-off views of the signed-off database, each corner and each mode in its own session
 VIEW_CORNERS := slow typ fast
 .PHONY: views
 views: final
@@ -102,6 +102,10 @@ views: final
 	for corner in $(VIEW_CORNERS); do \
 	    FLOW_FINAL=$(FLOW_FINAL) FLOW_VIEWS=$(FLOW_VIEWS) VIEW_CORNER=$$corner \
 	        $(OPENROAD_FLOW) $(FLOW_SCRIPTS)/liberty.tcl || exit 1; \
+	done
+	for mode in $(FLOW_MODES); do \
+	    FLOW_FINAL=$(FLOW_FINAL) FLOW_VIEWS=$(FLOW_VIEWS) VIEW_MODE=$$mode \
+	        $(OPENROAD_FLOW) $(FLOW_SCRIPTS)/views_sdc.tcl || exit 1; \
 	done
 
 # CI: the whole design through global placement, then its checks
@@ -125,13 +129,16 @@ flow-picture: $(PICTURE_STAGE)
 	klayout -zz -r $(FLOW_SCRIPTS)/picture.py -rd boxes=$(FLOW_BUILD)/pictures/$(PICTURE_STAGE).txt \
 	    -rd image=$(FLOW_BUILD)/pictures/$(PICTURE_STAGE).png
 
-# static drop estimate on the built tree, set powers at the typical corner
+# static drop estimate on the built tree with all macros in BIST, set
+# powers at the typical corner
 FLOW_TYP_LIBS = $(shell $(ORFS) print-TYP_LIB_FILES | sed -n 's/^TYP_LIB_FILES: //p')
 .PHONY: flow-ir
 flow-ir: cts
 	mkdir -p $(FLOW_BUILD)/ir
-	FLOW_CHECK_DB=$(cts_RESULT) FLOW_LIBS="$(FLOW_TYP_LIBS)" FLOW_IR_DIR=$(FLOW_BUILD)/ir \
-	    $(OPENROAD_FLOW) $(FLOW_SCRIPTS)/ir_estimate.tcl | tee $(FLOW_BUILD)/ir/report.txt
+	FLOW_CHECK_DB=$(cts_RESULT) FLOW_LIBS="$(FLOW_TYP_LIBS)" IR_POWER_OUT=$(FLOW_BUILD)/ir/power.tsv \
+	    $(OPENROAD_FLOW) $(FLOW_SCRIPTS)/bist_power.tcl | tee $(FLOW_BUILD)/ir/report.txt
+	FLOW_CHECK_DB=$(cts_RESULT) FLOW_IR_DIR=$(FLOW_BUILD)/ir IR_POWER=$(FLOW_BUILD)/ir/power.tsv \
+	    $(OPENROAD_FLOW) $(FLOW_SCRIPTS)/ir_estimate.tcl | tee -a $(FLOW_BUILD)/ir/report.txt
 
 # single-corner timing of a stage's database, as sign-off reads it
 # (make flow-timing TIMING_STAGE=cts or grt)
