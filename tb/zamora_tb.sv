@@ -16,6 +16,7 @@ module zamora_tb;
     localparam int FRAMER_STOPPING = 3;
     localparam int PACED_CAPACITY = 2;
     localparam int STARVE_LIMIT = 40;
+    localparam int CLAV_NOTICE = 4;
 
     // The egress FIFO readers keep their head cell for 27 egress cycles once
     // ENGINE_RESET reaches them. rst_n this long after the CONTROL write has
@@ -739,6 +740,7 @@ module zamora_tb;
     real last_soc_ns = 0.0;
     bit measure_out = 1'b0;
     longint out_start_cycles[$];
+    int clav_low_edges[2];
 
     initial begin
         for (int p = 0; p < 2; p++) begin
@@ -748,6 +750,7 @@ module zamora_tb;
             line_running[p] = 1'b0;
             line_next[p] = 0.0;
             starve_cycles[p] = 0;
+            clav_low_edges[p] = 0;
         end
         for (int i = 0; i < CELL_WORDS; i++)
             cell_data[i] = 16'h0;
@@ -776,20 +779,31 @@ module zamora_tb;
         framer_drive(port);
     endfunction
 
+    // A cell may start up to four eg_clk cycles after Clav falls, so a
+    // stopped framer still takes a cell that starts in time.
     function automatic void framer_soc(int port);
+        if (eg_clav[port] === 1'b0 && clav_low_edges[port] > CLAV_NOTICE)
+            fail($sformatf("a cell started to framer %0d %0d eg_clk cycles after its Clav fell, expected at most %0d",
+                           port, clav_low_edges[port], CLAV_NOTICE));
+        if (framer_mode[port] == FRAMER_PACED) begin
+            framer_occupancy[port]++;
+            if (framer_occupancy[port] > PACED_CAPACITY)
+                fail($sformatf("framer %0d overflowed: a cell started after Clav fell, expected none", port));
+        end
+    endfunction
+
+    // Paced and stopping framers lower Clav as late as the rule allows, four
+    // eg_clk cycles before the last word of the cell in transfer.
+    function automatic void framer_word(int port, int words);
+        if (words != CELL_WORDS - CLAV_NOTICE)
+            return;
         case (framer_mode[port])
-            FRAMER_STOPPED:
-                fail($sformatf("a cell started to framer %0d although its Clav was low, expected none", port));
             FRAMER_STOPPING: begin
                 framer_mode[port] = FRAMER_STOPPED;
                 framer_drive(port);
             end
-            FRAMER_PACED: begin
-                framer_occupancy[port]++;
-                if (framer_occupancy[port] > PACED_CAPACITY)
-                    fail($sformatf("framer %0d overflowed: a cell started after Clav fell, expected none", port));
+            FRAMER_PACED:
                 framer_drive(port);
-            end
             default: ;
         endcase
     endfunction
@@ -874,6 +888,9 @@ module zamora_tb;
         int port;
         string problem;
 
+        for (int p = 0; p < 2; p++)
+            clav_low_edges[p] = eg_clav[p] === 1'b0 ? clav_low_edges[p] + 1 : 0;
+
         if (!monitor_armed) begin
             cell_port = -1;
             gap_seen = 1'b1;
@@ -953,6 +970,7 @@ module zamora_tb;
         end
         cell_data[cell_words] = eg_data;
         cell_words++;
+        framer_word(cell_port, cell_words);
         if (cell_words == CELL_WORDS) begin
             problem = model.egress_cell(cell_port, cell_data, cell_soc_ns);
             if (problem != "")
@@ -978,7 +996,7 @@ module zamora_tb;
         model.frozen[1] = mode1 == FRAMER_STOPPED;
     endtask
 
-    // Lowers Clav at the next cell start, then waits for the bus to settle
+    // Lowers Clav four cycles before the end of a cell, then waits for the bus to settle
     task automatic stop_framer(input int port);
         real limit;
         if (framer_mode[port] == FRAMER_STOPPED)
@@ -997,6 +1015,23 @@ module zamora_tb;
         wait_bus_quiet(3000.0);
         model.frozen[0] = model.held_on_port(0) == 0;
         model.frozen[1] = model.held_on_port(1) == 0;
+    endtask
+
+    // Raises Clav for one egress cycle on an idle bus, 1 ns after the chip's
+    // egress clock edge, so that the synchronizer sees the fall a whole cycle
+    // late and a cell starts as late as the rule lets it.
+    task automatic blink_framer(input int port);
+        longint starts;
+        starts = egress_starts;
+        @(posedge eg_osc);
+        #(1.0);
+        framer_set(port, FRAMER_OPEN);
+        @(posedge eg_osc);
+        #(1.0);
+        framer_set(port, FRAMER_STOPPED);
+        #(100.0);
+        wait_bus_quiet(3000.0);
+        note($sformatf("Clav blink on framer %0d: %0d cell started", port, egress_starts - starts));
     endtask
 
     task automatic wait_bus_quiet(input real quiet_ns);
@@ -1345,6 +1380,9 @@ module zamora_tb;
         stop_framers();
         check_counters("paced end");
         check_irq("paced end");
+        blink_framer(0);
+        blink_framer(1);
+        check_counters("after Clav blinks");
 
         worst0 = 0;
         worst1 = 0;
