@@ -115,9 +115,11 @@ while both enables are high.
 eg_clav[k] is synchronized inside the chip. A cell to framer k starts only when
 eg_clav[k] is high and port k has a cell waiting. When both ports can start, they
 take turns. A framer that cannot take another cell after the one in transfer must
-lower eg_clav[k] at least 4 eg_clk cycles before that cell's last word. Because
-eg_clav[k] is synchronized, a cell may still start up to four eg_clk cycles after
-eg_clav[k] falls on an idle bus.
+hold eg_clav[k] low from the rising edge of eg_clk that samples word 23 of that
+cell, four edges before its last word. Because eg_clav[k] is synchronized, a cell
+may still start after eg_clav[k] falls: counting the rising edges of eg_clk at
+which eg_clav[k] is low, the first being one, word 0 of a new cell to framer k is
+sampled on the fourth at the latest.
 
 Every cell slot of a port sends a cell: a shaped cell, a UBR cell or an idle
 cell. A port's slots therefore run at the rate at which its framer takes cells.
