@@ -284,6 +284,7 @@ package zamora_model_pkg;
         int last_position;
         bit timing_known;
         int departures;
+        longint departure_slots[$];
         longint worst_lateness;
         int last_ubr_index;
         int follows;
@@ -649,21 +650,13 @@ package zamora_model_pkg;
             return total;
         endfunction
 
-        function int slow_on_port(int port);
-            int total;
-            total = 0;
-            for (int vc = 0; vc < VC_COUNT; vc++)
-                if (vcs[vc].shaped() && vcs[vc].descriptor.port == port
-                    && vcs[vc].peak_increment() > UNITS_PER_SLOT * SLOTS_PER_WHEEL)
-                    total++;
-            return total;
-        endfunction
-
-        // Collision delay bound: every other shaped VC ahead in the lists,
-        // plus one frame lost for each wrap-count visit.
+        // Collision delay bound. A due VC waits only behind VCs due no later
+        // than itself, and each of those leaves once before it, because its
+        // reinsert lands after the slot that it left in. A port held back for
+        // the spreading sends no slot, so it adds nothing in slots.
         function void derive_slack();
             for (int p = 0; p < 2; p++)
-                lateness_slack[p] = shaped_on_port(p) - 1 + slow_on_port(p);
+                lateness_slack[p] = shaped_on_port(p) - 1;
         endfunction
 
         function int ubr_on_port(int port);
@@ -991,6 +984,7 @@ package zamora_model_pkg;
             record.last_slot = t;
             record.last_position = slot;
             record.departures++;
+            record.departure_slots.push_back(t);
             return problem;
         endfunction
     endclass
