@@ -2296,23 +2296,30 @@ module zamora_tb;
         check_irq("review peak ageing");
     endtask
 
-    // blocked slots: three VCs with wrap counts on each of 166 wheel slots in a row,
-    // and a CBR VC due every 4 slots that lands fourth on those slots. Group g
-    // of the slow VCs leaves 166 g slots after group 0 and has an interval
-    // 90 g slots longer, so all three groups come back on the same 166 wheel
-    // slots, one turn apart.
+    // blocked slots: three slow VCs on each of 166 wheel slots in a row, and a
+    // CBR VC due every 4 slots on those slots. Group g of the slow VCs leaves
+    // 166 g slots after group 0 and has an interval 90 g slots longer, so all
+    // three groups come back on the same 166 wheel slots, one turn apart, long
+    // after the CBR VC has finished.
+    //
+    // A due list holds only VCs due in its slot, so the CBR VC is due alone
+    // and, with cells standing in its queue, leaves exactly at its T: 64 cells
+    // in every turn, 4 slots apart once its CDVT is used up. Each slow VC is
+    // then due alone in its slot and leaves exactly at its T too.
     task automatic review_blocked_slots();
         int fast;
         int vc;
         descriptor_t value;
         longint start;
         longint window_start;
+        longint expected;
         int counts[4];
         int index;
         int first_index;
         int last_index;
         longint gap;
         int fewest;
+        int most;
         fast = 2;
         review_restart("review blocked slots");
         configure_vc(fast, model.make_descriptor(CLASS_CBR, 0, 64, 2, 0, 0, 8), 0);
@@ -2345,14 +2352,15 @@ module zamora_tb;
                 fail($sformatf("review blocked slots: VC %0d left at slot %0d, expected slot %0d (one per slot in arrival order)",
                                vc, model.vcs[vc].last_slot, start + vc - 10));
 
-        // second cells put the slow VCs back on the wheel with wrap counts
+        // second cells put the slow VCs on the calendar some 36 turns ahead
         for (vc = 10; vc < 508; vc++)
             queue_cells(vc, 1);
         wait_sar_idle(400000.0);
         #(3000.0);
 
-        // the CBR VC fed at its contract rate
+        // the CBR VC with a standing queue, fed at its contract rate
         watch(fast, 1'b0);
+        queue_cells(fast, 4);
         feed_vc = fast;
         feed_port = 0;
         feed_every = 4;
@@ -2369,7 +2377,7 @@ module zamora_tb;
         first_index = -1;
         last_index = -1;
         foreach (watch_slots[i]) begin
-            index = int'((watch_slots[i] - window_start) / 256);
+            index = int'((watch_slots[i] - window_start) / SLOTS_PER_WHEEL);
             if (watch_slots[i] >= window_start && index < 4) begin
                 counts[index]++;
                 if (first_index < 0)
@@ -2379,17 +2387,30 @@ module zamora_tb;
         end
         gap = largest_gap(first_index, last_index);
         fewest = counts[0];
-        for (int w = 1; w < 4; w++)
+        most = counts[0];
+        for (int w = 1; w < 4; w++) begin
             if (counts[w] < fewest)
                 fewest = counts[w];
+            if (counts[w] > most)
+                most = counts[w];
+        end
         note($sformatf("review blocked slots: VC %0d sent %0d, %0d, %0d and %0d cells in four turns from slot %0d, largest gap %0d slots, %0d cells in all, worst lateness %0d",
                        fast, counts[0], counts[1], counts[2], counts[3], window_start, gap,
                        watch_slots.size(), model.vcs[fast].worst_lateness));
-        note($sformatf("review blocked slots: largest gap over the whole feed %0d slots",
-                       largest_gap(0, watch_slots.size() - 1)));
-        if (fewest < 62 || gap > 8)
-            fail($sformatf("review blocked slots: VC %0d sent at least %0d cells per turn with gaps up to %0d slots, expected 64 per turn and gaps of at most 8",
-                           fast, fewest, gap));
+        if (fewest != 64 || most != 64 || gap > 4 || model.vcs[fast].worst_lateness != 0)
+            fail($sformatf("review blocked slots: VC %0d sent %0d to %0d cells per turn with gaps up to %0d slots and left up to %0d slots after its T, expected 64 per turn, gaps of at most 4 and no lateness",
+                           fast, fewest, most, gap, model.vcs[fast].worst_lateness));
+
+        // the slow VCs come back one per slot, each at its own T
+        wait_drained(4000000.0);
+        for (vc = 10; vc < 508 && !failed; vc++) begin
+            expected = start + vc - 10 + 9360 + 90 * ((vc - 10) / 166);
+            if (model.vcs[vc].departures != 2 || model.vcs[vc].last_slot != expected)
+                fail($sformatf("review blocked slots: slow VC %0d left %0d times, last at slot %0d, expected its second cell at slot %0d",
+                               vc, model.vcs[vc].departures, model.vcs[vc].last_slot, expected));
+        end
+        note($sformatf("review blocked slots: the slow VCs left again from slot %0d to slot %0d",
+                       model.vcs[10].last_slot, model.vcs[507].last_slot));
         stop_framers();
         check_counters("review blocked slots");
         check_irq("review blocked slots");
@@ -2557,8 +2578,8 @@ module zamora_tb;
     endtask
 
     // +case: 1 peak ageing, 2 blocked slots, 3 SPI release, 4 port move, 5 switch-off.
-    // Case 2 runs only on its own: the calendar rules lose a CBR VC's rate
-    // there, and that run is a listed miss until the rules change.
+    // Case 2 runs only on its own, because it waits some 10,000 slots for the
+    // slow VCs to come back.
     task automatic test_review();
         watchdog_ns = 12000000.0;
         void'($value$plusargs("case=%d", review_case));
