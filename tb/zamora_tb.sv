@@ -2595,6 +2595,364 @@ module zamora_tb;
             review_blocked_slots();
     endtask
 
+    // calendar: directed cases on the due lists and the half-turn lists, each
+    // from rst_n, on port 0 with port 1 idle
+
+    // Frames without a cell before position k. With its framer open and the
+    // other port idle, a port sends one cell per frame unless it is held back
+    // for the spreading.
+    function automatic int held_frames(int port, int k);
+        real gap;
+        if (model.soc_at(port, k - 1) < 0.0 || model.soc_at(port, k) < 0.0)
+            return 0;
+        gap = model.soc_at(port, k) - model.soc_at(port, k - 1);
+        return int'($floor(gap / (40.0 * core_period) + 0.5)) - 1;
+    endfunction
+
+    // Port 0 may be held only before slot hold_slot, for hold_fewest to
+    // hold_most frames.
+    task automatic check_holds(input string what, input int first, input int last, input int hold_slot,
+                               input int hold_fewest, input int hold_most);
+        int held;
+        int total;
+        total = 0;
+        for (int k = first + 1; k <= last && !failed; k++) begin
+            held = held_frames(0, k);
+            if (held <= 0)
+                continue;
+            if (k == hold_slot)
+                total += held;
+            else
+                fail($sformatf("%s: port 0 was held back %0d frames before slot %0d, expected one cell per frame there",
+                               what, held, k));
+        end
+        if (total < hold_fewest || total > hold_most)
+            fail($sformatf("%s: port 0 was held back %0d frames before slot %0d, expected %0d to %0d",
+                           what, total, hold_slot, hold_fewest, hold_most));
+        if (hold_slot >= 0)
+            note($sformatf("%s: port 0 held back %0d frames before slot %0d", what, total, hold_slot));
+    endtask
+
+    // crowded half-turn: all 512 VCs on port 0, each slower than the wheel.
+    // The first cells leave one per slot from the frozen slot. Each second
+    // cell arrives for an empty VC whose CDVT puts its T on one of two slots:
+    // VCs 0 to 99 on slot late_target - 50 and VCs 100 to 511 on late_target,
+    // the first slot of a half-turn. Both sets wait on half-turn lists, which
+    // are pushed at the head, so each set leaves in the reverse of its arrival
+    // order, VCs 0 to 99 first. The 412 later VCs need 138 frames of spreading
+    // and get at most 129 before late_target, so the port is held back there.
+    // The earlier set is still passing that slot, so its merge and the
+    // spreading meet on one due list.
+    localparam int CROWD_EARLY = 100;
+
+    task automatic calendar_crowded();
+        descriptor_t value;
+        logic [31:0] slots;
+        longint start;
+        longint late_target;
+        longint target[VC_COUNT];
+        longint expected[VC_COUNT];
+        longint previous;
+        int order[$];
+        int group_first;
+        int wrong;
+        int first_wrong;
+        int fewest;
+        real limit;
+        review_restart("calendar crowded");
+        spi_read(REG_SLOT, slots);
+        start = longint'(slots[14:0]);
+        late_target = 128 * ((start + VC_COUNT + 8) / 128 + 2);
+
+        // one low word per set, and a CDVT for each VC from its arrival order
+        group_first = 0;
+        value = '0;
+        for (int vc = 0; vc < VC_COUNT; vc++) begin
+            if (vc == 0) begin
+                value = model.make_descriptor(CLASS_CBR, 0, 16 * (late_target - 50 - start), 0, 0, 0, 2);
+                spi_write(15'(TABLE_DESCRIPTOR + 2 * vc), value[31:0]);
+                group_first = vc;
+            end
+            if (vc == CROWD_EARLY) begin
+                value = model.make_descriptor(CLASS_CBR, 0, 16 * (late_target - start - CROWD_EARLY), 0, 0, 0, 2);
+                spi_write(15'(TABLE_DESCRIPTOR + 2 * vc), value[31:0]);
+                group_first = vc;
+            end
+            value.cdvt = 9'(vc - group_first);
+            write_header(vc, model.header_for(vc));
+            spi_write(15'(TABLE_DESCRIPTOR + 2 * vc + 1), value[63:32]);
+            model.set_descriptor(vc, value);
+        end
+        check_descriptor(VC_COUNT - 1, "descriptor written with the held low word");
+        for (int vc = 0; vc < VC_COUNT; vc++)
+            if (model.vcs[vc].peak_increment() <= UNITS_PER_SLOT * SLOTS_PER_WHEEL)
+                fail($sformatf("stimulus error: VC %0d is not slower than the wheel", vc));
+        model.derive_slack();
+
+        // first cells on the frozen slot
+        enable_traffic();
+        for (int vc = 0; vc < VC_COUNT; vc++)
+            queue_cells(vc, 1);
+        wait_sar_idle(400000.0);
+        #(3000.0);
+
+        // each second cell follows its VC's first departure
+        start_framers(FRAMER_OPEN, FRAMER_STOPPED);
+        limit = $realtime + 400000.0;
+        for (int vc = 0; vc < VC_COUNT && !failed; vc++) begin
+            while (model.vcs[vc].departures == 0 && $realtime < limit)
+                #(50.0);
+            if (model.vcs[vc].departures == 0) begin
+                fail($sformatf("calendar crowded: VC %0d did not leave by slot %0d, expected slot %0d",
+                               vc, model.position[0], start + vc));
+                break;
+            end
+            target[vc] = model.vcs[vc].eligible_slot();
+            if (target[vc] / 128 <= (model.position[0] + 8) / 128 + 1)
+                fail($sformatf("stimulus error: VC %0d is due at slot %0d, expected it beyond the half-turn after slot %0d",
+                               vc, target[vc], model.position[0] + 8));
+            queue_cells(vc, 1);
+        end
+        for (int vc = 0; vc < VC_COUNT && !failed; vc++)
+            if (model.vcs[vc].departure_slots[0] != start + vc)
+                fail($sformatf("calendar crowded: VC %0d left first at slot %0d, expected slot %0d (one per slot in arrival order)",
+                               vc, model.vcs[vc].departure_slots[0], start + vc));
+
+        // by T, and within one T in the reverse of the arrival order
+        order.delete();
+        for (int vc = 0; vc < VC_COUNT; vc++)
+            order.push_back(vc);
+        order.sort() with (target[item] * VC_COUNT + (VC_COUNT - 1 - item));
+        previous = -1;
+        foreach (order[i]) begin
+            expected[order[i]] = target[order[i]] > previous + 1 ? target[order[i]] : previous + 1;
+            previous = expected[order[i]];
+        end
+
+        wait_drained(1500000.0);
+        wrong = 0;
+        first_wrong = -1;
+        for (int vc = 0; vc < VC_COUNT; vc++)
+            if (model.vcs[vc].departures != 2 || model.vcs[vc].last_slot != expected[vc]) begin
+                wrong++;
+                if (first_wrong < 0)
+                    first_wrong = vc;
+            end
+        if (wrong > 0)
+            fail($sformatf("calendar crowded: %0d VCs left their second cell off the expected slot, first VC %0d at slot %0d (T %0d), expected slot %0d",
+                           wrong, first_wrong, model.vcs[first_wrong].last_slot, target[first_wrong],
+                           expected[first_wrong]));
+        note($sformatf("calendar crowded: second cells from slot %0d to slot %0d, worst lateness %0d against %0d",
+                       expected[order[0]], previous, previous - late_target, model.lateness_slack[0]));
+        fewest = (VC_COUNT - CROWD_EARLY - 3 * 129 + 2) / 3;
+        check_holds("calendar crowded", int'(start), model.position[0] - 1, int'(late_target), fewest, fewest + 3);
+        stop_framers();
+        check_counters("calendar crowded");
+        check_irq("calendar crowded");
+    endtask
+
+    // arrival at the current slot: VCs 20 to 22 leave once, and the port then
+    // stands at slot S. Each VC's CDVT is set so that its next cell is
+    // eligible at S (VC 20, with a half-slot increment rounded up), S + 1
+    // (VC 21) or S - 1 (VC 22). The cells arrive in that order while the port
+    // stands, so VCs 20 and 22 join the due list of S itself and VC 21 that of
+    // S + 1, and they leave as 20, 22, 21 from slot S on.
+    task automatic calendar_current_slot();
+        int offset[3];
+        int leave[3];
+        logic [31:0] slots;
+        longint current;
+        longint tolerance;
+        descriptor_t value;
+        int vc;
+        offset = '{0, 1, -1};
+        leave = '{0, 2, 1};
+        review_restart("calendar current slot");
+        configure_vc(20, model.make_descriptor(CLASS_CBR, 0, 16 * 64 - 8, 0, 0, 0, 4), 0);
+        configure_vc(21, model.make_descriptor(CLASS_CBR, 0, 16 * 64, 0, 0, 0, 4), 0);
+        configure_vc(22, model.make_descriptor(CLASS_CBR, 0, 16 * 64, 0, 0, 0, 4), 0);
+        model.derive_slack();
+        enable_traffic();
+        for (vc = 20; vc < 23; vc++)
+            queue_cells(vc, 1);
+        wait_sar_idle(20000.0);
+        #(3000.0);
+        start_framers(FRAMER_OPEN, FRAMER_STOPPED);
+        wait_drained(20000.0);
+        stop_framers();
+        settle_stopped();
+        spi_read(REG_SLOT, slots);
+        current = longint'(slots[14:0]);
+
+        for (int i = 0; i < 3; i++) begin
+            vc = 20 + i;
+            value = model.vcs[vc].descriptor;
+            tolerance = model.vcs[vc].eligible_slot() - (current + offset[i]);
+            if (tolerance < 0 || tolerance > 511)
+                fail($sformatf("stimulus error: VC %0d needs a CDVT of %0d slots", vc, tolerance));
+            value.cdvt = 9'(tolerance);
+            write_descriptor(vc, value, 1'b0);
+            if (model.vcs[vc].eligible_slot() != current + offset[i])
+                fail($sformatf("stimulus error: VC %0d is eligible at slot %0d, expected %0d",
+                               vc, model.vcs[vc].eligible_slot(), current + offset[i]));
+        end
+        for (vc = 20; vc < 23; vc++)
+            queue_cells(vc, 1);
+        wait_sar_idle(20000.0);
+        #(3000.0);
+        expect_masked(REG_SLOT, 32'h0000_7FFF, 32'(current), "calendar current slot: SLOT while port 0 stands");
+        start_framers(FRAMER_OPEN, FRAMER_STOPPED);
+        wait_drained(40000.0);
+        for (int i = 0; i < 3; i++) begin
+            vc = 20 + i;
+            if (model.vcs[vc].departures != 2 || model.vcs[vc].last_slot != current + leave[i])
+                fail($sformatf("calendar current slot: VC %0d left at slot %0d, expected slot %0d (eligible at %0d with port 0 at slot %0d)",
+                               vc, model.vcs[vc].last_slot, current + leave[i], current + offset[i], current));
+        end
+        note($sformatf("calendar current slot: VCs 20, 22 and 21 left at slots %0d, %0d and %0d",
+                       model.vcs[20].last_slot, model.vcs[22].last_slot, model.vcs[21].last_slot));
+        stop_framers();
+        check_counters("calendar current slot");
+        check_irq("calendar current slot");
+    endtask
+
+    // last slot of a half-turn: VCs 30 to 32 leave from the frozen slot, and
+    // each leaves again at the last slot of a half-turn (127, 255, 383). Its
+    // reinsert, made as the slot count enters the next half-turn, targets
+    // that half-turn (VC 30), the one after it (VC 31, its due list) or the
+    // next again (VC 32, a half-turn list).
+    task automatic calendar_half_turn_end();
+        longint ends[3];
+        longint increment[3];
+        longint expected[3];
+        logic [31:0] slots;
+        longint start;
+        int vc;
+        ends = '{127, 255, 383};
+        review_restart("calendar half-turn end");
+        spi_read(REG_SLOT, slots);
+        start = longint'(slots[14:0]);
+        for (int i = 0; i < 3; i++) begin
+            increment[i] = ends[i] - (start + i);
+            if (increment[i] <= 128 * i || increment[i] > 128 * (i + 1))
+                fail($sformatf("stimulus error: VC %0d needs an increment of %0d slots from slot %0d",
+                               30 + i, increment[i], start + i));
+            configure_vc(30 + i, model.make_descriptor(CLASS_CBR, 0, 16 * increment[i], 0, 0, 0, 4), 0);
+        end
+        model.derive_slack();
+        enable_traffic();
+        for (int i = 0; i < 3; i++)
+            queue_cells(30 + i, 1);
+        for (int i = 0; i < 3; i++)
+            queue_cells(30 + i, 2);
+        wait_sar_idle(20000.0);
+        #(3000.0);
+        start_framers(FRAMER_OPEN, FRAMER_STOPPED);
+        wait_drained(400000.0);
+        for (int i = 0; i < 3; i++) begin
+            vc = 30 + i;
+            expected = '{start + i, ends[i], ends[i] + increment[i]};
+            if (model.vcs[vc].departures != 3)
+                fail($sformatf("calendar half-turn end: VC %0d left %0d times, expected 3", vc,
+                               model.vcs[vc].departures));
+            else
+                for (int j = 0; j < 3; j++)
+                    if (model.vcs[vc].departure_slots[j] != expected[j])
+                        fail($sformatf("calendar half-turn end: VC %0d left for the %0d. time at slot %0d, expected slot %0d",
+                                       vc, j + 1, model.vcs[vc].departure_slots[j], expected[j]));
+        end
+        note($sformatf("calendar half-turn end: third cells at slots %0d, %0d and %0d",
+                       model.vcs[30].last_slot, model.vcs[31].last_slot, model.vcs[32].last_slot));
+        check_holds("calendar half-turn end", int'(start), model.position[0] - 1, -1, 0, 0);
+        stop_framers();
+        check_counters("calendar half-turn end");
+        check_irq("calendar half-turn end");
+    endtask
+
+    // engine reset with VCs on half-turn lists: VCs 40 to 63 wait on list 2
+    // and VCs 64 to 69 on list 3 when ENGINE_RESET is written, as port 0
+    // enters half-turn 1 and list 2 is being spread. After the reset the same
+    // traffic runs again and must leave exactly as it did before, with no
+    // cell or hold left over from the lists.
+    task automatic calendar_engine_reset();
+        logic [31:0] slots;
+        longint start;
+        longint increment;
+        int vc;
+        review_restart("calendar engine reset");
+        for (vc = 40; vc < 70; vc++)
+            configure_vc(vc, model.make_descriptor(CLASS_CBR, 0, 16 * (vc < 64 ? 300 : 450), 0, 0, 0, 4), 0);
+        model.derive_slack();
+        enable_traffic();
+        for (int round = 0; round < 2 && !failed; round++) begin
+            spi_read(REG_SLOT, slots);
+            start = longint'(slots[14:0]);
+            for (vc = 40; vc < 70; vc++)
+                queue_cells(vc, 1);
+            for (vc = 40; vc < 70; vc++)
+                queue_cells(vc, 1);
+            wait_sar_idle(20000.0);
+            #(3000.0);
+            start_framers(FRAMER_OPEN, FRAMER_STOPPED);
+
+            // the reset lands some six slots after the write starts
+            if (round == 0) begin
+                while (model.position[0] < 122 && !failed)
+                    #(100.0);
+                check_holds("calendar engine reset, before", int'(start), model.position[0] - 1, -1, 0, 0);
+                write_control(4'b1001);
+                egress_flush_uncertainty(5);
+                #(1000.0);
+                egress_silent = 1'b1;
+                framer_set(0, FRAMER_STOPPED);
+                model.flush_queues();
+                model.restart_slots();
+                for (vc = 40; vc < 70; vc++) begin
+                    if (model.vcs[vc].departure_slots[0] != start + vc - 40)
+                        fail($sformatf("calendar engine reset: VC %0d left first at slot %0d, expected slot %0d",
+                                       vc, model.vcs[vc].departure_slots[0], start + vc - 40));
+                    model.vcs[vc].departure_slots.delete();
+                end
+                write_control(4'b0001);
+                egress_silent = 1'b0;
+                wait_ready(20000.0, "calendar engine reset");
+                settle_stopped();
+                continue;
+            end
+
+            wait_drained(400000.0);
+            for (vc = 40; vc < 70; vc++) begin
+                increment = vc < 64 ? 300 : 450;
+                if (model.vcs[vc].departure_slots.size() != 2 || model.vcs[vc].departure_slots[0] != start + vc - 40
+                    || model.vcs[vc].departure_slots[1] != start + vc - 40 + increment)
+                    fail($sformatf("calendar engine reset: VC %0d left %0d times after the reset, last at slot %0d, expected slots %0d and %0d",
+                                   vc, model.vcs[vc].departure_slots.size(), model.vcs[vc].last_slot, start + vc - 40,
+                                   start + vc - 40 + increment));
+            end
+            check_holds("calendar engine reset, after", 1, model.position[0] - 1, -1, 0, 0);
+        end
+        note($sformatf("calendar engine reset: %0d queued cells lost, the same traffic left on time afterwards",
+                       model.lost_total));
+        stop_framers();
+        check_counters("calendar engine reset");
+        check_irq("calendar engine reset");
+    endtask
+
+    // +case: 1 crowded half-turn, 2 arrival at the current slot, 3 last slot
+    // of a half-turn, 4 engine reset with half-turn lists
+    task automatic test_calendar();
+        watchdog_ns = 8000000.0;
+        void'($value$plusargs("case=%d", review_case));
+        if (review_case == 0 || review_case == 2)
+            calendar_current_slot();
+        if (review_case == 0 || review_case == 3)
+            calendar_half_turn_end();
+        if (review_case == 0 || review_case == 4)
+            calendar_engine_reset();
+        if (review_case == 0 || review_case == 1)
+            calendar_crowded();
+    endtask
+
     // main
     initial begin : main
         real period;
@@ -2623,7 +2981,8 @@ module zamora_tb;
             "drops": test_drops();
             "vbr": test_vbr();
             "review": test_review();
-            default: fail($sformatf("unknown test %s, expected one of workload, paced, latency, bist, resets, spi, drops, vbr, review",
+            "calendar": test_calendar();
+            default: fail($sformatf("unknown test %s, expected one of workload, paced, latency, bist, resets, spi, drops, vbr, review, calendar",
                                     test_name));
         endcase
         #(1000.0);
