@@ -761,8 +761,10 @@ package zamora_model_pkg;
                 ubr_count[p] = 0;
                 ubr_steady_start[p] = 0;
             end
-            for (int vc = 0; vc < VC_COUNT; vc++)
+            for (int vc = 0; vc < VC_COUNT; vc++) begin
                 vcs[vc].reset_times();
+                vcs[vc].departure_slots.delete();
+            end
         endfunction
 
         // After an egress reset the slot numbering is taken from SLOT
