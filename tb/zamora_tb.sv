@@ -2405,9 +2405,9 @@ module zamora_tb;
         wait_drained(4000000.0);
         for (vc = 10; vc < 508 && !failed; vc++) begin
             expected = start + vc - 10 + 9360 + 90 * ((vc - 10) / 166);
-            if (model.vcs[vc].departures != 2 || model.vcs[vc].last_slot != expected)
+            if (model.vcs[vc].departure_slots.size() != 2 || model.vcs[vc].last_slot != expected)
                 fail($sformatf("review blocked slots: slow VC %0d left %0d times, last at slot %0d, expected its second cell at slot %0d",
-                               vc, model.vcs[vc].departures, model.vcs[vc].last_slot, expected));
+                               vc, model.vcs[vc].departure_slots.size(), model.vcs[vc].last_slot, expected));
         end
         note($sformatf("review blocked slots: the slow VCs left again from slot %0d to slot %0d",
                        model.vcs[10].last_slot, model.vcs[507].last_slot));
@@ -2700,9 +2700,9 @@ module zamora_tb;
         start_framers(FRAMER_OPEN, FRAMER_STOPPED);
         limit = $realtime + 400000.0;
         for (int vc = 0; vc < VC_COUNT && !failed; vc++) begin
-            while (model.vcs[vc].departures == 0 && $realtime < limit)
+            while (model.vcs[vc].departure_slots.size() == 0 && $realtime < limit)
                 #(50.0);
-            if (model.vcs[vc].departures == 0) begin
+            if (model.vcs[vc].departure_slots.size() == 0) begin
                 fail($sformatf("calendar crowded: VC %0d did not leave by slot %0d, expected slot %0d",
                                vc, model.position[0], start + vc));
                 break;
@@ -2733,7 +2733,7 @@ module zamora_tb;
         wrong = 0;
         first_wrong = -1;
         for (int vc = 0; vc < VC_COUNT; vc++)
-            if (model.vcs[vc].departures != 2 || model.vcs[vc].last_slot != expected[vc]) begin
+            if (model.vcs[vc].departure_slots.size() != 2 || model.vcs[vc].last_slot != expected[vc]) begin
                 wrong++;
                 if (first_wrong < 0)
                     first_wrong = vc;
@@ -2805,7 +2805,7 @@ module zamora_tb;
         wait_drained(40000.0);
         for (int i = 0; i < 3; i++) begin
             vc = 20 + i;
-            if (model.vcs[vc].departures != 2 || model.vcs[vc].last_slot != current + leave[i])
+            if (model.vcs[vc].departure_slots.size() != 2 || model.vcs[vc].last_slot != current + leave[i])
                 fail($sformatf("calendar current slot: VC %0d left at slot %0d, expected slot %0d (eligible at %0d with port 0 at slot %0d)",
                                vc, model.vcs[vc].last_slot, current + leave[i], current + offset[i], current));
         end
@@ -2852,9 +2852,9 @@ module zamora_tb;
         for (int i = 0; i < 3; i++) begin
             vc = 30 + i;
             expected = '{start + i, ends[i], ends[i] + increment[i]};
-            if (model.vcs[vc].departures != 3)
+            if (model.vcs[vc].departure_slots.size() != 3)
                 fail($sformatf("calendar half-turn end: VC %0d left %0d times, expected 3", vc,
-                               model.vcs[vc].departures));
+                               model.vcs[vc].departure_slots.size()));
             else
                 for (int j = 0; j < 3; j++)
                     if (model.vcs[vc].departure_slots[j] != expected[j])
@@ -2900,6 +2900,10 @@ module zamora_tb;
                 while (model.position[0] < 122 && !failed)
                     #(100.0);
                 check_holds("calendar engine reset, before", int'(start), model.position[0] - 1, -1, 0, 0);
+                for (vc = 40; vc < 70; vc++)
+                    if (model.vcs[vc].departure_slots[0] != start + vc - 40)
+                        fail($sformatf("calendar engine reset: VC %0d left first at slot %0d, expected slot %0d",
+                                       vc, model.vcs[vc].departure_slots[0], start + vc - 40));
                 write_control(4'b1001);
                 egress_flush_uncertainty(5);
                 #(1000.0);
@@ -2907,12 +2911,6 @@ module zamora_tb;
                 framer_set(0, FRAMER_STOPPED);
                 model.flush_queues();
                 model.restart_slots();
-                for (vc = 40; vc < 70; vc++) begin
-                    if (model.vcs[vc].departure_slots[0] != start + vc - 40)
-                        fail($sformatf("calendar engine reset: VC %0d left first at slot %0d, expected slot %0d",
-                                       vc, model.vcs[vc].departure_slots[0], start + vc - 40));
-                    model.vcs[vc].departure_slots.delete();
-                end
                 write_control(4'b0001);
                 egress_silent = 1'b0;
                 wait_ready(20000.0, "calendar engine reset");
