@@ -190,13 +190,27 @@ module cell_engine_tb;
         logic [63:0] word;
     } contract_t;
 
+    // A VC on the calendar, with its slot T and whether it went through a
+    // half-turn list. Within one T, VCs put on the due list directly keep
+    // their order, spread VCs come in the reverse of their pushes, and the
+    // two kinds may interleave.
+    typedef struct {
+        int     vc;
+        longint target;
+        bit     spread;
+        int     order;
+    } entry_t;
+
     contract_t      contract [512];
     logic [31:0]    header_entry [512];
     logic [431:0]   vc_cells [512][$];
     longint         peak_tat [512];
     longint         sustained_tat [512];
-    int             wrap_count [512];
-    int             calendar [2][256][$];
+    entry_t         calendar [2][$];
+    int             insert_count;
+    int             half_load [longint];
+    int             held_count [longint];
+    longint         widest_ahead;
     int             ubr_queue [2][$];
     longint         model_slot [2];
     int             cells_held;
@@ -216,12 +230,12 @@ module cell_engine_tb;
     int             idle_cells [2];
     int             shaped_cells;
     int             ubr_cells;
-    int             case_visit [4];
-    int             case_kept_three;
     int             case_merge;
     int             case_merge_onto;
-    int             case_reinsert_wrap;
-    int             case_insert_wrap;
+    int             case_free_order;
+    int             case_half_reinsert;
+    int             case_half_insert;
+    int             case_hold;
     int             case_policer_checks;
 
     function automatic void clear_configuration();
@@ -236,14 +250,11 @@ module cell_engine_tb;
             vc_cells[vc].delete();
             peak_tat[vc] = 0;
             sustained_tat[vc] = 0;
-            wrap_count[vc] = 0;
             police_started[vc] = 1'b0;
             departures[vc] = 0;
         end
         for (int port = 0; port < 2; port++) begin
-            for (int slot = 0; slot < 256; slot++) begin
-                calendar[port][slot].delete();
-            end
+            calendar[port].delete();
             ubr_queue[port].delete();
             model_slot[port] = 0;
             idle_cells[port] = 0;
@@ -255,14 +266,16 @@ module cell_engine_tb;
         accepted = 0;
         shaped_cells = 0;
         ubr_cells = 0;
-        for (int visit = 0; visit < 4; visit++) begin
-            case_visit[visit] = 0;
-        end
-        case_kept_three = 0;
+        insert_count = 0;
+        half_load.delete();
+        held_count.delete();
+        widest_ahead = 0;
         case_merge = 0;
         case_merge_onto = 0;
-        case_reinsert_wrap = 0;
-        case_insert_wrap = 0;
+        case_free_order = 0;
+        case_half_reinsert = 0;
+        case_half_insert = 0;
+        case_hold = 0;
         case_policer_checks = 0;
     endfunction
 
@@ -340,13 +353,65 @@ module cell_engine_tb;
         end
     endfunction
 
+    // A VC whose T lies beyond the next half-turn goes on half-turn list
+    // T div 128, and otherwise straight on the due list of T.
+    function automatic void place(int port, int vc, longint target, longint now, bit reinsert);
+        entry_t entry;
+        entry.vc = vc;
+        entry.target = target;
+        entry.spread = target / 128 > now / 128 + 1;
+        entry.order = insert_count;
+        insert_count++;
+        if (entry.spread) begin
+            if (!half_load.exists(2 * (target / 128) + port)) begin
+                half_load[2 * (target / 128) + port] = 0;
+            end
+            half_load[2 * (target / 128) + port]++;
+            if (reinsert) begin
+                case_half_reinsert++;
+            end else begin
+                case_half_insert++;
+            end
+        end
+        if (target - now > widest_ahead) begin
+            widest_ahead = target - now;
+        end
+        calendar[port].push_back(entry);
+    endfunction
+
+    // VCs that are still on a half-turn list, whose spreading has not begun
+    function automatic int half_turn_waiting(int port);
+        int total;
+        total = 0;
+        foreach (calendar[port][index]) begin
+            if (calendar[port][index].spread && calendar[port][index].target / 128 > model_slot[port] / 128 + 1) begin
+                total++;
+            end
+        end
+        return total;
+    endfunction
+
+    function automatic int due_count(int port, longint slot);
+        int total;
+        total = 0;
+        foreach (calendar[port][index]) begin
+            if (calendar[port][index].target == slot) begin
+                total++;
+            end
+        end
+        return total;
+    endfunction
+
     // one slot of port p, as the shaping rules serve it
     function automatic void model_departure(int port, logic [431:0] cell_bits, logic cell_event, logic idle_event);
         longint t;
-        int     list [$];
-        int     rest [$];
-        int     visited;
+        longint earliest_due;
+        int     direct_pick;
+        int     spread_pick;
+        int     chosen;
         int     departing;
+        int     observed;
+        int     waiting;
         bit     from_calendar;
         logic [431:0] expected;
 
@@ -354,37 +419,53 @@ module cell_engine_tb;
         if ((port == 0 ? slot_0 : slot_1) != 15'(t)) begin
             fail($sformatf("slot counter of port %0d is %0d, model %0d", port, port == 0 ? slot_0 : slot_1, t));
         end
-        list = calendar[port][t % 256];
+
+        // the earliest T that is due leaves first, in its list's order
+        earliest_due = -1;
+        foreach (calendar[port][index]) begin
+            if (calendar[port][index].target <= t && (earliest_due < 0 || calendar[port][index].target < earliest_due)) begin
+                earliest_due = calendar[port][index].target;
+            end
+        end
+        direct_pick = -1;
+        spread_pick = -1;
+        foreach (calendar[port][index]) begin
+            if (calendar[port][index].target == earliest_due && earliest_due >= 0) begin
+                if (!calendar[port][index].spread
+                    && (direct_pick < 0 || calendar[port][index].order < calendar[port][direct_pick].order)) begin
+                    direct_pick = index;
+                end
+                if (calendar[port][index].spread
+                    && (spread_pick < 0 || calendar[port][index].order > calendar[port][spread_pick].order)) begin
+                    spread_pick = index;
+                end
+            end
+        end
+        observed = int'(cell_bits[56:48]);
         departing = -1;
-        visited = 0;
-        while (visited < 3 && visited < list.size()) begin
-            if (wrap_count[list[visited]] > 0) begin
-                wrap_count[list[visited]]--;
-                visited++;
-            end else begin
-                departing = list[visited];
-                break;
-            end
-        end
-        from_calendar = departing >= 0;
+        from_calendar = earliest_due >= 0;
         if (from_calendar) begin
-            case_visit[visited + 1]++;
-        end else if (visited == 3) begin
-            case_kept_three++;
-        end
-        calendar[port][t % 256].delete();
-        for (int index = 0; index < visited; index++) begin
-            calendar[port][t % 256].push_back(list[index]);
-        end
-        for (int index = visited + (from_calendar ? 1 : 0); index < list.size(); index++) begin
-            rest.push_back(list[index]);
-        end
-        if (rest.size() > 0) begin
-            case_merge++;
-            if (calendar[port][(t + 1) % 256].size() > 0) begin
-                case_merge_onto++;
+            chosen = direct_pick >= 0 ? direct_pick : spread_pick;
+            if (direct_pick >= 0 && spread_pick >= 0) begin
+                case_free_order++;
+                if (observed == calendar[port][spread_pick].vc) begin
+                    chosen = spread_pick;
+                end
             end
-            calendar[port][(t + 1) % 256] = {rest, calendar[port][(t + 1) % 256]};
+            departing = calendar[port][chosen].vc;
+            calendar[port].delete(chosen);
+            waiting = 0;
+            foreach (calendar[port][index]) begin
+                if (calendar[port][index].target <= t) begin
+                    waiting++;
+                end
+            end
+            if (waiting > 0) begin
+                case_merge++;
+                if (due_count(port, t + 1) > 0) begin
+                    case_merge_onto++;
+                end
+            end
         end
         if (!from_calendar && ubr_queue[port].size() > 0) begin
             departing = ubr_queue[port].pop_front();
@@ -423,11 +504,7 @@ module cell_engine_tb;
                     if (target < t + 1) begin
                         target = t + 1;
                     end
-                    wrap_count[departing] = int'((target - t - 1) / 256);
-                    if (wrap_count[departing] > 0) begin
-                        case_reinsert_wrap++;
-                    end
-                    calendar[port][target % 256].push_back(departing);
+                    place(port, departing, target, t + 1, 1'b1);
                 end
             end else begin
                 ubr_cells++;
@@ -489,11 +566,7 @@ module cell_engine_tb;
                 if (target < model_slot[port]) begin
                     target = model_slot[port];
                 end
-                wrap_count[vc] = int'((target - model_slot[port]) / 256);
-                if (wrap_count[vc] > 0) begin
-                    case_insert_wrap++;
-                end
-                calendar[port][target % 256].push_back(vc);
+                place(port, vc, target, model_slot[port], 1'b0);
             end
         end
     endfunction
@@ -586,6 +659,41 @@ module cell_engine_tb;
     int  last_port = -1;
     bit  both_due = 1'b0;
 
+    // A FIFO write falls within a few cycles of the same point of every
+    // frame, idle cells a little earlier than shaped ones. A frame without a
+    // write while a port has had room all along holds that port back, which
+    // is allowed only at the first slot of a half-turn whose list still holds
+    // VCs, and for no longer than spreading that list at three VCs a frame
+    // takes.
+    int  last_write = -1;
+    int  ready_run [2] = '{0, 0};
+
+    function automatic void model_hold(int port);
+        longint key;
+        key = 2 * (model_slot[port] / 128) + port;
+        if (model_slot[port] % 128 != 0 || !half_load.exists(key)) begin
+            fail($sformatf("port %0d held back at slot %0d, expected a hold only before a half-turn whose list was filled",
+                           port, model_slot[port]));
+            return;
+        end
+        if (!held_count.exists(key)) begin
+            held_count[key] = 0;
+        end
+        held_count[key]++;
+        case_hold++;
+        if (held_count[key] > (half_load[key] + 2) / 3 + 2) begin
+            fail($sformatf("port %0d held back %0d frames at slot %0d for a list of %0d VCs", port, held_count[key],
+                           model_slot[port], half_load[key]));
+        end
+    endfunction
+
+    function automatic int held_before(int port, longint slot);
+        if (!held_count.exists(2 * (slot / 128) + port)) begin
+            return 0;
+        end
+        return held_count[2 * (slot / 128) + port];
+    endfunction
+
     always @(posedge clk) begin
         for (int port = 0; port < 2; port++) begin
             if (eg_fifo_write[port]) begin
@@ -612,6 +720,22 @@ module cell_engine_tb;
         end
         if (eg_fifo_write == 2'b11) begin
             fail("both FIFOs written at once");
+        end
+        if (model_on) begin
+            if (eg_fifo_write != 2'b00) begin
+                last_write = cycle_count;
+            end else if (last_write >= 0 && cycle_count - last_write >= 46 && (cycle_count - last_write - 46) % 40 == 0) begin
+                for (int port = 0; port < 2; port++) begin
+                    if (ready_run[port] >= 45) begin
+                        model_hold(port);
+                    end
+                end
+            end
+        end else begin
+            last_write = -1;
+        end
+        for (int port = 0; port < 2; port++) begin
+            ready_run[port] = eg_fifo_ready[port] ? ready_run[port] + 1 : 0;
         end
         both_due = (eg_fifo_write != 2'b00 || both_due) && eg_fifo_ready == 2'b11;
         eg_fifo_ready[0] <= fifo_cells[0] < fifo_depth;
@@ -799,7 +923,7 @@ module cell_engine_tb;
         feed_on = 1'b1;
         settle(40);
         feed_on = 1'b0;
-        if (calendar[0][model_slot[0] % 256].size() != 5 || calendar[1][model_slot[1] % 256].size() != 4) begin
+        if (due_count(0, model_slot[0]) != 5 || due_count(1, model_slot[1]) != 4) begin
             fail("the first cells did not meet in one slot");
         end
         port_open = '{1'b1, 1'b1};
@@ -812,23 +936,41 @@ module cell_engine_tb;
         $display("collision: %0d merges, %0d onto an occupied slot, %0d policer checks", case_merge, case_merge_onto, case_policer_checks);
     endtask
 
-    // a VC slower than the wheel, alone on port 0
+    // VCs slower than the wheel on port 0, then two with the largest
+    // increments, whose T lies 28,671 slots ahead and beyond the slot
+    // counter's wrap at 2^15
     task automatic test_wrap();
         start_engine(1'b1);
         port_open = '{1'b1, 1'b0};
         configure(60, CLASS_CBR, 0, 16000, 16000, 0, 0, 10);
         configure(61, CLASS_CBR, 0, 4800, 4800, 10, 0, 10);
         configure(62, CLASS_UBR, 0, 0, 0, 0, 0, 4);
+        configure(63, CLASS_CBR, 0, 458752, 458752, 0, 0, 4);
+        configure(64, CLASS_CBR, 0, 457152, 457152, 100, 0, 4);
         feed_vcs = '{60, 61, 62};
         feed_depth = 3;
         feed_on = 1'b1;
         settle(4200);
-        if (departures[60] < 4 || case_reinsert_wrap == 0) begin
-            fail("the slow VC did not wrap");
+        if (departures[60] < 4 || case_half_reinsert == 0) begin
+            fail("the slow VC did not wait on a half-turn list");
         end
         check_rate(60, 16000, 0, "slower than the wheel");
         check_rate(61, 4800, 10, "slower than the wheel");
-        $display("wrap: %0d reinserts with a wrap count", case_reinsert_wrap);
+
+        ingress_queue.push_back(known_cell(63));
+        ingress_queue.push_back(known_cell(63));
+        ingress_queue.push_back(known_cell(64));
+        ingress_queue.push_back(known_cell(64));
+        settle(28800);
+        if (departures[63] != 2 || departures[64] != 2 || model_slot[0] < 32768 + 64) begin
+            fail($sformatf("largest increments: VC 63 left %0d times, VC 64 %0d times, port 0 at slot %0d",
+                           departures[63], departures[64], model_slot[0]));
+        end
+        if (widest_ahead != 28671) begin
+            fail($sformatf("largest increments: T was at most %0d slots ahead, expected 28671", widest_ahead));
+        end
+        $display("wrap: %0d reinserts and %0d arrivals on half-turn lists, VC 63 at slots %0d and %0d, T up to %0d slots ahead",
+                 case_half_reinsert, case_half_insert, first_slot[63], last_slot[63], widest_ahead);
         drain(3500);
     endtask
 
@@ -1012,14 +1154,17 @@ module cell_engine_tb;
         for (int vc = 96; vc < 98; vc++) begin
             configure(vc, CLASS_CBR, 0, 64, 64, 0, 0, 8);
         end
-        feed_vcs = '{96, 97};
+        configure(98, CLASS_CBR, 0, 6400, 6400, 0, 0, 8);
+        feed_vcs = '{96, 97, 98};
         feed_depth = 3;
         feed_on = 1'b1;
         settle(200);
-        drain(100);
-        $display("latency: reinsert %0d cycles, FIFO write %0d cycles", reinsert_latency_max, write_latency_max);
-        if (reinsert_latency_max != 8'd10 || write_latency_max != 8'd3) begin
-            fail($sformatf("shaped traffic: reinsert %0d write %0d", reinsert_latency_max, write_latency_max));
+        drain(1300);
+        $display("latency: reinsert %0d cycles, FIFO write %0d cycles, %0d reinserts on half-turn lists",
+                 reinsert_latency_max, write_latency_max, case_half_reinsert);
+        if (reinsert_latency_max != 8'd10 || write_latency_max != 8'd3 || case_half_reinsert == 0) begin
+            fail($sformatf("shaped traffic: reinsert %0d write %0d, %0d reinserts on half-turn lists",
+                           reinsert_latency_max, write_latency_max, case_half_reinsert));
         end
     endtask
 
@@ -1030,10 +1175,17 @@ module cell_engine_tb;
         start_engine(1'b1);
         configure(100, CLASS_CBR, 0, 48, 48, 1, 0, 20);
         configure(101, CLASS_UBR, 1, 0, 0, 0, 0, 20);
+        configure(102, CLASS_CBR, 0, 9600, 9600, 0, 0, 20);
+        for (int index = 0; index < 3; index++) begin
+            ingress_queue.push_back(known_cell(102));
+        end
         feed_vcs = '{100, 101};
         feed_depth = 10;
         feed_on = 1'b1;
         settle(300);
+        if (half_turn_waiting(0) == 0) begin
+            fail("no VC waits on a half-turn list at the engine reset");
+        end
         cycles($urandom % 40);
         model_on = 1'b0;
         feed_on = 1'b0;
@@ -1069,9 +1221,14 @@ module cell_engine_tb;
         if (word !== 64'd0) begin
             fail($sformatf("engine reset kept VC state %h", word));
         end
+        ingress_queue.push_back(known_cell(102));
+        ingress_queue.push_back(known_cell(102));
         feed_on = 1'b1;
         settle(300);
-        drain(100);
+        drain(1300);
+        if (departures[102] != 2) begin
+            fail($sformatf("VC 102 after the engine reset: %0d departures, expected 2", departures[102]));
+        end
         start_engine(1'b1);
         read_table(TABLE_DESCRIPTOR, 100, word);
         if (word !== 64'd0) begin
@@ -1140,54 +1297,53 @@ module cell_engine_tb;
         end
     endtask
 
-    // Slow VCs stacked on one slot with wrap counts, and a fresh VC put behind
-    // them one turn early, where it is visited after them or moved on.
-    task automatic wait_slot(longint slot);
-        while (model_slot[0] < slot) begin
-            @(posedge clk);
-        end
-    endtask
-
-    task automatic stack_slot(int first_vc, int stacked, int fresh_vc);
-        longint start_slot;
+    // All 512 VCs on port 0, slower than the wheel. The first cells leave
+    // one per slot, and each second cell puts its VC on a half-turn list:
+    // VCs 0 to 99 on the slot 50 before a half-turn and VCs 100 to 511 on its
+    // first slot. The 412 need more spreading than one half-turn gives, so
+    // port 0 is held back there while the first 100 still merge into that
+    // slot. Every slot takes one visit of its due list.
+    task automatic test_visits();
+        longint start;
+        longint late_target;
+        int     fewest;
+        start_engine(1'b1);
         port_open = '{1'b0, 1'b0};
         settle(8);
-        for (int index = 0; index < stacked; index++) begin
-            configure(first_vc + index, CLASS_CBR, 0, 16 * (602 - index), 16 * (602 - index), 0, 0, 4);
+        start = model_slot[0];
+        late_target = 128 * ((start + 512 + 8) / 128 + 2);
+        for (int vc = 0; vc < 100; vc++) begin
+            configure(vc, CLASS_CBR, 0, 16 * (late_target - 50 - start), 16 * (late_target - 50 - start), vc, 0, 2);
         end
-        configure(fresh_vc, CLASS_CBR, 0, 32, 32, 0, 0, 4);
-        for (int index = 0; index < stacked; index++) begin
-            ingress_queue.push_back(known_cell(first_vc + index));
+        for (int vc = 100; vc < 512; vc++) begin
+            configure(vc, CLASS_CBR, 0, 16 * (late_target - start - 100), 16 * (late_target - start - 100), vc - 100, 0, 2);
         end
-        settle(stacked + 3);
-        start_slot = model_slot[0];
+        for (int vc = 0; vc < 512; vc++) begin
+            ingress_queue.push_back(known_cell(vc));
+        end
+        settle(530);
         port_open = '{1'b1, 1'b0};
-        wait_slot(start_slot + stacked + 2);
-        for (int index = 0; index < stacked; index++) begin
-            ingress_queue.push_back(known_cell(first_vc + index));
+        for (int vc = 0; vc < 512; vc++) begin
+            while (departures[vc] == 0) begin
+                @(posedge clk);
+            end
+            ingress_queue.push_back(known_cell(vc));
         end
-        wait_slot(start_slot + 90);
-        ingress_queue.push_back(known_cell(fresh_vc));
-        wait_slot(start_slot + 610);
-    endtask
-
-    task automatic test_visits();
-        start_engine(1'b1);
-        stack_slot(110, 3, 113);
-        if (case_kept_three == 0) begin
-            fail("three kept VCs with a VC behind them not seen");
+        drain(1200);
+        for (int vc = 0; vc < 512; vc++) begin
+            if (departures[vc] != 2 || first_slot[vc] != start + vc) begin
+                fail($sformatf("VC %0d left %0d times, first at slot %0d, expected twice and first at %0d", vc,
+                               departures[vc], first_slot[vc], start + vc));
+                break;
+            end
         end
-        stack_slot(120, 2, 122);
-        if (case_visit[3] == 0) begin
-            fail("departure at the third visit not seen");
+        fewest = (412 - 3 * 129 + 2) / 3;
+        if (held_before(0, late_target) < fewest || held_before(0, late_target) > fewest + 3 || case_half_insert != 512) begin
+            fail($sformatf("port 0 held back %0d frames at slot %0d, %0d VCs on half-turn lists, expected %0d to %0d and 512",
+                           held_before(0, late_target), late_target, case_half_insert, fewest, fewest + 3));
         end
-        stack_slot(130, 1, 131);
-        if (case_visit[2] == 0) begin
-            fail("departure at the second visit not seen");
-        end
-        $display("visits: departures at visit 1/2/3 %0d/%0d/%0d, three kept %0d, wraps %0d+%0d", case_visit[1],
-                 case_visit[2], case_visit[3], case_kept_three, case_reinsert_wrap, case_insert_wrap);
-        drain(100);
+        $display("visits: %0d VCs on half-turn lists, held back %0d frames at slot %0d, %0d merges, %0d free orders",
+                 case_half_insert, held_before(0, late_target), late_target, case_merge, case_free_order);
     endtask
 
     // many VCs of every kind, throttled ports, ingress gaps
@@ -1220,10 +1376,10 @@ module cell_engine_tb;
         feed_on = 1'b1;
         settle(8000);
         drain(12000);
-        $display("random: visits %0d/%0d/%0d, three kept %0d, merges %0d onto %0d, wraps %0d+%0d, policed %0d",
-                 case_visit[1], case_visit[2], case_visit[3], case_kept_three, case_merge, case_merge_onto,
-                 case_reinsert_wrap, case_insert_wrap, case_policer_checks);
-        if (case_visit[2] == 0 || case_merge_onto == 0 || case_insert_wrap == 0) begin
+        $display("random: merges %0d onto %0d, half-turn lists %0d+%0d, free orders %0d, holds %0d, policed %0d",
+                 case_merge, case_merge_onto, case_half_reinsert, case_half_insert, case_free_order, case_hold,
+                 case_policer_checks);
+        if (case_merge_onto == 0 || case_half_reinsert == 0 || case_half_insert == 0) begin
             fail("random run missed a calendar case");
         end
     endtask
