@@ -61,6 +61,7 @@ module engine_departure
     input  logic [18:0]       gcra_sustained_tat,
     input  logic              gcra_slot_valid,
     output logic              insert_start,
+    output logic              insert_fast,
     output logic              departure_port,
     output logic [8:0]        departure_vc,
 
@@ -155,6 +156,7 @@ module engine_departure
     logic [8:0]  departure_buffer;
     logic [7:0]  departure_count;
     logic        departure_vbr;
+    logic        departure_fast;
     logic [8:0]  next_buffer;
     logic        reinsert;
 
@@ -170,6 +172,7 @@ module engine_departure
             departure_buffer   <= '0;
             departure_count    <= '0;
             departure_vbr      <= 1'b0;
+            departure_fast     <= 1'b0;
             next_buffer        <= '0;
         end else begin
             step <= {step[9:1], decide};
@@ -184,8 +187,9 @@ module engine_departure
                 departure_count    <= state_rdata.count;
             end
             if (step[2]) begin
-                departure_vbr <= descriptor_rdata.service_class == CLASS_VBR;
-                next_buffer   <= buffer_link_rdata.next;
+                departure_vbr  <= descriptor_rdata.service_class == CLASS_VBR;
+                departure_fast <= increment_units(descriptor_rdata.peak_increment) < 19'd4096;
+                next_buffer    <= buffer_link_rdata.next;
             end
         end
     end
@@ -205,7 +209,7 @@ module engine_departure
     assign payload_read_next = header_men;
     assign payload_addr_next = header_men ? state_rdata.head : '0;
 
-    // calendar: slot s and s + 1 reads, slot s cleared, merge
+    // calendar: slot s and s + 1 reads, slot s cleared, rest behind slot s + 1
     always_comb begin
         calendar_men   = 1'b0;
         calendar_wen   = 1'b0;
@@ -228,13 +232,13 @@ module engine_departure
             calendar_wen             = 1'b1;
             calendar_addr            = {departure_port, departure_slot[7:0] + 8'd1};
             calendar_wdata.due_valid = 1'b1;
-            calendar_wdata.due_head  = rest_head;
-            calendar_wdata.due_tail  = calendar_rdata.due_valid ? calendar_rdata.due_tail : slot_tail;
+            calendar_wdata.due_head  = calendar_rdata.due_valid ? calendar_rdata.due_head : rest_head;
+            calendar_wdata.due_tail  = slot_tail;
             calendar_wmask           = MASK_DUE;
         end
     end
 
-    // slot links: head visit, merge, UBR head
+    // slot links: head visit, old tail of slot s + 1, UBR head
     always_comb begin
         link_men   = 1'b0;
         link_wen   = 1'b0;
@@ -247,8 +251,8 @@ module engine_departure
         end else if (step[2] && rest_valid && calendar_rdata.due_valid) begin
             link_men        = 1'b1;
             link_wen        = 1'b1;
-            link_addr       = slot_tail;
-            link_wdata.next = calendar_rdata.due_head;
+            link_addr       = calendar_rdata.due_tail;
+            link_wdata.next = rest_head;
             link_wmask      = MASK_NEXT;
         end else if (step[3] && departure_ubr) begin
             link_men  = 1'b1;
@@ -299,6 +303,7 @@ module engine_departure
     assign ubr_rotate_keep = departure_count > 8'd1;
 
     assign insert_start = step[7] && reinsert;
+    assign insert_fast = departure_fast;
 
     // slot counters count the cells handed to each port
     assign slot_advance = step[3];
