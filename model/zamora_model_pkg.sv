@@ -7,6 +7,7 @@ package zamora_model_pkg;
     localparam int SLOTS_PER_WHEEL = 256;
     localparam longint UNITS_PER_SLOT = 16;
     localparam longint TIME_LIMIT_UNITS = 458752;
+    localparam int LATENESS_SEARCH = 32768;
     localparam logic [31:0] CHIP_ID = 32'h5A4D_0100;
     localparam logic [31:0] BUSY_PATTERN = 32'hFFFF_FFFF;
 
@@ -357,15 +358,39 @@ package zamora_model_pkg;
         endfunction
 
         // theoretical arrival times after a departure at slot t
+        // Each new time is held within TIME_LIMIT_UNITS of 16t, which only
+        // matters after a contract change while the VC ran ahead.
         function void advance(longint t);
             if (peak_tat < UNITS_PER_SLOT * t)
                 peak_tat = UNITS_PER_SLOT * t;
             peak_tat += peak_increment();
+            if (peak_tat > UNITS_PER_SLOT * t + TIME_LIMIT_UNITS)
+                peak_tat = UNITS_PER_SLOT * t + TIME_LIMIT_UNITS;
             if (descriptor.service == CLASS_VBR) begin
                 if (sustained_tat < UNITS_PER_SLOT * t)
                     sustained_tat = UNITS_PER_SLOT * t;
                 sustained_tat += sustained_increment();
+                if (sustained_tat > UNITS_PER_SLOT * t + TIME_LIMIT_UNITS)
+                    sustained_tat = UNITS_PER_SLOT * t + TIME_LIMIT_UNITS;
             end
+        endfunction
+
+        function bit fast();
+            return peak_increment() < UNITS_PER_SLOT * SLOTS_PER_WHEEL;
+        endfunction
+
+        // most cells that a conforming VC sends in n consecutive slots
+        function longint most_cells(longint n);
+            longint cells;
+            longint sustained_cells;
+            cells = 1 + (UNITS_PER_SLOT * (n - 1 + longint'(descriptor.cdvt))) / peak_increment();
+            if (descriptor.service == CLASS_VBR) begin
+                sustained_cells = 1 + (UNITS_PER_SLOT * (n - 1 + tolerance_slots(descriptor.burst_tolerance)))
+                                  / sustained_increment();
+                if (sustained_cells < cells)
+                    cells = sustained_cells;
+            end
+            return cells;
         endfunction
 
         function void reset_times();
@@ -398,6 +423,7 @@ package zamora_model_pkg;
         int real_seen[2];
         int loss_budget[2];
         int lateness_slack[2];
+        int exact_vc[2];
         bit frozen[2];
         bit ubr_strict[2];
         int ubr_count[2];
@@ -430,6 +456,7 @@ package zamora_model_pkg;
                 real_seen[p] = 0;
                 loss_budget[p] = 0;
                 lateness_slack[p] = 0;
+                exact_vc[p] = -1;
                 frozen[p] = 0;
                 ubr_strict[p] = 0;
                 ubr_count[p] = 0;
@@ -650,13 +677,52 @@ package zamora_model_pkg;
             return total;
         endfunction
 
-        // Collision delay bound. A due VC waits only behind VCs due no later
-        // than itself, and each of those leaves once before it, because its
-        // reinsert lands after the slot that it left in. A port held back for
-        // the spreading sends no slot, so it adds nothing in slots.
+        // Lateness bound. From its T on, a waiting VC is on the due list of
+        // the slot being served, so every slot until it leaves sends a cell
+        // of another shaped VC, and those cells conform. The wait n is
+        // therefore below the first n for which the port's VCs can send
+        // fewer than n cells in n slots. A VC faster than the wheel is
+        // pushed at the head of its due list and spread VCs go to the tail,
+        // so the only such VC on its port leaves exactly at T, as long as
+        // its T never reaches a half-turn list (an increment of at most 128
+        // slots). A port without a bound below LATENESS_SEARCH slots gets
+        // no lateness check.
         function void derive_slack();
-            for (int p = 0; p < 2; p++)
-                lateness_slack[p] = shaped_on_port(p) - 1;
+            vc_record members[$];
+            int fast_count;
+            longint total;
+            for (int p = 0; p < 2; p++) begin
+                members.delete();
+                fast_count = 0;
+                exact_vc[p] = -1;
+                for (int vc = 0; vc < VC_COUNT; vc++)
+                    if (vcs[vc].shaped() && vcs[vc].descriptor.port == p) begin
+                        members.push_back(vcs[vc]);
+                        if (vcs[vc].fast()) begin
+                            fast_count++;
+                            exact_vc[p] = vc;
+                        end
+                    end
+                if (fast_count != 1 || vcs[exact_vc[p]].peak_increment() > UNITS_PER_SLOT * 128)
+                    exact_vc[p] = -1;
+                lateness_slack[p] = LATENESS_SEARCH;
+                for (longint n = 1; n <= LATENESS_SEARCH; n++) begin
+                    total = 0;
+                    foreach (members[i]) begin
+                        total += members[i].most_cells(n);
+                        if (total >= n)
+                            break;
+                    end
+                    if (total < n) begin
+                        lateness_slack[p] = int'(n - 1);
+                        break;
+                    end
+                end
+            end
+        endfunction
+
+        function int slack_for(vc_record record, int port);
+            return record.number == exact_vc[port] ? 0 : lateness_slack[port];
         endfunction
 
         function int ubr_on_port(int port);
@@ -961,10 +1027,10 @@ package zamora_model_pkg;
                 if (lateness < 0)
                     problem = $sformatf("port %0d slot %0d: VC %0d left before slot %0d, expected no earlier departure",
                                         port, slot, record.number, ideal);
-                else if (lateness > lateness_slack[port])
+                else if (lateness > slack_for(record, port))
                     problem = $sformatf("port %0d slot %0d: VC %0d left %0d slots after slot %0d, expected at most %0d",
                                         port, slot, record.number, lateness, ideal,
-                                        lateness_slack[port]);
+                                        slack_for(record, port));
                 if (lateness > record.worst_lateness)
                     record.worst_lateness = lateness;
             end

@@ -850,9 +850,9 @@ module zamora_tb;
                     watch_due = record.last_slot + 1;
             end
         end else if (watch_deadline && watch_due >= 0
-                     && model.position[port] > watch_due + model.lateness_slack[port] + 1) begin
+                     && model.position[port] > watch_due + model.slack_for(record, port) + 1) begin
             fail($sformatf("VC %0d has not left by slot %0d of port %0d, expected it at slot %0d (slack %0d) after its departure at slot %0d",
-                           watch_vc, model.position[port] - 1, port, watch_due, model.lateness_slack[port],
+                           watch_vc, model.position[port] - 1, port, watch_due, model.slack_for(record, port),
                            record.last_slot));
         end
     endfunction
@@ -2639,10 +2639,12 @@ module zamora_tb;
     // VCs 0 to 99 on slot late_target - 50 and VCs 100 to 511 on late_target,
     // the first slot of a half-turn. Both sets wait on half-turn lists, which
     // are pushed at the head, so each set leaves in the reverse of its arrival
-    // order, VCs 0 to 99 first. The 412 later VCs need 138 frames of spreading
-    // and get at most 129 before late_target, so the port is held back there.
-    // The earlier set is still passing that slot, so its merge and the
-    // spreading meet on one due list.
+    // order. VCs 99 to 50 leave one per slot up to late_target, and the rest
+    // of that set is then appended to the due list of late_target while the
+    // later set is still being spread onto it. The 412 later VCs need 138
+    // frames of spreading and get at most 129 before late_target, so the port
+    // is held back there. Where the two sets meet on that list their order
+    // is free, and all 512 leave in a run of consecutive slots.
     localparam int CROWD_EARLY = 100;
 
     task automatic calendar_crowded();
@@ -2652,8 +2654,7 @@ module zamora_tb;
         longint late_target;
         longint target[VC_COUNT];
         longint expected[VC_COUNT];
-        longint previous;
-        int order[$];
+        int slot_taken[longint];
         int group_first;
         int wrong;
         int first_wrong;
@@ -2718,32 +2719,36 @@ module zamora_tb;
                 fail($sformatf("calendar crowded: VC %0d left first at slot %0d, expected slot %0d (one per slot in arrival order)",
                                vc, model.vcs[vc].departure_slots[0], start + vc));
 
-        // by T, and within one T in the reverse of the arrival order
-        order.delete();
-        for (int vc = 0; vc < VC_COUNT; vc++)
-            order.push_back(vc);
-        order.sort() with (target[item] * VC_COUNT + (VC_COUNT - 1 - item));
-        previous = -1;
-        foreach (order[i]) begin
-            expected[order[i]] = target[order[i]] > previous + 1 ? target[order[i]] : previous + 1;
-            previous = expected[order[i]];
-        end
-
+        // each set in the reverse of its arrival order, all in one run of slots
         wait_drained(1500000.0);
         wrong = 0;
         first_wrong = -1;
-        for (int vc = 0; vc < VC_COUNT; vc++)
-            if (model.vcs[vc].departure_slots.size() != 2 || model.vcs[vc].last_slot != expected[vc]) begin
+        slot_taken.delete();
+        for (int vc = 0; vc < VC_COUNT; vc++) begin
+            expected[vc] = late_target - 50 + CROWD_EARLY - 1 - vc;
+            if (model.vcs[vc].departure_slots.size() != 2 || model.vcs[vc].last_slot < target[vc]
+                || (vc != CROWD_EARLY - 1 && vc != VC_COUNT - 1
+                    && model.vcs[vc].last_slot <= model.vcs[vc + 1].last_slot)
+                || (vc >= CROWD_EARLY / 2 && vc < CROWD_EARLY && model.vcs[vc].last_slot != expected[vc])
+                || model.vcs[vc].last_slot < late_target - 50
+                || model.vcs[vc].last_slot >= late_target - 50 + VC_COUNT
+                || slot_taken.exists(model.vcs[vc].last_slot)) begin
                 wrong++;
                 if (first_wrong < 0)
                     first_wrong = vc;
             end
+            slot_taken[model.vcs[vc].last_slot] = vc;
+        end
         if (wrong > 0)
-            fail($sformatf("calendar crowded: %0d VCs left their second cell off the expected slot, first VC %0d at slot %0d (T %0d), expected slot %0d",
-                           wrong, first_wrong, model.vcs[first_wrong].last_slot, target[first_wrong],
-                           expected[first_wrong]));
-        note($sformatf("calendar crowded: second cells from slot %0d to slot %0d, worst lateness %0d against %0d",
-                       expected[order[0]], previous, previous - late_target, model.lateness_slack[0]));
+            fail($sformatf("calendar crowded: %0d VCs left their second cell out of order or outside slots %0d to %0d, first VC %0d at slot %0d (T %0d, VC %0d at slot %0d)",
+                           wrong, late_target - 50, late_target - 50 + VC_COUNT - 1, first_wrong,
+                           model.vcs[first_wrong].last_slot, target[first_wrong],
+                           first_wrong + 1 < VC_COUNT ? first_wrong + 1 : first_wrong,
+                           model.vcs[first_wrong + 1 < VC_COUNT ? first_wrong + 1 : first_wrong].last_slot));
+        note($sformatf("calendar crowded: second cells from slot %0d to slot %0d, VC 0 at slot %0d and VC 100 at slot %0d, worst lateness %0d against %0d",
+                       late_target - 50, late_target - 50 + VC_COUNT - 1, model.vcs[0].last_slot,
+                       model.vcs[CROWD_EARLY].last_slot, model.vcs[0].last_slot - target[0],
+                       model.lateness_slack[0]));
         fewest = (VC_COUNT - CROWD_EARLY - 3 * 129 + 2) / 3;
         check_holds("calendar crowded", int'(start), model.position[0] - 1, int'(late_target), fewest, fewest + 3);
         stop_framers();
@@ -2756,7 +2761,8 @@ module zamora_tb;
     // eligible at S (VC 20, with a half-slot increment rounded up), S + 1
     // (VC 21) or S - 1 (VC 22). The cells arrive in that order while the port
     // stands, so VCs 20 and 22 join the due list of S itself and VC 21 that of
-    // S + 1, and they leave as 20, 22, 21 from slot S on.
+    // S + 1. All three are faster than the wheel and join at the head, so VC
+    // 22 leaves at S, VC 21 at S + 1 and VC 20, moved behind VC 21, at S + 2.
     task automatic calendar_current_slot();
         int offset[3];
         int leave[3];
@@ -2766,7 +2772,7 @@ module zamora_tb;
         descriptor_t value;
         int vc;
         offset = '{0, 1, -1};
-        leave = '{0, 2, 1};
+        leave = '{2, 1, 0};
         review_restart("calendar current slot");
         configure_vc(20, model.make_descriptor(CLASS_CBR, 0, 16 * 64 - 8, 0, 0, 0, 4), 0);
         configure_vc(21, model.make_descriptor(CLASS_CBR, 0, 16 * 64, 0, 0, 0, 4), 0);
@@ -2809,8 +2815,8 @@ module zamora_tb;
                 fail($sformatf("calendar current slot: VC %0d left at slot %0d, expected slot %0d (eligible at %0d with port 0 at slot %0d)",
                                vc, model.vcs[vc].last_slot, current + leave[i], current + offset[i], current));
         end
-        note($sformatf("calendar current slot: VCs 20, 22 and 21 left at slots %0d, %0d and %0d",
-                       model.vcs[20].last_slot, model.vcs[22].last_slot, model.vcs[21].last_slot));
+        note($sformatf("calendar current slot: VCs 22, 21 and 20 left at slots %0d, %0d and %0d",
+                       model.vcs[22].last_slot, model.vcs[21].last_slot, model.vcs[20].last_slot));
         stop_framers();
         check_counters("calendar current slot");
         check_irq("calendar current slot");
@@ -2820,7 +2826,9 @@ module zamora_tb;
     // each leaves again at the last slot of a half-turn (127, 255, 383). Its
     // reinsert, made as the slot count enters the next half-turn, targets
     // that half-turn (VC 30), the one after it (VC 31, its due list) or the
-    // next again (VC 32, a half-turn list).
+    // next again (VC 32, a half-turn list). VCs 30 and 31 are faster than the
+    // wheel and join the frozen slot's list at the head, so the first cells
+    // arrive as 32, 31, 30 to leave as 30, 31, 32.
     task automatic calendar_half_turn_end();
         longint ends[3];
         longint increment[3];
@@ -2841,7 +2849,7 @@ module zamora_tb;
         end
         model.derive_slack();
         enable_traffic();
-        for (int i = 0; i < 3; i++)
+        for (int i = 2; i >= 0; i--)
             queue_cells(30 + i, 1);
         for (int i = 0; i < 3; i++)
             queue_cells(30 + i, 2);
@@ -2936,11 +2944,216 @@ module zamora_tb;
         check_irq("calendar engine reset");
     endtask
 
+    // CBR behind slow VCs: a CBR VC at 4 slots (CDVT 2) and 498 VCs at 9,360
+    // slots (CDVT 2), whose first cells leave one per slot and which keep a
+    // cell queued for two of their periods. The CBR VC is the only VC on the
+    // port faster than the wheel, so it joins its due list at the head and
+    // leaves at its T, 64 cells in every turn.
+    task automatic calendar_cbr_behind_slow();
+        int fast;
+        descriptor_t value;
+        longint window_start;
+        longint gap;
+        int first_index;
+        int sent[VC_COUNT];
+        fast = 2;
+        review_restart("calendar CBR behind slow VCs");
+        configure_vc(fast, model.make_descriptor(CLASS_CBR, 0, 64, 2, 0, 0, 8), 0);
+        value = model.make_descriptor(CLASS_CBR, 0, 149760, 2, 0, 0, 3);
+        spi_write(15'(TABLE_DESCRIPTOR + 2 * 10), value[31:0]);
+        for (int vc = 10; vc < 508; vc++) begin
+            write_header(vc, model.header_for(vc));
+            spi_write(15'(TABLE_DESCRIPTOR + 2 * vc + 1), value[63:32]);
+            model.set_descriptor(vc, value);
+        end
+        check_descriptor(507, "descriptor written with the held low word");
+        model.derive_slack();
+        if (model.exact_vc[0] != fast)
+            fail($sformatf("calendar CBR behind slow VCs: VC %0d is not checked for exact departures", fast));
+
+        // The buffer holds one cell per slow VC, so each gets its next cell
+        // right after a departure, until it has sent three.
+        enable_traffic();
+        for (int vc = 10; vc < 508; vc++) begin
+            queue_cells(vc, 1);
+            sent[vc] = 1;
+        end
+        wait_sar_idle(800000.0);
+        #(3000.0);
+        watch(fast, 1'b1);
+        queue_cells(fast, 4);
+        feed_vc = fast;
+        feed_port = 0;
+        feed_every = 4;
+        feed_left = 2 * 9360 / 4;
+        start_framers(FRAMER_OPEN, FRAMER_STOPPED);
+        while (feed_left > 0 && !failed) begin
+            for (int vc = 10; vc < 508; vc++)
+                if (sent[vc] < 3 && model.vcs[vc].departures == sent[vc]) begin
+                    queue_cells(vc, 1);
+                    sent[vc]++;
+                end
+            #(2000.0);
+        end
+        wait_drained(8000000.0);
+
+        // every gap after the first turn is 4 slots
+        first_index = 0;
+        window_start = watch_slots[0] + SLOTS_PER_WHEEL;
+        while (first_index < watch_slots.size() && watch_slots[first_index] < window_start)
+            first_index++;
+        gap = largest_gap(first_index, watch_slots.size() - 1);
+        note($sformatf("calendar CBR behind slow VCs: VC %0d sent %0d cells from slot %0d to %0d, largest gap %0d after slot %0d, worst lateness %0d; slow VCs sent their third cells by slot %0d",
+                       fast, watch_slots.size(), watch_slots[0], watch_slots[watch_slots.size() - 1], gap,
+                       window_start, model.vcs[fast].worst_lateness, model.vcs[507].last_slot));
+        if (gap != 4 || model.vcs[fast].worst_lateness != 0)
+            fail($sformatf("calendar CBR behind slow VCs: VC %0d had gaps up to %0d slots and left up to %0d slots after its T, expected 4 and 0 (64 cells in every turn)",
+                           fast, gap, model.vcs[fast].worst_lateness));
+        for (int vc = 10; vc < 508 && !failed; vc++)
+            if (model.vcs[vc].departure_slots.size() != 3)
+                fail($sformatf("calendar CBR behind slow VCs: VC %0d left %0d times, expected 3",
+                               vc, model.vcs[vc].departure_slots.size()));
+        stop_framers();
+        check_counters("calendar CBR behind slow VCs");
+        check_irq("calendar CBR behind slow VCs");
+    endtask
+
+    // contract change while ahead: VCs 5 and 6 at 2 slots with CDVT 100 run
+    // ahead back to back, then get 28,672 slots with CDVT 0. The cell that
+    // then leaves puts PEAK_TAT at its limit, 28,672 slots ahead, and the
+    // next cell, arriving one slot (VC 5) or 1,000 slots (VC 6) later, must
+    // wait that long. The run covers 3,000 slots after it, which takes in a
+    // TAT ageing visit of each VC.
+    task automatic calendar_contract_change();
+        descriptor_t value;
+        longint changed[2];
+        int vc;
+        real limit;
+        review_restart("calendar contract change");
+        configure_vc(5, model.make_descriptor(CLASS_CBR, 0, 32, 100, 0, 0, 200), 0);
+        configure_vc(6, model.make_descriptor(CLASS_CBR, 0, 32, 100, 0, 0, 200), 0);
+        model.derive_slack();
+        enable_traffic();
+        start_framers(FRAMER_OPEN, FRAMER_STOPPED);
+        for (int i = 0; i < 2 && !failed; i++) begin
+            vc = 5 + i;
+            queue_cells(vc, 150);
+            wait_sar_idle(400000.0);
+            limit = $realtime + 400000.0;
+            while (model.vcs[vc].held() > 0 && $realtime < limit)
+                #(200.0);
+            #(3000.0);
+            note($sformatf("calendar contract change: VC %0d ran %0d slots ahead after slot %0d",
+                           vc, model.vcs[vc].peak_tat / 16 - model.vcs[vc].last_slot, model.vcs[vc].last_slot));
+            value = model.vcs[vc].descriptor;
+            value.peak_increment = 16'(increment_code(458752));
+            value.cdvt = 9'd0;
+            write_descriptor(vc, value, 1'b0);
+
+            // one cell on the new contract, then the next one a little later
+            queue_cells(vc, 1);
+            limit = $realtime + 200000.0;
+            while (model.vcs[vc].departures < 151 && $realtime < limit && !failed)
+                #(50.0);
+            changed[i] = model.vcs[vc].last_slot;
+            if (model.vcs[vc].peak_tat != 16 * changed[i] + 458752)
+                fail($sformatf("calendar contract change: model PEAK_TAT %0d after slot %0d, expected the limit",
+                               model.vcs[vc].peak_tat, changed[i]));
+            while (i == 1 && model.position[0] < changed[i] + 1000 && !failed)
+                #(200.0);
+            queue_cells(vc, 1);
+            wait_sar_idle(20000.0);
+        end
+        while (model.position[0] < changed[1] + 3000 && !failed)
+            #(2000.0);
+        for (int i = 0; i < 2; i++)
+            if (model.vcs[5 + i].departures != 151)
+                fail($sformatf("calendar contract change: VC %0d left %0d times by slot %0d, expected its last cell held until slot %0d",
+                               5 + i, model.vcs[5 + i].departures, model.position[0], changed[i] + 28672));
+        note($sformatf("calendar contract change: VCs 5 and 6 held their last cells from slots %0d and %0d to slot %0d",
+                       changed[0], changed[1], model.position[0]));
+        stop_framers();
+        model.flush_queues();
+    endtask
+
+    function automatic bit same_slots(longint seen[$], longint wanted[$]);
+        if (seen.size() != wanted.size())
+            return 0;
+        foreach (seen[i])
+            if (seen[i] != wanted[i])
+                return 0;
+        return 1;
+    endfunction
+
+    // same-word collisions, one port: VC 70 leaves at 255 and reinserts for
+    // 511 onto the list being cleared, VC 71 leaves at 300 and pushes T =
+    // 5,700 onto half-turn list 44, in the served slot's word, VC 72 waits on
+    // half-turn list 4 for T = 516, in the word of due list 4, and VCs 73 to
+    // 78 are spread three a frame onto due list 517. The spreading takes list
+    // 4 from its head, so VCs 78 to 73 leave at 517 to 522.
+    task automatic calendar_same_word();
+        logic [31:0] slots;
+        longint start;
+        longint target[9];
+        longint expected[9][$];
+        int vc;
+        real limit;
+        review_restart("calendar same word");
+        spi_read(REG_SLOT, slots);
+        start = longint'(slots[14:0]);
+        target = '{255, 300, 516, 517, 517, 517, 517, 517, 517};
+        for (int i = 0; i < 9; i++) begin
+            vc = 70 + i;
+            configure_vc(vc, model.make_descriptor(CLASS_CBR, 0, 16 * (target[i] - start - i), 0, 0, 0, 4), 0);
+        end
+        model.derive_slack();
+        enable_traffic();
+        for (int i = 0; i < 9; i++)
+            queue_cells(70 + i, i < 2 ? 3 : 2);
+        wait_sar_idle(40000.0);
+        #(3000.0);
+        start_framers(FRAMER_OPEN, FRAMER_STOPPED);
+
+        // the later increments, from the next departure on
+        limit = $realtime + 100000.0;
+        while ((model.vcs[70].departures == 0 || model.vcs[71].departures == 0) && $realtime < limit)
+            #(100.0);
+        write_descriptor(70, model.make_descriptor(CLASS_CBR, 0, 4096, 0, 0, 0, 4), 1'b0);
+        write_descriptor(71, model.make_descriptor(CLASS_CBR, 0, 86400, 0, 0, 0, 4), 1'b0);
+        if (model.position[0] > 250)
+            fail("stimulus error: the descriptors were written too late");
+
+        wait_drained(4000000.0);
+        expected[0] = '{start, 255, 511};
+        expected[1] = '{start + 1, 300, 5700};
+        expected[2] = '{start + 2, 516};
+        for (int i = 3; i < 9; i++)
+            expected[i] = '{start + i, 517 + 8 - i};
+        for (int i = 0; i < 9; i++) begin
+            vc = 70 + i;
+            if (!same_slots(model.vcs[vc].departure_slots, expected[i]))
+                fail($sformatf("calendar same word: VC %0d left %0d times, last at slot %0d, expected %0d times and last at slot %0d",
+                               vc, model.vcs[vc].departure_slots.size(), model.vcs[vc].last_slot,
+                               expected[i].size(), expected[i][expected[i].size() - 1]));
+        end
+        note($sformatf("calendar same word: VCs 70 to 72 left last at slots %0d, %0d and %0d, VCs 78 and 73 at %0d and %0d",
+                       model.vcs[70].last_slot, model.vcs[71].last_slot, model.vcs[72].last_slot,
+                       model.vcs[78].last_slot, model.vcs[73].last_slot));
+        stop_framers();
+        check_counters("calendar same word");
+        check_irq("calendar same word");
+    endtask
+
     // +case: 1 crowded half-turn, 2 arrival at the current slot, 3 last slot
-    // of a half-turn, 4 engine reset with half-turn lists
+    // of a half-turn, 4 engine reset with half-turn lists, 5 CBR behind slow
+    // VCs, 6 contract change while ahead, 7 same-word collisions. The slot
+    // counter's wrap is left to the cell engine's unit bench, because it takes
+    // some 32,000 slots here. Case 1 also covers all 512 VCs in one half-turn.
     task automatic test_calendar();
         watchdog_ns = 8000000.0;
         void'($value$plusargs("case=%d", review_case));
+        if (review_case == 5)
+            watchdog_ns = 14000000.0;
         if (review_case == 0 || review_case == 2)
             calendar_current_slot();
         if (review_case == 0 || review_case == 3)
@@ -2949,6 +3162,12 @@ module zamora_tb;
             calendar_engine_reset();
         if (review_case == 0 || review_case == 1)
             calendar_crowded();
+        if (review_case == 6)
+            calendar_contract_change();
+        if (review_case == 7)
+            calendar_same_word();
+        if (review_case == 5)
+            calendar_cbr_behind_slow();
     endtask
 
     // main
