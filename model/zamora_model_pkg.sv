@@ -684,7 +684,7 @@ package zamora_model_pkg;
         // fewer than n cells in n slots. A VC faster than the wheel is
         // pushed at the head of its due list and spread VCs go to the tail,
         // so the only such VC on its port leaves exactly at T, as long as
-        // its T never reaches a half-turn list (an increment of at most 128
+        // its T never reaches a half-turn list (increments of at most 128
         // slots). A port without a bound below LATENESS_SEARCH slots gets
         // no lateness check.
         function void derive_slack();
@@ -703,7 +703,9 @@ package zamora_model_pkg;
                             exact_vc[p] = vc;
                         end
                     end
-                if (fast_count != 1 || vcs[exact_vc[p]].peak_increment() > UNITS_PER_SLOT * 128)
+                if (fast_count != 1 || vcs[exact_vc[p]].peak_increment() > UNITS_PER_SLOT * 128
+                    || (vcs[exact_vc[p]].descriptor.service == CLASS_VBR
+                        && vcs[exact_vc[p]].sustained_increment() > UNITS_PER_SLOT * 128))
                     exact_vc[p] = -1;
                 lateness_slack[p] = LATENESS_SEARCH;
                 for (longint n = 1; n <= LATENESS_SEARCH; n++) begin

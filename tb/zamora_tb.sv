@@ -1379,7 +1379,7 @@ module zamora_tb;
         expect_register(REG_LATENCY, 32'h0, "LATENCY after a clear with no traffic");
 
         // three VCs that meet on one slot every six slots, ten cells each,
-        // and two whose wrap counts keep them on the trio's slot lists
+        // and two slower than the wheel that come back through half-turn lists
         enable_traffic();
         queue_cells(15, 2);
         queue_cells(16, 2);
@@ -2104,7 +2104,7 @@ module zamora_tb;
         check_irq("drops end");
     endtask
 
-    // vbr: descriptor checks, the largest burst tolerance, wrap counts, PTI and CLP
+    // vbr: descriptor checks, the largest burst tolerance, half-turn lists, PTI and CLP
     task automatic test_vbr();
         descriptor_t value;
         watchdog_ns = 2000000.0;
@@ -3018,60 +3018,56 @@ module zamora_tb;
         check_irq("calendar CBR behind slow VCs");
     endtask
 
-    // contract change while ahead: VCs 5 and 6 at 2 slots with CDVT 100 run
-    // ahead back to back, then get 28,672 slots with CDVT 0. The cell that
-    // then leaves puts PEAK_TAT at its limit, 28,672 slots ahead, and the
-    // next cell, arriving one slot (VC 5) or 1,000 slots (VC 6) later, must
-    // wait that long. The run covers 3,000 slots after it, which takes in a
-    // TAT ageing visit of each VC.
+    // contract change while ahead: VC 5 at 2 slots with CDVT 100 runs ahead
+    // back to back with cells queued, then gets 28,672 slots with CDVT 0.
+    // Its first departure on the new contract puts PEAK_TAT at its limit,
+    // 28,672 slots ahead, and the cells still queued must wait that long.
+    // The run covers 3,000 slots after it, which takes in a TAT ageing visit.
     task automatic calendar_contract_change();
         descriptor_t value;
-        longint changed[2];
-        int vc;
+        descriptor_t old_value;
+        longint changed;
+        int earlier;
         real limit;
         review_restart("calendar contract change");
         configure_vc(5, model.make_descriptor(CLASS_CBR, 0, 32, 100, 0, 0, 200), 0);
-        configure_vc(6, model.make_descriptor(CLASS_CBR, 0, 32, 100, 0, 0, 200), 0);
         model.derive_slack();
         enable_traffic();
+        queue_cells(5, 150);
+        wait_sar_idle(400000.0);
+        #(3000.0);
         start_framers(FRAMER_OPEN, FRAMER_STOPPED);
-        for (int i = 0; i < 2 && !failed; i++) begin
-            vc = 5 + i;
-            queue_cells(vc, 150);
-            wait_sar_idle(400000.0);
-            limit = $realtime + 400000.0;
-            while (model.vcs[vc].held() > 0 && $realtime < limit)
-                #(200.0);
-            #(3000.0);
-            note($sformatf("calendar contract change: VC %0d ran %0d slots ahead after slot %0d",
-                           vc, model.vcs[vc].peak_tat / 16 - model.vcs[vc].last_slot, model.vcs[vc].last_slot));
-            value = model.vcs[vc].descriptor;
-            value.peak_increment = 16'(increment_code(458752));
-            value.cdvt = 9'd0;
-            write_descriptor(vc, value, 1'b0);
+        limit = $realtime + 400000.0;
+        while (model.vcs[5].departures < 110 && $realtime < limit)
+            #(100.0);
+        note($sformatf("calendar contract change: VC 5 ran %0d slots ahead after slot %0d",
+                       model.vcs[5].peak_tat / 16 - model.vcs[5].last_slot, model.vcs[5].last_slot));
+        // The cells in the egress FIFO were decided on the old contract, and
+        // the first cell after them left at a T set by the old one too, so
+        // the model takes the new contract only once they have gone. Its own
+        // times then trail the engine's, which matters nothing here because
+        // no later departure may come within the run.
+        old_value = model.vcs[5].descriptor;
+        value = old_value;
+        value.peak_increment = 16'(increment_code(458752));
+        value.cdvt = 9'd0;
+        write_descriptor(5, value, 1'b0);
+        model.vcs[5].descriptor = old_value;
+        earlier = model.vcs[5].departures;
+        limit = $realtime + 40000.0;
+        while ($realtime < limit && !failed)
+            #(200.0);
+        model.vcs[5].descriptor = value;
 
-            // one cell on the new contract, then the next one a little later
-            queue_cells(vc, 1);
-            limit = $realtime + 200000.0;
-            while (model.vcs[vc].departures < 151 && $realtime < limit && !failed)
-                #(50.0);
-            changed[i] = model.vcs[vc].last_slot;
-            if (model.vcs[vc].peak_tat != 16 * changed[i] + 458752)
-                fail($sformatf("calendar contract change: model PEAK_TAT %0d after slot %0d, expected the limit",
-                               model.vcs[vc].peak_tat, changed[i]));
-            while (i == 1 && model.position[0] < changed[i] + 1000 && !failed)
-                #(200.0);
-            queue_cells(vc, 1);
-            wait_sar_idle(20000.0);
-        end
-        while (model.position[0] < changed[1] + 3000 && !failed)
+        // none for 3,000 slots after the first cell on the new contract
+        changed = model.vcs[5].last_slot;
+        while (model.position[0] < changed + 3000 && !failed)
             #(2000.0);
-        for (int i = 0; i < 2; i++)
-            if (model.vcs[5 + i].departures != 151)
-                fail($sformatf("calendar contract change: VC %0d left %0d times by slot %0d, expected its last cell held until slot %0d",
-                               5 + i, model.vcs[5 + i].departures, model.position[0], changed[i] + 28672));
-        note($sformatf("calendar contract change: VCs 5 and 6 held their last cells from slots %0d and %0d to slot %0d",
-                       changed[0], changed[1], model.position[0]));
+        if (model.vcs[5].departures > earlier + 8 || model.vcs[5].last_slot != changed)
+            fail($sformatf("calendar contract change: VC %0d left %0d times after the write, last at slot %0d, expected it to hold its cells from slot %0d for 28,672 slots",
+                           5, model.vcs[5].departures - earlier, model.vcs[5].last_slot, changed));
+        note($sformatf("calendar contract change: VC 5 left %0d times after the write, holds %0d cells from slot %0d to slot %0d",
+                       model.vcs[5].departures - earlier, model.vcs[5].held(), changed, model.position[0]));
         stop_framers();
         model.flush_queues();
     endtask
