@@ -864,9 +864,9 @@ module zamora_tb;
                     watch_due = record.last_slot + 1;
             end
         end else if (watch_deadline && watch_due >= 0
-                     && model.position[port] > watch_due + model.lateness_slack[port] + 1) begin
+                     && model.position[port] > watch_due + model.slack_for(record, port) + 1) begin
             fail($sformatf("VC %0d has not left by slot %0d of port %0d, expected it at slot %0d (slack %0d) after its departure at slot %0d",
-                           watch_vc, model.position[port] - 1, port, watch_due, model.lateness_slack[port],
+                           watch_vc, model.position[port] - 1, port, watch_due, model.slack_for(record, port),
                            record.last_slot));
         end
     endfunction
@@ -1417,7 +1417,7 @@ module zamora_tb;
         expect_register(REG_LATENCY, 32'h0, "LATENCY after a clear with no traffic");
 
         // three VCs that meet on one slot every six slots, ten cells each,
-        // and two whose wrap counts keep them on the trio's slot lists
+        // and two slower than the wheel that come back through half-turn lists
         enable_traffic();
         queue_cells(15, 2);
         queue_cells(16, 2);
@@ -2142,7 +2142,7 @@ module zamora_tb;
         check_irq("drops end");
     endtask
 
-    // vbr: descriptor checks, the largest burst tolerance, wrap counts, PTI and CLP
+    // vbr: descriptor checks, the largest burst tolerance, half-turn lists, PTI and CLP
     task automatic test_vbr();
         descriptor_t value;
         watchdog_ns = 2000000.0;
@@ -2334,23 +2334,30 @@ module zamora_tb;
         check_irq("review peak ageing");
     endtask
 
-    // blocked slots: three VCs with wrap counts on each of 166 wheel slots in a row,
-    // and a CBR VC due every 4 slots that lands fourth on those slots. Group g
-    // of the slow VCs leaves 166 g slots after group 0 and has an interval
-    // 90 g slots longer, so all three groups come back on the same 166 wheel
-    // slots, one turn apart.
+    // blocked slots: three slow VCs on each of 166 wheel slots in a row, and a
+    // CBR VC due every 4 slots on those slots. Group g of the slow VCs leaves
+    // 166 g slots after group 0 and has an interval 90 g slots longer, so all
+    // three groups come back on the same 166 wheel slots, one turn apart, long
+    // after the CBR VC has finished.
+    //
+    // A due list holds only VCs due in its slot, so the CBR VC is due alone
+    // and, with cells standing in its queue, leaves exactly at its T: 64 cells
+    // in every turn, 4 slots apart once its CDVT is used up. Each slow VC is
+    // then due alone in its slot and leaves exactly at its T too.
     task automatic review_blocked_slots();
         int fast;
         int vc;
         descriptor_t value;
         longint start;
         longint window_start;
+        longint expected;
         int counts[4];
         int index;
         int first_index;
         int last_index;
         longint gap;
         int fewest;
+        int most;
         fast = 2;
         review_restart("review blocked slots");
         configure_vc(fast, model.make_descriptor(CLASS_CBR, 0, 64, 2, 0, 0, 8), 0);
@@ -2383,14 +2390,15 @@ module zamora_tb;
                 fail($sformatf("review blocked slots: VC %0d left at slot %0d, expected slot %0d (one per slot in arrival order)",
                                vc, model.vcs[vc].last_slot, start + vc - 10));
 
-        // second cells put the slow VCs back on the wheel with wrap counts
+        // second cells put the slow VCs on the calendar some 36 turns ahead
         for (vc = 10; vc < 508; vc++)
             queue_cells(vc, 1);
         wait_sar_idle(400000.0);
         #(3000.0);
 
-        // the CBR VC fed at its contract rate
+        // the CBR VC with a standing queue, fed at its contract rate
         watch(fast, 1'b0);
+        queue_cells(fast, 4);
         feed_vc = fast;
         feed_port = 0;
         feed_every = 4;
@@ -2407,7 +2415,7 @@ module zamora_tb;
         first_index = -1;
         last_index = -1;
         foreach (watch_slots[i]) begin
-            index = int'((watch_slots[i] - window_start) / 256);
+            index = int'((watch_slots[i] - window_start) / SLOTS_PER_WHEEL);
             if (watch_slots[i] >= window_start && index < 4) begin
                 counts[index]++;
                 if (first_index < 0)
@@ -2417,17 +2425,30 @@ module zamora_tb;
         end
         gap = largest_gap(first_index, last_index);
         fewest = counts[0];
-        for (int w = 1; w < 4; w++)
+        most = counts[0];
+        for (int w = 1; w < 4; w++) begin
             if (counts[w] < fewest)
                 fewest = counts[w];
+            if (counts[w] > most)
+                most = counts[w];
+        end
         note($sformatf("review blocked slots: VC %0d sent %0d, %0d, %0d and %0d cells in four turns from slot %0d, largest gap %0d slots, %0d cells in all, worst lateness %0d",
                        fast, counts[0], counts[1], counts[2], counts[3], window_start, gap,
                        watch_slots.size(), model.vcs[fast].worst_lateness));
-        note($sformatf("review blocked slots: largest gap over the whole feed %0d slots",
-                       largest_gap(0, watch_slots.size() - 1)));
-        if (fewest < 62 || gap > 8)
-            fail($sformatf("review blocked slots: VC %0d sent at least %0d cells per turn with gaps up to %0d slots, expected 64 per turn and gaps of at most 8",
-                           fast, fewest, gap));
+        if (fewest != 64 || most != 64 || gap > 4 || model.vcs[fast].worst_lateness != 0)
+            fail($sformatf("review blocked slots: VC %0d sent %0d to %0d cells per turn with gaps up to %0d slots and left up to %0d slots after its T, expected 64 per turn, gaps of at most 4 and no lateness",
+                           fast, fewest, most, gap, model.vcs[fast].worst_lateness));
+
+        // the slow VCs come back one per slot, each at its own T
+        wait_drained(4000000.0);
+        for (vc = 10; vc < 508 && !failed; vc++) begin
+            expected = start + vc - 10 + 9360 + 90 * ((vc - 10) / 166);
+            if (model.vcs[vc].departure_slots.size() != 2 || model.vcs[vc].last_slot != expected)
+                fail($sformatf("review blocked slots: slow VC %0d left %0d times, last at slot %0d, expected its second cell at slot %0d",
+                               vc, model.vcs[vc].departure_slots.size(), model.vcs[vc].last_slot, expected));
+        end
+        note($sformatf("review blocked slots: the slow VCs left again from slot %0d to slot %0d",
+                       model.vcs[10].last_slot, model.vcs[507].last_slot));
         stop_framers();
         check_counters("review blocked slots");
         check_irq("review blocked slots");
@@ -2595,8 +2616,8 @@ module zamora_tb;
     endtask
 
     // +case: 1 peak ageing, 2 blocked slots, 3 SPI release, 4 port move, 5 switch-off.
-    // Case 2 runs only on its own: the calendar rules lose a CBR VC's rate
-    // there, and that run is a listed miss until the rules change.
+    // Case 2 runs only on its own, because it waits some 10,000 slots for the
+    // slow VCs to come back.
     task automatic test_review();
         watchdog_ns = 12000000.0;
         void'($value$plusargs("case=%d", review_case));
@@ -2610,6 +2631,577 @@ module zamora_tb;
             review_peak_ageing();
         if (review_case == 2)
             review_blocked_slots();
+    endtask
+
+    // calendar: directed cases on the due lists and the half-turn lists, each
+    // from rst_n, on port 0 with port 1 idle
+
+    // Frames without a cell before position k. With its framer open and the
+    // other port idle, a port sends one cell per frame unless it is held back
+    // for the spreading.
+    function automatic int held_frames(int port, int k);
+        real gap;
+        if (model.soc_at(port, k - 1) < 0.0 || model.soc_at(port, k) < 0.0)
+            return 0;
+        gap = model.soc_at(port, k) - model.soc_at(port, k - 1);
+        return int'($floor(gap / (40.0 * core_period) + 0.5)) - 1;
+    endfunction
+
+    // Port 0 may be held only before slot hold_slot, for hold_fewest to
+    // hold_most frames.
+    task automatic check_holds(input string what, input int first, input int last, input int hold_slot,
+                               input int hold_fewest, input int hold_most);
+        int held;
+        int total;
+        total = 0;
+        for (int k = first + 1; k <= last && !failed; k++) begin
+            held = held_frames(0, k);
+            if (held <= 0)
+                continue;
+            if (k == hold_slot)
+                total += held;
+            else
+                fail($sformatf("%s: port 0 was held back %0d frames before slot %0d, expected one cell per frame there",
+                               what, held, k));
+        end
+        if (total < hold_fewest || total > hold_most)
+            fail($sformatf("%s: port 0 was held back %0d frames before slot %0d, expected %0d to %0d",
+                           what, total, hold_slot, hold_fewest, hold_most));
+        if (hold_slot >= 0)
+            note($sformatf("%s: port 0 held back %0d frames before slot %0d", what, total, hold_slot));
+    endtask
+
+    // crowded half-turn: all 512 VCs on port 0, each slower than the wheel.
+    // The first cells leave one per slot from the frozen slot. Each second
+    // cell arrives for an empty VC whose CDVT puts its T on one of two slots:
+    // VCs 0 to 99 on slot late_target - 50 and VCs 100 to 511 on late_target,
+    // the first slot of a half-turn. Both sets wait on half-turn lists, which
+    // are pushed at the head, so each set leaves in the reverse of its arrival
+    // order. VCs 99 to 50 leave one per slot up to late_target, and the rest
+    // of that set is then appended to the due list of late_target while the
+    // later set is still being spread onto it. The 412 later VCs need 138
+    // frames of spreading and get at most 129 before late_target, so the port
+    // is held back there. Where the two sets meet on that list their order
+    // is free, and all 512 leave in a run of consecutive slots.
+    localparam int CROWD_EARLY = 100;
+
+    task automatic calendar_crowded();
+        descriptor_t value;
+        logic [31:0] slots;
+        longint start;
+        longint late_target;
+        longint target[VC_COUNT];
+        longint expected[VC_COUNT];
+        int slot_taken[longint];
+        int group_first;
+        int wrong;
+        int first_wrong;
+        int fewest;
+        real limit;
+        review_restart("calendar crowded");
+        spi_read(REG_SLOT, slots);
+        start = longint'(slots[14:0]);
+        late_target = 128 * ((start + VC_COUNT + 8) / 128 + 2);
+
+        // one low word per set, and a CDVT for each VC from its arrival order
+        group_first = 0;
+        value = '0;
+        for (int vc = 0; vc < VC_COUNT; vc++) begin
+            if (vc == 0) begin
+                value = model.make_descriptor(CLASS_CBR, 0, 16 * (late_target - 50 - start), 0, 0, 0, 2);
+                spi_write(15'(TABLE_DESCRIPTOR + 2 * vc), value[31:0]);
+                group_first = vc;
+            end
+            if (vc == CROWD_EARLY) begin
+                value = model.make_descriptor(CLASS_CBR, 0, 16 * (late_target - start - CROWD_EARLY), 0, 0, 0, 2);
+                spi_write(15'(TABLE_DESCRIPTOR + 2 * vc), value[31:0]);
+                group_first = vc;
+            end
+            value.cdvt = 9'(vc - group_first);
+            write_header(vc, model.header_for(vc));
+            spi_write(15'(TABLE_DESCRIPTOR + 2 * vc + 1), value[63:32]);
+            model.set_descriptor(vc, value);
+        end
+        check_descriptor(VC_COUNT - 1, "descriptor written with the held low word");
+        for (int vc = 0; vc < VC_COUNT; vc++)
+            if (model.vcs[vc].peak_increment() <= UNITS_PER_SLOT * SLOTS_PER_WHEEL)
+                fail($sformatf("stimulus error: VC %0d is not slower than the wheel", vc));
+        model.derive_slack();
+
+        // first cells on the frozen slot
+        enable_traffic();
+        for (int vc = 0; vc < VC_COUNT; vc++)
+            queue_cells(vc, 1);
+        wait_sar_idle(400000.0);
+        #(3000.0);
+
+        // each second cell follows its VC's first departure
+        start_framers(FRAMER_OPEN, FRAMER_STOPPED);
+        limit = $realtime + 400000.0;
+        for (int vc = 0; vc < VC_COUNT && !failed; vc++) begin
+            while (model.vcs[vc].departure_slots.size() == 0 && $realtime < limit)
+                #(50.0);
+            if (model.vcs[vc].departure_slots.size() == 0) begin
+                fail($sformatf("calendar crowded: VC %0d did not leave by slot %0d, expected slot %0d",
+                               vc, model.position[0], start + vc));
+                break;
+            end
+            target[vc] = model.vcs[vc].eligible_slot();
+            if (target[vc] / 128 <= (model.position[0] + 8) / 128 + 1)
+                fail($sformatf("stimulus error: VC %0d is due at slot %0d, expected it beyond the half-turn after slot %0d",
+                               vc, target[vc], model.position[0] + 8));
+            queue_cells(vc, 1);
+        end
+        for (int vc = 0; vc < VC_COUNT && !failed; vc++)
+            if (model.vcs[vc].departure_slots[0] != start + vc)
+                fail($sformatf("calendar crowded: VC %0d left first at slot %0d, expected slot %0d (one per slot in arrival order)",
+                               vc, model.vcs[vc].departure_slots[0], start + vc));
+
+        // each set in the reverse of its arrival order, all in one run of slots
+        wait_drained(1500000.0);
+        wrong = 0;
+        first_wrong = -1;
+        slot_taken.delete();
+        for (int vc = 0; vc < VC_COUNT; vc++) begin
+            expected[vc] = late_target - 50 + CROWD_EARLY - 1 - vc;
+            if (model.vcs[vc].departure_slots.size() != 2 || model.vcs[vc].last_slot < target[vc]
+                || (vc != CROWD_EARLY - 1 && vc != VC_COUNT - 1
+                    && model.vcs[vc].last_slot <= model.vcs[vc + 1].last_slot)
+                || (vc >= CROWD_EARLY / 2 && vc < CROWD_EARLY && model.vcs[vc].last_slot != expected[vc])
+                || model.vcs[vc].last_slot < late_target - 50
+                || model.vcs[vc].last_slot >= late_target - 50 + VC_COUNT
+                || slot_taken.exists(model.vcs[vc].last_slot)) begin
+                wrong++;
+                if (first_wrong < 0)
+                    first_wrong = vc;
+            end
+            slot_taken[model.vcs[vc].last_slot] = vc;
+        end
+        if (wrong > 0)
+            fail($sformatf("calendar crowded: %0d VCs left their second cell out of order or outside slots %0d to %0d, first VC %0d at slot %0d (T %0d, VC %0d at slot %0d)",
+                           wrong, late_target - 50, late_target - 50 + VC_COUNT - 1, first_wrong,
+                           model.vcs[first_wrong].last_slot, target[first_wrong],
+                           first_wrong + 1 < VC_COUNT ? first_wrong + 1 : first_wrong,
+                           model.vcs[first_wrong + 1 < VC_COUNT ? first_wrong + 1 : first_wrong].last_slot));
+        note($sformatf("calendar crowded: second cells from slot %0d to slot %0d, VC 0 at slot %0d and VC 100 at slot %0d, worst lateness %0d against %0d",
+                       late_target - 50, late_target - 50 + VC_COUNT - 1, model.vcs[0].last_slot,
+                       model.vcs[CROWD_EARLY].last_slot, model.vcs[0].last_slot - target[0],
+                       model.lateness_slack[0]));
+        fewest = (VC_COUNT - CROWD_EARLY - 3 * 129 + 2) / 3;
+        check_holds("calendar crowded", int'(start), model.position[0] - 1, int'(late_target), fewest, fewest + 3);
+        stop_framers();
+        check_counters("calendar crowded");
+        check_irq("calendar crowded");
+    endtask
+
+    // arrival at the current slot: VCs 20 to 22 leave once, and the port then
+    // stands at slot S. Each VC's CDVT is set so that its next cell is
+    // eligible at S (VC 20, with a half-slot increment rounded up), S + 1
+    // (VC 21) or S - 1 (VC 22). The cells arrive in that order while the port
+    // stands, so VCs 20 and 22 join the due list of S itself and VC 21 that of
+    // S + 1. All three are faster than the wheel and join at the head, so VC
+    // 22 leaves at S, VC 21 at S + 1 and VC 20, moved behind VC 21, at S + 2.
+    task automatic calendar_current_slot();
+        int offset[3];
+        int leave[3];
+        logic [31:0] slots;
+        longint current;
+        longint tolerance;
+        descriptor_t value;
+        int vc;
+        offset = '{0, 1, -1};
+        leave = '{2, 1, 0};
+        review_restart("calendar current slot");
+        configure_vc(20, model.make_descriptor(CLASS_CBR, 0, 16 * 64 - 8, 0, 0, 0, 4), 0);
+        configure_vc(21, model.make_descriptor(CLASS_CBR, 0, 16 * 64, 0, 0, 0, 4), 0);
+        configure_vc(22, model.make_descriptor(CLASS_CBR, 0, 16 * 64, 0, 0, 0, 4), 0);
+        model.derive_slack();
+        enable_traffic();
+        for (vc = 20; vc < 23; vc++)
+            queue_cells(vc, 1);
+        wait_sar_idle(20000.0);
+        #(3000.0);
+        start_framers(FRAMER_OPEN, FRAMER_STOPPED);
+        wait_drained(20000.0);
+        stop_framers();
+        settle_stopped();
+        spi_read(REG_SLOT, slots);
+        current = longint'(slots[14:0]);
+
+        for (int i = 0; i < 3; i++) begin
+            vc = 20 + i;
+            value = model.vcs[vc].descriptor;
+            tolerance = model.vcs[vc].eligible_slot() - (current + offset[i]);
+            if (tolerance < 0 || tolerance > 511)
+                fail($sformatf("stimulus error: VC %0d needs a CDVT of %0d slots", vc, tolerance));
+            value.cdvt = 9'(tolerance);
+            write_descriptor(vc, value, 1'b0);
+            if (model.vcs[vc].eligible_slot() != current + offset[i])
+                fail($sformatf("stimulus error: VC %0d is eligible at slot %0d, expected %0d",
+                               vc, model.vcs[vc].eligible_slot(), current + offset[i]));
+        end
+        for (vc = 20; vc < 23; vc++)
+            queue_cells(vc, 1);
+        wait_sar_idle(20000.0);
+        #(3000.0);
+        expect_masked(REG_SLOT, 32'h0000_7FFF, 32'(current), "calendar current slot: SLOT while port 0 stands");
+        start_framers(FRAMER_OPEN, FRAMER_STOPPED);
+        wait_drained(40000.0);
+        for (int i = 0; i < 3; i++) begin
+            vc = 20 + i;
+            if (model.vcs[vc].departure_slots.size() != 2 || model.vcs[vc].last_slot != current + leave[i])
+                fail($sformatf("calendar current slot: VC %0d left at slot %0d, expected slot %0d (eligible at %0d with port 0 at slot %0d)",
+                               vc, model.vcs[vc].last_slot, current + leave[i], current + offset[i], current));
+        end
+        note($sformatf("calendar current slot: VCs 22, 21 and 20 left at slots %0d, %0d and %0d",
+                       model.vcs[22].last_slot, model.vcs[21].last_slot, model.vcs[20].last_slot));
+        stop_framers();
+        check_counters("calendar current slot");
+        check_irq("calendar current slot");
+    endtask
+
+    // last slot of a half-turn: VCs 30 to 32 leave from the frozen slot, and
+    // each leaves again at the last slot of a half-turn (127, 255, 383). Its
+    // reinsert, made as the slot count enters the next half-turn, targets
+    // that half-turn (VC 30), the one after it (VC 31, its due list) or the
+    // next again (VC 32, a half-turn list). VCs 30 and 31 are faster than the
+    // wheel and join the frozen slot's list at the head, so the first cells
+    // arrive as 32, 31, 30 to leave as 30, 31, 32.
+    task automatic calendar_half_turn_end();
+        longint ends[3];
+        longint increment[3];
+        longint expected[3];
+        logic [31:0] slots;
+        longint start;
+        int vc;
+        ends = '{127, 255, 383};
+        review_restart("calendar half-turn end");
+        spi_read(REG_SLOT, slots);
+        start = longint'(slots[14:0]);
+        for (int i = 0; i < 3; i++) begin
+            increment[i] = ends[i] - (start + i);
+            if (increment[i] <= 128 * i || increment[i] > 128 * (i + 1))
+                fail($sformatf("stimulus error: VC %0d needs an increment of %0d slots from slot %0d",
+                               30 + i, increment[i], start + i));
+            configure_vc(30 + i, model.make_descriptor(CLASS_CBR, 0, 16 * increment[i], 0, 0, 0, 4), 0);
+        end
+        model.derive_slack();
+        enable_traffic();
+        for (int i = 2; i >= 0; i--)
+            queue_cells(30 + i, 1);
+        for (int i = 0; i < 3; i++)
+            queue_cells(30 + i, 2);
+        wait_sar_idle(20000.0);
+        #(3000.0);
+        start_framers(FRAMER_OPEN, FRAMER_STOPPED);
+        wait_drained(400000.0);
+        for (int i = 0; i < 3; i++) begin
+            vc = 30 + i;
+            expected = '{start + i, ends[i], ends[i] + increment[i]};
+            if (model.vcs[vc].departure_slots.size() != 3)
+                fail($sformatf("calendar half-turn end: VC %0d left %0d times, expected 3", vc,
+                               model.vcs[vc].departure_slots.size()));
+            else
+                for (int j = 0; j < 3; j++)
+                    if (model.vcs[vc].departure_slots[j] != expected[j])
+                        fail($sformatf("calendar half-turn end: VC %0d left for the %0d. time at slot %0d, expected slot %0d",
+                                       vc, j + 1, model.vcs[vc].departure_slots[j], expected[j]));
+        end
+        note($sformatf("calendar half-turn end: third cells at slots %0d, %0d and %0d",
+                       model.vcs[30].last_slot, model.vcs[31].last_slot, model.vcs[32].last_slot));
+        check_holds("calendar half-turn end", int'(start), model.position[0] - 1, -1, 0, 0);
+        stop_framers();
+        check_counters("calendar half-turn end");
+        check_irq("calendar half-turn end");
+    endtask
+
+    // engine reset with VCs on half-turn lists: VCs 40 to 63 wait on list 2
+    // and VCs 64 to 69 on list 3 when ENGINE_RESET is written, as port 0
+    // enters half-turn 1 and list 2 is being spread. After the reset the same
+    // traffic runs again and must leave exactly as it did before, with no
+    // cell or hold left over from the lists.
+    task automatic calendar_engine_reset();
+        logic [31:0] slots;
+        longint start;
+        longint increment;
+        int vc;
+        review_restart("calendar engine reset");
+        for (vc = 40; vc < 70; vc++)
+            configure_vc(vc, model.make_descriptor(CLASS_CBR, 0, 16 * (vc < 64 ? 300 : 450), 0, 0, 0, 4), 0);
+        model.derive_slack();
+        enable_traffic();
+        for (int round = 0; round < 2 && !failed; round++) begin
+            spi_read(REG_SLOT, slots);
+            start = longint'(slots[14:0]);
+            for (vc = 40; vc < 70; vc++)
+                queue_cells(vc, 1);
+            for (vc = 40; vc < 70; vc++)
+                queue_cells(vc, 1);
+            wait_sar_idle(20000.0);
+            #(3000.0);
+            start_framers(FRAMER_OPEN, FRAMER_STOPPED);
+
+            // the reset lands some six slots after the write starts
+            if (round == 0) begin
+                while (model.position[0] < 122 && !failed)
+                    #(100.0);
+                check_holds("calendar engine reset, before", int'(start), model.position[0] - 1, -1, 0, 0);
+                for (vc = 40; vc < 70; vc++)
+                    if (model.vcs[vc].departure_slots[0] != start + vc - 40)
+                        fail($sformatf("calendar engine reset: VC %0d left first at slot %0d, expected slot %0d",
+                                       vc, model.vcs[vc].departure_slots[0], start + vc - 40));
+                write_control(4'b1001);
+                egress_flush_uncertainty(5);
+                #(1000.0);
+                egress_silent = 1'b1;
+                framer_set(0, FRAMER_STOPPED);
+                model.flush_queues();
+                model.restart_slots();
+                write_control(4'b0001);
+                egress_silent = 1'b0;
+                wait_ready(20000.0, "calendar engine reset");
+                settle_stopped();
+                continue;
+            end
+
+            wait_drained(400000.0);
+            for (vc = 40; vc < 70; vc++) begin
+                increment = vc < 64 ? 300 : 450;
+                if (model.vcs[vc].departure_slots.size() != 2 || model.vcs[vc].departure_slots[0] != start + vc - 40
+                    || model.vcs[vc].departure_slots[1] != start + vc - 40 + increment)
+                    fail($sformatf("calendar engine reset: VC %0d left %0d times after the reset, last at slot %0d, expected slots %0d and %0d",
+                                   vc, model.vcs[vc].departure_slots.size(), model.vcs[vc].last_slot, start + vc - 40,
+                                   start + vc - 40 + increment));
+            end
+            check_holds("calendar engine reset, after", 1, model.position[0] - 1, -1, 0, 0);
+        end
+        note($sformatf("calendar engine reset: %0d queued cells lost, the same traffic left on time afterwards",
+                       model.lost_total));
+        stop_framers();
+        check_counters("calendar engine reset");
+        check_irq("calendar engine reset");
+    endtask
+
+    // CBR behind slow VCs: a CBR VC at 4 slots (CDVT 2) and 498 VCs at 9,360
+    // slots (CDVT 2), whose first cells leave one per slot and which keep a
+    // cell queued for two of their periods. The CBR VC is the only VC on the
+    // port faster than the wheel, so it joins its due list at the head and
+    // leaves at its T, 64 cells in every turn.
+    task automatic calendar_cbr_behind_slow();
+        int fast;
+        descriptor_t value;
+        longint window_start;
+        longint gap;
+        int first_index;
+        int sent[VC_COUNT];
+        fast = 2;
+        review_restart("calendar CBR behind slow VCs");
+        configure_vc(fast, model.make_descriptor(CLASS_CBR, 0, 64, 2, 0, 0, 8), 0);
+        value = model.make_descriptor(CLASS_CBR, 0, 149760, 2, 0, 0, 3);
+        spi_write(15'(TABLE_DESCRIPTOR + 2 * 10), value[31:0]);
+        for (int vc = 10; vc < 508; vc++) begin
+            write_header(vc, model.header_for(vc));
+            spi_write(15'(TABLE_DESCRIPTOR + 2 * vc + 1), value[63:32]);
+            model.set_descriptor(vc, value);
+        end
+        check_descriptor(507, "descriptor written with the held low word");
+        model.derive_slack();
+        if (model.exact_vc[0] != fast)
+            fail($sformatf("calendar CBR behind slow VCs: VC %0d is not checked for exact departures", fast));
+
+        // The buffer holds one cell per slow VC, so each gets its next cell
+        // right after a departure, until it has sent three.
+        enable_traffic();
+        for (int vc = 10; vc < 508; vc++) begin
+            queue_cells(vc, 1);
+            sent[vc] = 1;
+        end
+        wait_sar_idle(800000.0);
+        #(3000.0);
+        watch(fast, 1'b1);
+        queue_cells(fast, 4);
+        feed_vc = fast;
+        feed_port = 0;
+        feed_every = 4;
+        feed_left = 2 * 9360 / 4;
+        start_framers(FRAMER_OPEN, FRAMER_STOPPED);
+        while (feed_left > 0 && !failed) begin
+            for (int vc = 10; vc < 508; vc++)
+                if (sent[vc] < 3 && model.vcs[vc].departures == sent[vc]) begin
+                    queue_cells(vc, 1);
+                    sent[vc]++;
+                end
+            #(2000.0);
+        end
+        wait_drained(8000000.0);
+
+        // every gap after the first turn is 4 slots
+        first_index = 0;
+        window_start = watch_slots[0] + SLOTS_PER_WHEEL;
+        while (first_index < watch_slots.size() && watch_slots[first_index] < window_start)
+            first_index++;
+        gap = largest_gap(first_index, watch_slots.size() - 1);
+        note($sformatf("calendar CBR behind slow VCs: VC %0d sent %0d cells from slot %0d to %0d, largest gap %0d after slot %0d, worst lateness %0d; slow VCs sent their third cells by slot %0d",
+                       fast, watch_slots.size(), watch_slots[0], watch_slots[watch_slots.size() - 1], gap,
+                       window_start, model.vcs[fast].worst_lateness, model.vcs[507].last_slot));
+        if (gap != 4 || model.vcs[fast].worst_lateness != 0)
+            fail($sformatf("calendar CBR behind slow VCs: VC %0d had gaps up to %0d slots and left up to %0d slots after its T, expected 4 and 0 (64 cells in every turn)",
+                           fast, gap, model.vcs[fast].worst_lateness));
+        for (int vc = 10; vc < 508 && !failed; vc++)
+            if (model.vcs[vc].departure_slots.size() != 3)
+                fail($sformatf("calendar CBR behind slow VCs: VC %0d left %0d times, expected 3",
+                               vc, model.vcs[vc].departure_slots.size()));
+        stop_framers();
+        check_counters("calendar CBR behind slow VCs");
+        check_irq("calendar CBR behind slow VCs");
+    endtask
+
+    // contract change while ahead: VC 5 at 2 slots with CDVT 100 runs ahead
+    // back to back with cells queued, then gets 28,672 slots with CDVT 0.
+    // Its first departure on the new contract puts PEAK_TAT at its limit,
+    // 28,672 slots ahead, and the cells still queued must wait that long.
+    // The run covers 3,000 slots after it, which takes in a TAT ageing visit.
+    task automatic calendar_contract_change();
+        descriptor_t value;
+        descriptor_t old_value;
+        longint changed;
+        int earlier;
+        real limit;
+        review_restart("calendar contract change");
+        configure_vc(5, model.make_descriptor(CLASS_CBR, 0, 32, 100, 0, 0, 200), 0);
+        model.derive_slack();
+        enable_traffic();
+        queue_cells(5, 150);
+        wait_sar_idle(400000.0);
+        #(3000.0);
+        start_framers(FRAMER_OPEN, FRAMER_STOPPED);
+        limit = $realtime + 400000.0;
+        while (model.vcs[5].departures < 110 && $realtime < limit)
+            #(100.0);
+        note($sformatf("calendar contract change: VC 5 ran %0d slots ahead after slot %0d",
+                       model.vcs[5].peak_tat / 16 - model.vcs[5].last_slot, model.vcs[5].last_slot));
+        // The cells in the egress FIFO were decided on the old contract, and
+        // the first cell after them left at a T set by the old one too, so
+        // the model takes the new contract only once they have gone. Its own
+        // times then trail the engine's, which matters nothing here because
+        // no later departure may come within the run.
+        old_value = model.vcs[5].descriptor;
+        value = old_value;
+        value.peak_increment = 16'(increment_code(458752));
+        value.cdvt = 9'd0;
+        write_descriptor(5, value, 1'b0);
+        model.vcs[5].descriptor = old_value;
+        earlier = model.vcs[5].departures;
+        limit = $realtime + 40000.0;
+        while ($realtime < limit && !failed)
+            #(200.0);
+        model.vcs[5].descriptor = value;
+
+        // none for 3,000 slots after the first cell on the new contract
+        changed = model.vcs[5].last_slot;
+        while (model.position[0] < changed + 3000 && !failed)
+            #(2000.0);
+        if (model.vcs[5].departures > earlier + 8 || model.vcs[5].last_slot != changed)
+            fail($sformatf("calendar contract change: VC %0d left %0d times after the write, last at slot %0d, expected it to hold its cells from slot %0d for 28,672 slots",
+                           5, model.vcs[5].departures - earlier, model.vcs[5].last_slot, changed));
+        note($sformatf("calendar contract change: VC 5 left %0d times after the write, holds %0d cells from slot %0d to slot %0d",
+                       model.vcs[5].departures - earlier, model.vcs[5].held(), changed, model.position[0]));
+        stop_framers();
+        model.flush_queues();
+    endtask
+
+    function automatic bit same_slots(longint seen[$], longint wanted[$]);
+        if (seen.size() != wanted.size())
+            return 0;
+        foreach (seen[i])
+            if (seen[i] != wanted[i])
+                return 0;
+        return 1;
+    endfunction
+
+    // same-word collisions, one port: VC 70 leaves at 255 and reinserts for
+    // 511 onto the list being cleared, VC 71 leaves at 300 and pushes T =
+    // 5,700 onto half-turn list 44, in the served slot's word, VC 72 waits on
+    // half-turn list 4 for T = 516, in the word of due list 4, and VCs 73 to
+    // 78 are spread three a frame onto due list 517. The spreading takes list
+    // 4 from its head, so VCs 78 to 73 leave at 517 to 522.
+    task automatic calendar_same_word();
+        logic [31:0] slots;
+        longint start;
+        longint target[9];
+        longint expected[9][$];
+        int vc;
+        real limit;
+        review_restart("calendar same word");
+        spi_read(REG_SLOT, slots);
+        start = longint'(slots[14:0]);
+        target = '{255, 300, 516, 517, 517, 517, 517, 517, 517};
+        for (int i = 0; i < 9; i++) begin
+            vc = 70 + i;
+            configure_vc(vc, model.make_descriptor(CLASS_CBR, 0, 16 * (target[i] - start - i), 0, 0, 0, 4), 0);
+        end
+        model.derive_slack();
+        enable_traffic();
+        for (int i = 0; i < 9; i++)
+            queue_cells(70 + i, i < 2 ? 3 : 2);
+        wait_sar_idle(40000.0);
+        #(3000.0);
+        start_framers(FRAMER_OPEN, FRAMER_STOPPED);
+
+        // the later increments, from the next departure on
+        limit = $realtime + 100000.0;
+        while ((model.vcs[70].departures == 0 || model.vcs[71].departures == 0) && $realtime < limit)
+            #(100.0);
+        write_descriptor(70, model.make_descriptor(CLASS_CBR, 0, 4096, 0, 0, 0, 4), 1'b0);
+        write_descriptor(71, model.make_descriptor(CLASS_CBR, 0, 86400, 0, 0, 0, 4), 1'b0);
+        if (model.position[0] > 250)
+            fail("stimulus error: the descriptors were written too late");
+
+        wait_drained(4000000.0);
+        expected[0] = '{start, 255, 511};
+        expected[1] = '{start + 1, 300, 5700};
+        expected[2] = '{start + 2, 516};
+        for (int i = 3; i < 9; i++)
+            expected[i] = '{start + i, 517 + 8 - i};
+        for (int i = 0; i < 9; i++) begin
+            vc = 70 + i;
+            if (!same_slots(model.vcs[vc].departure_slots, expected[i]))
+                fail($sformatf("calendar same word: VC %0d left %0d times, last at slot %0d, expected %0d times and last at slot %0d",
+                               vc, model.vcs[vc].departure_slots.size(), model.vcs[vc].last_slot,
+                               expected[i].size(), expected[i][expected[i].size() - 1]));
+        end
+        note($sformatf("calendar same word: VCs 70 to 72 left last at slots %0d, %0d and %0d, VCs 78 and 73 at %0d and %0d",
+                       model.vcs[70].last_slot, model.vcs[71].last_slot, model.vcs[72].last_slot,
+                       model.vcs[78].last_slot, model.vcs[73].last_slot));
+        stop_framers();
+        check_counters("calendar same word");
+        check_irq("calendar same word");
+    endtask
+
+    // +case: 1 crowded half-turn, 2 arrival at the current slot, 3 last slot
+    // of a half-turn, 4 engine reset with half-turn lists, 5 CBR behind slow
+    // VCs, 6 contract change while ahead, 7 same-word collisions. The slot
+    // counter's wrap is left to the cell engine's unit bench, because it takes
+    // some 32,000 slots here. Case 1 also covers all 512 VCs in one half-turn.
+    task automatic test_calendar();
+        watchdog_ns = 8000000.0;
+        void'($value$plusargs("case=%d", review_case));
+        if (review_case == 5)
+            watchdog_ns = 14000000.0;
+        if (review_case == 0 || review_case == 2)
+            calendar_current_slot();
+        if (review_case == 0 || review_case == 3)
+            calendar_half_turn_end();
+        if (review_case == 0 || review_case == 4)
+            calendar_engine_reset();
+        if (review_case == 0 || review_case == 1)
+            calendar_crowded();
+        if (review_case == 6)
+            calendar_contract_change();
+        if (review_case == 7)
+            calendar_same_word();
+        if (review_case == 5)
+            calendar_cbr_behind_slow();
     endtask
 
     // main
@@ -2640,7 +3232,8 @@ module zamora_tb;
             "drops": test_drops();
             "vbr": test_vbr();
             "review": test_review();
-            default: fail($sformatf("unknown test %s, expected one of workload, paced, latency, bist, resets, spi, drops, vbr, review",
+            "calendar": test_calendar();
+            default: fail($sformatf("unknown test %s, expected one of workload, paced, latency, bist, resets, spi, drops, vbr, review, calendar",
                                     test_name));
         endcase
         #(1000.0);
