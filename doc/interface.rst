@@ -411,8 +411,8 @@ empty until its port enters the next half-turn, because no VC is put on it in th
 meantime. The frame goes to a port whose list to be spread is not known to be
 empty, and when both ports have one, to the port not spread last. The spreading
 comes after the arrival in the frame, and a spread VC may join a due list before
-or after a VC put there directly in the same half-turn, so the order of those two
-in a due list is free.
+or after any other VC put there, directly or by a merge, so the order of a spread
+VC against the others in a due list is free.
 
 The theoretical arrival times are kept modulo 2^19 units. A stored time that is
 at most 4,096 slots behind the current slot is taken as behind it, and any other
@@ -430,6 +430,10 @@ Every update of a calendar word writes only the fields of one list, through the
 macro's bit mask, and a read of a word comes after every earlier write to it in
 the frame. A departure's clear of slot s and a reinsert onto the same due list
 (T = s + 256) are therefore taken in that order.
+
+A descriptor write that changes a VC's increments or tolerances applies from the
+VC's next departure. The cell that leaves at a slot T computed before the write
+conforms to the old contract, and every later cell to the new one.
 
 With these rules every departure of a CBR or VBR VC conforms to GCRA(peak
 increment, 16 CDVT) and, for VBR, to GCRA(sustained increment, 16
