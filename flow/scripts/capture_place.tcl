@@ -122,6 +122,9 @@ foreach macro [$block getInsts] {
         $register setOrient $orient
         $register setLocation $x $y
         $register setPlacementStatus FIRM
+        # A register at a row's end that the resizer widens runs out of its
+        # row, and a FIRM cell is never legalized back (DPL-0033 in r4's tree).
+        $register setDoNotTouch 1
         [$pin getNet] setDoNotTouch 1
         set farthest [expr {max($farthest, $cost)}]
         incr moved
