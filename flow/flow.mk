@@ -31,10 +31,10 @@ FLOW_CONFIG := flow/config.mk
 # what each stage reads besides the previous stage's result
 synth_INPUTS := $(sort $(wildcard rtl/*.sv)) $(ZAMORA_EXTRA_VERILOG) flow/constraints/func.sdc
 floorplan_INPUTS := flow/floorplan.py $(addprefix $(FLOW_SCRIPTS)/,pads.tcl tracks.tcl \
-    fastroute.tcl keep.tcl scan_replace.tcl macros.tcl rows.tcl pdn.tcl)
+    fastroute.tcl keep.tcl scan_replace.tcl macros.tcl rows.tcl capture_place.tcl pdn.tcl)
 gpl_INPUTS := $(FLOW_SCRIPTS)/scan_stitch.tcl
 place_INPUTS := $(FLOW_SCRIPTS)/case_nets.tcl $(FLOW_SCRIPTS)/rc.tcl
-cts_INPUTS := $(FLOW_SCRIPTS)/post_cts.tcl $(FLOW_SCRIPTS)/rc.tcl flow/constraints/func.sdc
+cts_INPUTS := $(FLOW_SCRIPTS)/post_cts.tcl $(FLOW_SCRIPTS)/rc.tcl flow/constraints/func.sdc flow/constraints/shift.sdc
 grt_INPUTS := $(FLOW_SCRIPTS)/fastroute.tcl $(FLOW_SCRIPTS)/rc.tcl
 route_INPUTS := $(FLOW_SCRIPTS)/decap.tcl
 eco_INPUTS := $(FLOW_SCRIPTS)/eco.tcl flow/constraints/func.sdc
