@@ -4,9 +4,10 @@
 # their own beside the west pads, no clock buffer keeps more than 8 loads, and
 # registers far from their tree driver get a buffer of their own. With the
 # constraints read again on the built tree, each macro is delayed to its
-# capture registers. Setup and hold are then repaired at both corners, first
-# in the functional mode and then in the shift mode, whose test clock inputs
-# are balanced against clk_core first.
+# capture registers and the scan chains are reordered by leaf clock net. Setup
+# and hold are then repaired at both corners, first in the functional mode and
+# then in the shift mode, whose test clock inputs are balanced against clk_core
+# first.
 set block [ord::get_db_block]
 set db [ord::get_db]
 source $::env(ZAMORA_RC)
@@ -382,6 +383,133 @@ puts [format "Ingress port registers: %d of them at %.2f ns, clk_in mean %.2f ns
 unset_case_analysis [get_ports test_mode]
 repair_design
 set_case_analysis 0 [get_ports test_mode]
+estimate_parasitics -placement
+
+# scan order by clock leaf
+# The chains were cut before the tree existed, so neighbours on a chain often
+# hang on different leaf buffers, and with no logic between them any skew
+# reads as a hold miss. Within each run of flops on one root, the flops are
+# regrouped by the net at their clock pin, keeping the run's ends and the
+# order in which the leaves first appear, so the chains keep their lengths,
+# lockup latches and route across the die. In each window of 16 consecutive
+# leaves the latest clocked leaf goes first, so that a hop between leaves
+# launches on the later clock. Wider windows save a few more hold buffers but
+# lengthen the chains.
+proc scan_source {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            return NULL
+        }
+        set inst [$driver getInst]
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [$inst findITerm SCD] eq "NULL"} {
+            set net [[$inst findITerm A] getNet]
+            continue
+        }
+        return $driver
+    }
+    return NULL
+}
+
+set successor {}
+set scan_flops {}
+foreach inst [$block getInsts] {
+    set scd [$inst findITerm SCD]
+    if {$scd eq "NULL" || [$inst findITerm CLK] eq "NULL"} {
+        continue
+    }
+    lappend scan_flops $inst
+    set source [scan_source $scd]
+    if {$source ne "NULL" && [$source getMTerm] ne "NULL" && [[$source getMTerm] getName] eq "Q"
+            && [[$source getInst] findITerm SCD] ne "NULL"} {
+        dict set successor [$source getInst] $inst
+    }
+}
+set heads {}
+foreach inst $scan_flops {
+    dict set heads $inst 1
+}
+dict for {from to} $successor {
+    dict unset heads $to
+}
+
+set leaf_window 16
+set moved 0
+set removed 0
+set length 0
+set runs 0
+set before 0
+set after 0
+foreach head [dict keys $heads] {
+    set run [list $head]
+    while {[dict exists $successor [lindex $run end]]} {
+        lappend run [dict get $successor [lindex $run end]]
+    }
+    incr runs
+    if {[llength $run] < 4} {
+        continue
+    }
+    set leaf_order {}
+    set members {}
+    foreach inst [lrange $run 1 end-1] {
+        set leaf [[[$inst findITerm CLK] getNet] getName]
+        if {![dict exists $members $leaf]} {
+            lappend leaf_order $leaf
+        }
+        dict lappend members $leaf $inst
+    }
+    set order [list [lindex $run 0]]
+    for {set first 0} {$first < [llength $leaf_order]} {incr first $leaf_window} {
+        set keyed {}
+        foreach leaf [lrange $leaf_order $first [expr {$first + $leaf_window - 1}]] {
+            set inst [lindex [dict get $members $leaf] 0]
+            lappend keyed [list [get_property [get_pins "[$inst getName]/CLK"] arrival_min_rise] $leaf]
+        }
+        foreach item [lsort -real -decreasing -index 0 $keyed] {
+            lappend order {*}[dict get $members [lindex $item 1]]
+        }
+    }
+    lappend order [lindex $run end]
+    foreach previous [lrange $run 0 end-1] inst [lrange $run 1 end] {
+        if {[[$previous findITerm CLK] getNet] ne [[$inst findITerm CLK] getNet]} {
+            incr before
+        }
+    }
+    foreach previous [lrange $order 0 end-1] inst [lrange $order 1 end] {
+        if {[[$previous findITerm CLK] getNet] ne [[$inst findITerm CLK] getNet]} {
+            incr after
+        }
+        lassign [$previous getLocation] x0 y0
+        lassign [$inst getLocation] x1 y1
+        incr length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        set q [$previous findITerm Q]
+        if {[$q getNet] eq "NULL"} {
+            $q connect [odb::dbNet_create $block "scan_q_[$previous getId]"]
+        }
+        set scd [$inst findITerm SCD]
+        if {[$scd getNet] ne [$q getNet]} {
+            set old [$scd getNet]
+            $scd disconnect
+            $scd connect [$q getNet]
+            incr moved
+            while {$old ne "NULL" && [llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0} {
+                set driver [driver_of $old]
+                if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+                    break
+                }
+                set buffer [$driver getInst]
+                set upstream [[$buffer findITerm A] getNet]
+                odb::dbInst_destroy $buffer
+                odb::dbNet_destroy $old
+                set old $upstream
+                incr removed
+            }
+        }
+    }
+}
+puts "Scan: $runs runs on one root, $moved scan inputs moved, $removed buffers left without loads removed,\
+    hops between clock nets $before before and $after after, [format %.0f [ord::dbu_to_microns $length]] um from flop to flop"
 estimate_parasitics -placement
 
 # repair
