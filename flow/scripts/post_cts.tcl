@@ -510,6 +510,37 @@ foreach head [dict keys $heads] {
 }
 puts "Scan: $runs runs on one root, $moved scan inputs moved, $removed buffers left without loads removed,\
     hops between clock nets $before before and $after after, [format %.0f [ord::dbu_to_microns $length]] um from flop to flop"
+
+# lockup latches onto their launching flop's leaf
+# The far-register buffers above take a latch's launching flop off a long
+# upper net but leave the latch there, and one latch saw 0.79 ns of clock
+# slew. Each latch moves to the net at its launching flop's clock pin when
+# that leaf has room under the fanout limit of 8.
+set lockups_moved 0
+foreach latch [$block getInsts] {
+    if {![string match scan_lockup_* [$latch getName]] || [$latch findITerm GATE_N] eq "NULL"} {
+        continue
+    }
+    set launch NULL
+    foreach iterm [[[$latch findITerm D] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set launch [$iterm getInst]
+        }
+    }
+    if {$launch eq "NULL" || [$launch findITerm CLK] eq "NULL"} {
+        continue
+    }
+    set leaf [[$launch findITerm CLK] getNet]
+    set gate [$latch findITerm GATE_N]
+    if {$leaf eq [$gate getNet] || [llength [$leaf getITerms]] > 8} {
+        puts "Scan: [$latch getName] stays on [[$gate getNet] getName]"
+        continue
+    }
+    $gate disconnect
+    $gate connect $leaf
+    incr lockups_moved
+}
+puts "Scan: $lockups_moved lockup latches moved onto their launching flop's leaf"
 estimate_parasitics -placement
 
 # repair
