@@ -1,14 +1,11 @@
-# Six scan chains stitched by clock leaf and location
+# Six scan chains stitched by location
 #
 # Every scan flop is traced back to the root of its clock: through clock gates,
 # buffers and inverters, up to a pad or a clock mux. Flops are ordered root by
-# root, west to east. Within a root they are grouped by the net at their clock
-# pin (a clock gate's output, or the root itself), and each group is stitched
-# in a serpentine of columns, so that most scan hops stay on one leaf of the
-# tree. The order is then cut into six chains of equal length. A lockup latch
-# (transparent low, on the launching flop's clock) joins two flops on
-# different roots, since those clocks only meet at the test-mode muxes, far
-# up their trees.
+# root, west to east, and within a root in a serpentine of columns. The order
+# is then cut into six chains of equal length. A lockup latch (transparent low,
+# on the launching flop's clock) joins two flops on different roots, since
+# those clocks only meet at the test-mode muxes, far up their trees.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set chain_count 6
@@ -26,13 +23,10 @@ proc driver_of {net} {
     return NULL
 }
 
-# Returns {root_net inverted gates leaf_net}: root_net is the net at the first
-# cell that is not a clock gate, buffer or inverter, gates the number of clock
-# gates passed, and leaf_net the net at the first clock gate (or the root).
+# Returns {root_net inverted}, where root_net is the net at the first cell
+# that is not a clock gate, buffer or inverter.
 proc clock_root {net} {
     set inverted 0
-    set gates 0
-    set leaf NULL
     while 1 {
         set driver [driver_of $net]
         if {$driver eq "NULL"} {
@@ -40,10 +34,6 @@ proc clock_root {net} {
         }
         set master [[[$driver getInst] getMaster] getName]
         if {[string match sg13g2_slgcp* $master] || [string match sg13g2_lgcp* $master]} {
-            if {$leaf eq "NULL"} {
-                set leaf $net
-            }
-            incr gates
             set next [[[$driver getInst] findITerm CLK] getNet]
         } elseif {[string match sg13g2_buf_* $master]} {
             set next [[[$driver getInst] findITerm A] getNet]
@@ -58,45 +48,24 @@ proc clock_root {net} {
         }
         set net $next
     }
-    if {$leaf eq "NULL"} {
-        set leaf $net
-    }
-    return [list $net $inverted $gates $leaf]
-}
-
-# Returns the flops in a serpentine of columns.
-proc serpentine {insts column_width} {
-    set keyed {}
-    foreach inst $insts {
-        lassign [$inst getLocation] x y
-        set column [expr {$x / $column_width}]
-        set along [expr {$column % 2 ? -$y : $y}]
-        lappend keyed [list $column $along $inst]
-    }
-    return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
+    return [list $net $inverted]
 }
 
 # scan flops and their roots
 set flops {}
 set root_of {}
 set roots {}
-set leaves {}
-set leaf_of {}
-set depth_of {}
 foreach inst [$block getInsts] {
     if {[$inst findITerm SCD] eq "NULL" || [$inst findITerm CLK] eq "NULL"} {
         continue
     }
-    lassign [clock_root [[$inst findITerm CLK] getNet]] root inverted gates leaf
+    lassign [clock_root [[$inst findITerm CLK] getNet]] root inverted
     if {$inverted} {
         error "scan: [$inst getName] is clocked on the falling edge, which the stitcher does not handle"
     }
     lappend flops $inst
     dict set root_of $inst [$root getName]
     dict lappend roots [$root getName] $inst
-    dict lappend leaves [$leaf getName] $inst
-    dict set leaf_of $inst [$leaf getName]
-    dict set depth_of [$leaf getName] $gates
 }
 
 # A synchronizer's first stage takes D from another root or a pad, or is the
@@ -119,44 +88,26 @@ foreach inst $flops {
     }
 }
 
-# order: roots west to east, and within a root leaf by leaf
-# Leaves behind more clock gates are clocked later, so they go first, and a
-# hop from one leaf to the next then launches on the later clock, which is
-# the safe direction for hold. Leaves of equal depth follow the same
-# serpentine by their centres, and each leaf is a serpentine of its own.
-proc centre {insts} {
-    set x 0
-    set y 0
-    foreach inst $insts {
-        lassign [$inst getLocation] ix iy
-        incr x $ix
-        incr y $iy
-    }
-    set count [llength $insts]
-    return [list [expr {$x / $count}] [expr {$y / $count}]]
-}
-
+# order: roots west to east, each in a serpentine of columns
 set ranked {}
 dict for {root members} $roots {
-    lappend ranked [list [lindex [centre $members] 0] $root]
-}
-set leaves_of {}
-dict for {leaf members} $leaves {
-    dict lappend leaves_of [dict get $root_of [lindex $members 0]] $leaf
+    set sum 0
+    foreach inst $members {
+        incr sum [lindex [$inst getLocation] 0]
+    }
+    lappend ranked [list [expr {$sum / [llength $members]}] $root]
 }
 set order {}
 foreach entry [lsort -integer -index 0 $ranked] {
     set keyed {}
-    foreach leaf [dict get $leaves_of [lindex $entry 1]] {
-        lassign [centre [dict get $leaves $leaf]] x y
+    foreach inst [dict get $roots [lindex $entry 1]] {
+        lassign [$inst getLocation] x y
         set column [expr {$x / $column_width}]
         set along [expr {$column % 2 ? -$y : $y}]
-        lappend keyed [list [dict get $depth_of $leaf] $column $along $leaf]
+        lappend keyed [list $column $along $inst]
     }
-    set keyed [lsort -integer -index 2 $keyed]
-    set keyed [lsort -integer -index 1 $keyed]
-    foreach item [lsort -integer -decreasing -index 0 $keyed] {
-        lappend order {*}[serpentine [dict get $leaves [lindex $item 3]] $column_width]
+    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+        lappend order [lindex $item 2]
     }
 }
 
@@ -263,14 +214,5 @@ foreach inst [$block getInsts] {
 }
 
 set lengths [lmap chain $chains {llength $chain}]
-set changes 0
-foreach chain $chains {
-    foreach previous [lrange $chain 0 end-1] inst [lrange $chain 1 end] {
-        if {[dict get $leaf_of $previous] ne [dict get $leaf_of $inst]} {
-            incr changes
-        }
-    }
-}
 puts "Scan: $total flops in chains of $lengths, $lockups lockup latches,\
-    [dict size $first_stages] synchronizer first stages kept off the chain ends,\
-    [dict size $leaves] clock leaves, $changes hops between leaves"
+    [dict size $first_stages] synchronizer first stages kept off the chain ends"
