@@ -631,6 +631,11 @@ read_sdc $::env(ZAMORA_SDC)
 source $::env(ZAMORA_RC)
 set_false_path -to [get_ports {eg_data[*] eg_soc eg_enb_n[*]}]
 estimate_parasitics -placement
+
+# The shift mode's hold cells drive some macro address pins with up to 2.3 ns
+# of slew (trial ck3), so slew and load are repaired again before the last
+# timing repair.
+repair_design
 repair_timing_helper
 detailed_placement
 check_placement -verbose
