@@ -74,7 +74,12 @@ foreach macro [$block getInsts] {
         set data_pin [capture_register $pin]
         set register [$data_pin getInst]
         set master [$register getMaster]
-        set width [$master getWidth]
+        # Room on the right for the widest scan flop (sdfrbp_2, 2.4 um more),
+        # because the resizer may widen a register and a FIRM cell is never
+        # legalized back (DPL-0033 at a row's end in r4's tree). The cell
+        # itself cannot be kept from the resizer: buffering scan_en then
+        # fails on it (RSZ-3006).
+        set width [expr {[$master getWidth] + 5 * $site_width}]
         set height [$master getHeight]
         set data_box [[$data_pin getMTerm] getBBox]
         set data_x [expr {([$data_box xMin] + [$data_box xMax]) / 2}]
@@ -122,9 +127,6 @@ foreach macro [$block getInsts] {
         $register setOrient $orient
         $register setLocation $x $y
         $register setPlacementStatus FIRM
-        # A register at a row's end that the resizer widens runs out of its
-        # row, and a FIRM cell is never legalized back (DPL-0033 in r4's tree).
-        $register setDoNotTouch 1
         [$pin getNet] setDoNotTouch 1
         set farthest [expr {max($farthest, $cost)}]
         incr moved
