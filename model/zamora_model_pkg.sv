@@ -1037,15 +1037,17 @@ package zamora_model_pkg;
                     record.worst_lateness = lateness;
             end
 
-            // where the outcome is determined, a VC leaves right after another
-            if (record.follows >= 0 && lateness_on[port] && vcs[record.follows].departed)
+            // where the outcome is determined, a VC's first cell leaves right after another's
+            if (record.follows >= 0 && lateness_on[port] && record.departures == 0) begin
                 sequences++;
-            if (record.follows >= 0 && lateness_on[port] && problem == ""
-                && vcs[record.follows].departed
-                && vcs[record.follows].last_slot != t - 1)
-                problem = $sformatf("port %0d slot %0d: VC %0d left after VC %0d at slot %0d, expected right after it",
-                                    port, slot, record.number, record.follows,
-                                    vcs[record.follows].last_slot);
+                if (problem == "" && (!vcs[record.follows].departed || vcs[record.follows].last_slot != t - 1))
+                    problem = $sformatf("port %0d slot %0d: VC %0d sent its first cell %s, expected it right after VC %0d",
+                                        port, slot, record.number,
+                                        vcs[record.follows].departed
+                                            ? $sformatf("after VC %0d at slot %0d", record.follows,
+                                                        vcs[record.follows].last_slot)
+                                            : "first", record.follows);
+            end
 
             // theoretical arrival times after the departure
             record.advance(t);

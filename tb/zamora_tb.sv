@@ -1334,14 +1334,16 @@ module zamora_tb;
         wait_ready(20000.0, "after rst_n");
         settle_stopped();
 
-        // port 0: five CBR VCs whose increments put them on one slot every 20
-        // slots, and one whose CDVT puts it on the next slot. The rest of
-        // each collision goes ahead of it, so all six leave in a row.
+        // port 0: five CBR VCs at 20 to 16 slots and one at 20 slots with
+        // CDVT 4, all faster than the wheel. Their first cells arrive in VC
+        // order on one slot, and each is pushed at the head of its due list,
+        // so they leave in reverse order in six consecutive slots. Later
+        // collisions depend on the arrivals and are checked for lateness only.
         for (int i = 0; i < 5; i++)
             configure_vc(100 + i, model.make_descriptor(CLASS_CBR, 0, 16 * (20 - i), 0, 0, 0, 12), 4);
         configure_vc(105, model.make_descriptor(CLASS_CBR, 0, 16 * 20, 4, 0, 0, 12), 4);
-        for (int i = 1; i < 6; i++)
-            model.vcs[100 + i].follows = 99 + i;
+        for (int i = 0; i < 5; i++)
+            model.vcs[100 + i].follows = 101 + i;
         configure_vc(110, model.make_descriptor(CLASS_UBR, 0, 0, 0, 0, 0, 30), 10);
         configure_vc(111, model.make_descriptor(CLASS_UBR, 0, 0, 0, 0, 0, 30), 10);
 
@@ -1394,9 +1396,9 @@ module zamora_tb;
                 worst1 = model.vcs[200 + i].worst_lateness;
         note($sformatf("paced: worst collision delay %0d slots on port 0, %0d on port 1, %0d idle cells",
                        worst0, worst1, model.idle_seen[0] + model.idle_seen[1]));
-        if (worst0 < 4 || worst1 < 3)
-            fail($sformatf("paced: collision delays %0d and %0d slots, expected 4 (5-way) and 3 (4-way)",
-                           worst0, worst1));
+        if (worst0 < 2 || worst1 < 3 || model.sequences != 5)
+            fail($sformatf("paced: collision delays %0d and %0d slots and %0d first cells in order, expected at least 2, at least 3 and 5",
+                           worst0, worst1, model.sequences));
     endtask
 
     // latency: single cells on an idle bus, and reinsert with a merge
