@@ -70,7 +70,7 @@ if build cell_engine_tb --assert \
     rtl/engine_departure.sv rtl/engine_arrival.sv rtl/engine_spread.sv rtl/engine_sweep.sv rtl/engine_spi_slot.sv \
     rtl/engine_egress.sv rtl/engine_latency.sv rtl/cell_engine.sv rtl/sram_sp.sv rtl/mbist_collar.sv \
     rtl/clock_gate.sv tb/unit/cell_engine_tb.sv $ram_models $cells/sg13g2_stdcell.v $cells/sg13g2_udp.v; then
-    for test in shaping collision wrap visits sweep drops tables latency reset bist; do
+    for test in shaping collision wrap slot_wrap visits sweep drops tables latency reset bist; do
         run cell_engine_tb "BENCH PASS" +test=$test
     done
     for seed in 1 2 3; do

@@ -190,10 +190,11 @@ module cell_engine_tb;
         logic [63:0] word;
     } contract_t;
 
-    // A VC on the calendar, with its slot T and whether it went through a
-    // half-turn list. Within one T, VCs put on the due list directly keep
-    // their order, spread VCs come in the reverse of their pushes, and the
-    // two kinds may interleave.
+    // A VC on a due list of the calendar, or on a half-turn list that will
+    // spread it onto one. The list order is kept as pairs in ordered: an
+    // entry may leave only when no entry that must precede it is still on
+    // its list. A spread VC is ordered only against the VCs spread onto the
+    // same list, so its place among the others stays free.
     typedef struct {
         int     vc;
         longint target;
@@ -208,6 +209,7 @@ module cell_engine_tb;
     longint         sustained_tat [512];
     entry_t         calendar [2][$];
     int             insert_count;
+    bit             ordered [longint];
     int             half_load [longint];
     int             held_count [longint];
     longint         widest_ahead;
@@ -267,6 +269,7 @@ module cell_engine_tb;
         shaped_cells = 0;
         ubr_cells = 0;
         insert_count = 0;
+        ordered.delete();
         half_load.delete();
         held_count.delete();
         widest_ahead = 0;
@@ -353,8 +356,18 @@ module cell_engine_tb;
         end
     endfunction
 
+    function automatic void precede(int first, int second);
+        ordered[{longint'(first), 32'd0} | longint'(second)] = 1'b1;
+    endfunction
+
+    function automatic bit precedes(int first, int second);
+        return ordered.exists({longint'(first), 32'd0} | longint'(second));
+    endfunction
+
     // A VC whose T lies beyond the next half-turn goes on half-turn list
-    // T div 128, and otherwise straight on the due list of T.
+    // T div 128, and otherwise on the due list of T, at the head when it is
+    // faster than the wheel and at the tail otherwise. Half-turn lists are
+    // pushed at the head and spread from it, so the later push leaves first.
     function automatic void place(int port, int vc, longint target, longint now, bit reinsert);
         entry_t entry;
         entry.vc = vc;
@@ -362,6 +375,16 @@ module cell_engine_tb;
         entry.spread = target / 128 > now / 128 + 1;
         entry.order = insert_count;
         insert_count++;
+        foreach (calendar[port][index]) begin
+            if (calendar[port][index].target != target || calendar[port][index].spread != entry.spread) begin
+                continue;
+            end
+            if (entry.spread || contract[vc].peak < 4096) begin
+                precede(entry.order, calendar[port][index].order);
+            end else begin
+                precede(calendar[port][index].order, entry.order);
+            end
+        end
         if (entry.spread) begin
             if (!half_load.exists(2 * (target / 128) + port)) begin
                 half_load[2 * (target / 128) + port] = 0;
@@ -377,6 +400,27 @@ module cell_engine_tb;
             widest_ahead = target - now;
         end
         calendar[port].push_back(entry);
+    endfunction
+
+    // An entry is a head of due list t when nothing that precedes it is left there
+    function automatic bit list_head(int port, int index, longint t);
+        foreach (calendar[port][other]) begin
+            if (calendar[port][other].target == t && precedes(calendar[port][other].order, calendar[port][index].order)) begin
+                return 1'b0;
+            end
+        end
+        return 1'b1;
+    endfunction
+
+    function automatic string list_heads(int port, longint t);
+        string text;
+        text = "";
+        foreach (calendar[port][index]) begin
+            if (calendar[port][index].target == t && list_head(port, index, t)) begin
+                text = {text, $sformatf(" %0d", calendar[port][index].vc)};
+            end
+        end
+        return text;
     endfunction
 
     // VCs that are still on a half-turn list, whose spreading has not begun
@@ -402,13 +446,17 @@ module cell_engine_tb;
         return total;
     endfunction
 
+    function automatic longint limited_tat(longint tat, longint increment, longint t);
+        longint result;
+        result = ((tat > 16 * t) ? tat : 16 * t) + increment;
+        return result < 16 * t + 458752 ? result : 16 * t + 458752;
+    endfunction
+
     // one slot of port p, as the shaping rules serve it
     function automatic void model_departure(int port, logic [431:0] cell_bits, logic cell_event, logic idle_event);
         longint t;
-        longint earliest_due;
-        int     direct_pick;
-        int     spread_pick;
         int     chosen;
+        int     first_head;
         int     departing;
         int     observed;
         int     waiting;
@@ -420,50 +468,69 @@ module cell_engine_tb;
             fail($sformatf("slot counter of port %0d is %0d, model %0d", port, port == 0 ? slot_0 : slot_1, t));
         end
 
-        // the earliest T that is due leaves first, in its list's order
-        earliest_due = -1;
+        // the head of due list t leaves, and any other VC of the list may
+        // only where the order is free
         foreach (calendar[port][index]) begin
-            if (calendar[port][index].target <= t && (earliest_due < 0 || calendar[port][index].target < earliest_due)) begin
-                earliest_due = calendar[port][index].target;
-            end
-        end
-        direct_pick = -1;
-        spread_pick = -1;
-        foreach (calendar[port][index]) begin
-            if (calendar[port][index].target == earliest_due && earliest_due >= 0) begin
-                if (!calendar[port][index].spread
-                    && (direct_pick < 0 || calendar[port][index].order < calendar[port][direct_pick].order)) begin
-                    direct_pick = index;
-                end
-                if (calendar[port][index].spread
-                    && (spread_pick < 0 || calendar[port][index].order > calendar[port][spread_pick].order)) begin
-                    spread_pick = index;
-                end
+            if (calendar[port][index].target < t) begin
+                fail($sformatf("port %0d slot %0d: VC %0d still on the due list of slot %0d", port, t,
+                               calendar[port][index].vc, calendar[port][index].target));
             end
         end
         observed = int'(cell_bits[56:48]);
+        chosen = -1;
+        first_head = -1;
+        foreach (calendar[port][index]) begin
+            if (calendar[port][index].target == t && first_head < 0 && list_head(port, index, t)) begin
+                first_head = index;
+            end
+            if (calendar[port][index].target == t && calendar[port][index].vc == observed) begin
+                chosen = index;
+            end
+        end
         departing = -1;
-        from_calendar = earliest_due >= 0;
+        from_calendar = first_head >= 0;
         if (from_calendar) begin
-            chosen = direct_pick >= 0 ? direct_pick : spread_pick;
-            if (direct_pick >= 0 && spread_pick >= 0) begin
-                case_free_order++;
-                if (observed == calendar[port][spread_pick].vc) begin
-                    chosen = spread_pick;
+            if (chosen < 0 || !list_head(port, chosen, t)) begin
+                if (chosen >= 0) begin
+                    fail($sformatf("port %0d slot %0d: VC %0d left, expected one of%0s", port, t, observed,
+                                   list_heads(port, t)));
+                end
+                chosen = first_head;
+            end
+            foreach (calendar[port][index]) begin
+                if (index != chosen && calendar[port][index].target == t
+                    && !precedes(calendar[port][index].order, calendar[port][chosen].order)
+                    && !precedes(calendar[port][chosen].order, calendar[port][index].order)) begin
+                    case_free_order++;
+                    break;
                 end
             end
             departing = calendar[port][chosen].vc;
             calendar[port].delete(chosen);
+
+            // the rest goes behind the VCs on the due list of t + 1, and
+            // spread VCs that join that list later may come before it
             waiting = 0;
             foreach (calendar[port][index]) begin
-                if (calendar[port][index].target <= t) begin
+                if (calendar[port][index].target == t) begin
                     waiting++;
+                    foreach (calendar[port][other]) begin
+                        if (calendar[port][other].target == t + 1 && !calendar[port][other].spread) begin
+                            precede(calendar[port][other].order, calendar[port][index].order);
+                        end
+                    end
                 end
             end
             if (waiting > 0) begin
                 case_merge++;
                 if (due_count(port, t + 1) > 0) begin
                     case_merge_onto++;
+                end
+            end
+            foreach (calendar[port][index]) begin
+                if (calendar[port][index].target == t) begin
+                    calendar[port][index].target = t + 1;
+                    calendar[port][index].spread = 1'b0;
                 end
             end
         end
@@ -493,10 +560,9 @@ module cell_engine_tb;
             if (from_calendar) begin
                 shaped_cells++;
                 police(departing, t);
-                peak_tat[departing] = ((peak_tat[departing] > 16 * t) ? peak_tat[departing] : 16 * t) + contract[departing].peak;
+                peak_tat[departing] = limited_tat(peak_tat[departing], contract[departing].peak, t);
                 if (contract[departing].service == CLASS_VBR) begin
-                    sustained_tat[departing] = ((sustained_tat[departing] > 16 * t) ? sustained_tat[departing] : 16 * t)
-                                               + contract[departing].sustained;
+                    sustained_tat[departing] = limited_tat(sustained_tat[departing], contract[departing].sustained, t);
                 end
                 if (vc_cells[departing].size() > 0) begin
                     longint target;
@@ -974,6 +1040,84 @@ module cell_engine_tb;
         drain(3500);
     endtask
 
+    // Port 0 alone, brought to stand at an exact slot: it runs to a few
+    // slots short, then lets one cell at a time out of its full FIFO.
+    task automatic stand_at(longint slot);
+        int before_drain;
+        port_open[0] = 1'b1;
+        while (model_slot[0] < slot - fifo_depth - 2) begin
+            cycles(1);
+        end
+        port_open[0] = 1'b0;
+        settle(4);
+        while (model_slot[0] < slot) begin
+            before_drain = fifo_cells[0];
+            port_open[0] = 1'b1;
+            while (fifo_cells[0] >= before_drain) begin
+                cycles(1);
+            end
+            port_open[0] = 1'b0;
+            settle(3);
+        end
+        if (model_slot[0] != slot) begin
+            fail($sformatf("port 0 stands at slot %0d, expected %0d", model_slot[0], slot));
+        end
+    endtask
+
+    // Slot counter wrap at 2^15. VC 80 at 348 slots leaves at 32,171 and
+    // 32,519, and its reinsert from S_p 32,520 gets T 32,867, which is 99
+    // after the wrap and goes on half-turn list 0, two half-turns ahead.
+    // Cells for VCs 81 and 82 then arrive at S_p 32,700 with T 50 and 28,000
+    // slots ahead, the second on half-turn list 218 behind the counter's
+    // own half-turn 255.
+    task automatic test_slot_wrap();
+        longint expected [3][$];
+        int vc;
+        start_engine(1'b1);
+        port_open = '{1'b1, 1'b0};
+        configure(80, CLASS_CBR, 0, 5568, 5568, 0, 0, 4);
+        configure(81, CLASS_CBR, 0, 5568, 5568, 0, 0, 4);
+        configure(82, CLASS_CBR, 0, 458752, 458752, 0, 0, 4);
+
+        stand_at(32028);
+        ingress_queue.push_back(known_cell(82));
+        settle(4);
+        stand_at(32171);
+        for (int i = 0; i < 3; i++) begin
+            ingress_queue.push_back(known_cell(80));
+        end
+        settle(4);
+        stand_at(32402);
+        ingress_queue.push_back(known_cell(81));
+        settle(4);
+        stand_at(32700);
+        ingress_queue.push_back(known_cell(81));
+        ingress_queue.push_back(known_cell(82));
+        settle(4);
+        port_open[0] = 1'b1;
+        while (model_slot[0] < 60700 + 8) begin
+            settle(100);
+        end
+
+        expected[0] = '{32171, 32519, 32867};
+        expected[1] = '{32402, 32750};
+        expected[2] = '{32028, 60700};
+        for (int i = 0; i < 3; i++) begin
+            vc = 80 + i;
+            if (departures[vc] != expected[i].size() || first_slot[vc] != expected[i][0]
+                || last_slot[vc] != expected[i][expected[i].size() - 1]) begin
+                fail($sformatf("slot wrap: VC %0d left %0d times from slot %0d to %0d, expected %0d times from %0d to %0d",
+                               vc, departures[vc], first_slot[vc], last_slot[vc], expected[i].size(),
+                               expected[i][0], expected[i][expected[i].size() - 1]));
+            end
+        end
+        if (case_half_reinsert == 0 || case_half_insert == 0) begin
+            fail("slot wrap: no VC went through a half-turn list");
+        end
+        $display("slot wrap: VC 80 at slots %0d and %0d, VC 81 at %0d, VC 82 at %0d (slot counter %0d)",
+                 first_slot[80], last_slot[80], last_slot[81], last_slot[82], last_slot[82] % 32768);
+    endtask
+
     // a VC idle for more than 4,096 slots must still read as behind
     task automatic test_sweep();
         start_engine(1'b1);
@@ -1398,6 +1542,7 @@ module cell_engine_tb;
             "shaping":   test_shaping();
             "collision": test_collision();
             "wrap":      test_wrap();
+            "slot_wrap": test_slot_wrap();
             "sweep":     test_sweep();
             "drops":     test_drops();
             "tables":    test_tables();
