@@ -471,10 +471,12 @@ package zamora_model_pkg;
             sequences = 0;
         endfunction
 
-        // chip reset: registers, tables, queues and slots
+        // chip reset: registers, tables, queues, slots and every VC's times
         function void power_reset();
             flush_queues();
             clear_tables();
+            for (int vc = 0; vc < VC_COUNT; vc++)
+                vcs[vc] = new(vc);
             restart_slots();
             ingress_base = '0;
             irq_must = '0;

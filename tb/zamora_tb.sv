@@ -2244,6 +2244,7 @@ module zamora_tb;
     // review: directed cases on the sweep, the calendar, SPI release and
     // descriptor writes, each from rst_n. +case=N runs one of them alone.
     int review_case = 0;
+    longint restart_cycles = 0;
     int feed_vc = -1;
     int feed_port = 0;
     int feed_every = 1;
@@ -2289,6 +2290,7 @@ module zamora_tb;
         framer_set(1, FRAMER_STOPPED);
         paced_checks = 1'b0;
         rst_n = 1'b1;
+        restart_cycles = core_cycles;
         #(7.3);
         monitor_armed = 1'b1;
         wait_ready(20000.0, what);
@@ -2346,6 +2348,8 @@ module zamora_tb;
     // and, with cells standing in its queue, leaves exactly at its T: 64 cells
     // in every turn, 4 slots apart once its CDVT is used up. Each slow VC is
     // then due alone in its slot and leaves exactly at its T too.
+    localparam int SLOW_RETURN = 3000;
+
     task automatic review_blocked_slots();
         int fast;
         int vc;
@@ -2366,7 +2370,7 @@ module zamora_tb;
 
         // the low word is written once per group and held for each high word
         for (int group = 0; group < 3; group++) begin
-            value = model.make_descriptor(CLASS_CBR, 0, 16 * (9360 + 90 * group), 0, 0, 0, 2);
+            value = model.make_descriptor(CLASS_CBR, 0, 16 * (SLOW_RETURN + 90 * group), 0, 0, 0, 2);
             spi_write(15'(TABLE_DESCRIPTOR + 2 * (10 + 166 * group)), value[31:0]);
             for (int j = 0; j < 166; j++) begin
                 vc = 10 + 166 * group + j;
@@ -2392,7 +2396,7 @@ module zamora_tb;
                 fail($sformatf("review blocked slots: VC %0d left at slot %0d, expected slot %0d (one per slot in arrival order)",
                                vc, model.vcs[vc].last_slot, start + vc - 10));
 
-        // second cells put the slow VCs on the calendar some 36 turns ahead
+        // second cells put the slow VCs on the calendar some 12 turns ahead
         for (vc = 10; vc < 508; vc++)
             queue_cells(vc, 1);
         wait_sar_idle(400000.0);
@@ -2444,7 +2448,7 @@ module zamora_tb;
         // the slow VCs come back one per slot, each at its own T
         wait_drained(4000000.0);
         for (vc = 10; vc < 508 && !failed; vc++) begin
-            expected = start + vc - 10 + 9360 + 90 * ((vc - 10) / 166);
+            expected = start + vc - 10 + SLOW_RETURN + 90 * ((vc - 10) / 166);
             if (model.vcs[vc].departure_slots.size() != 2 || model.vcs[vc].last_slot != expected)
                 fail($sformatf("review blocked slots: slow VC %0d left %0d times, last at slot %0d, expected its second cell at slot %0d",
                                vc, model.vcs[vc].departure_slots.size(), model.vcs[vc].last_slot, expected));
@@ -2618,8 +2622,7 @@ module zamora_tb;
     endtask
 
     // +case: 1 peak ageing, 2 blocked slots, 3 SPI release, 4 port move, 5 switch-off.
-    // Case 2 runs only on its own, because it waits some 10,000 slots for the
-    // slow VCs to come back.
+    // Without +case all five run in turn.
     task automatic test_review();
         watchdog_ns = 12000000.0;
         void'($value$plusargs("case=%d", review_case));
@@ -2631,7 +2634,7 @@ module zamora_tb;
             review_port_move();
         if (review_case == 0 || review_case == 1)
             review_peak_ageing();
-        if (review_case == 2)
+        if (review_case == 0 || review_case == 2)
             review_blocked_slots();
     endtask
 
@@ -2984,11 +2987,15 @@ module zamora_tb;
         check_irq("calendar engine reset");
     endtask
 
-    // CBR behind slow VCs: a CBR VC at 4 slots (CDVT 2) and 498 VCs at 9,360
+    // CBR behind slow VCs: a CBR VC at 4 slots (CDVT 2) and 498 VCs at 1,040
     // slots (CDVT 2), whose first cells leave one per slot and which keep a
-    // cell queued for two of their periods. The CBR VC is the only VC on the
+    // cell queued for two of their periods. The slow VCs need 664 slots
+    // beside the CBR VC, so each of their rounds keeps a backlog of merged
+    // VCs moving ahead of the next slot. The CBR VC is the only VC on the
     // port faster than the wheel, so it joins its due list at the head and
     // leaves at its T, 64 cells in every turn.
+    localparam int SLOW_PERIOD = 1040;
+
     task automatic calendar_cbr_behind_slow();
         int fast;
         descriptor_t value;
@@ -2999,7 +3006,7 @@ module zamora_tb;
         fast = 2;
         review_restart("calendar CBR behind slow VCs");
         configure_vc(fast, model.make_descriptor(CLASS_CBR, 0, 64, 2, 0, 0, 8), 0);
-        value = model.make_descriptor(CLASS_CBR, 0, 149760, 2, 0, 0, 3);
+        value = model.make_descriptor(CLASS_CBR, 0, 16 * SLOW_PERIOD, 2, 0, 0, 3);
         spi_write(15'(TABLE_DESCRIPTOR + 2 * 10), value[31:0]);
         for (int vc = 10; vc < 508; vc++) begin
             write_header(vc, model.header_for(vc));
@@ -3025,7 +3032,7 @@ module zamora_tb;
         feed_vc = fast;
         feed_port = 0;
         feed_every = 4;
-        feed_left = 2 * 9360 / 4;
+        feed_left = 2 * SLOW_PERIOD / 4;
         start_framers(FRAMER_OPEN, FRAMER_STOPPED);
         while (feed_left > 0 && !failed) begin
             for (int vc = 10; vc < 508; vc++)
@@ -3058,56 +3065,94 @@ module zamora_tb;
         check_irq("calendar CBR behind slow VCs");
     endtask
 
-    // contract change while ahead: VC 5 at 2 slots with CDVT 100 runs ahead
-    // back to back with cells queued, then gets 28,672 slots with CDVT 0.
-    // Its first departure on the new contract puts PEAK_TAT at its limit,
-    // 28,672 slots ahead, and the cells still queued must wait that long.
-    // The run covers 3,000 slots after it, which takes in a TAT ageing visit.
+    // contract change while ahead: VCs 5 and 6 at 400 slots with CDVT 400
+    // leave once, and a second cell each, arriving while port 0 stands, is
+    // due at once. With both on the due list, the host writes 28,672 slots
+    // and CDVT 0. Each of those cells leaves on the old contract some 390
+    // slots ahead, and the new increment would put PEAK_TAT 29,060 slots
+    // ahead, which reads as behind for the next 390 slots. The limit keeps
+    // it at 28,672. A cell for VC 5 then arrives a few slots after its
+    // departure, and one for VC 6 1,000 slots after its departure with the
+    // sweep's visit to VC 6 in between, about 100 slots after it. Neither
+    // may leave within the run.
     task automatic calendar_contract_change();
         descriptor_t value;
         descriptor_t old_value;
-        longint changed;
-        int earlier;
+        longint frames;
+        longint departed_at[2];
+        int earlier[2];
         real limit;
         review_restart("calendar contract change");
-        configure_vc(5, model.make_descriptor(CLASS_CBR, 0, 32, 100, 0, 0, 200), 0);
+        earlier = '{model.vcs[5].departures, model.vcs[6].departures};
+        for (int vc = 5; vc < 7; vc++)
+            configure_vc(vc, model.make_descriptor(CLASS_CBR, 0, 16 * 400, 400, 0, 0, 8), 0);
         model.derive_slack();
         enable_traffic();
-        queue_cells(5, 150);
-        wait_sar_idle(400000.0);
+        queue_cells(5, 1);
+        queue_cells(6, 1);
+        wait_sar_idle(20000.0);
         #(3000.0);
         start_framers(FRAMER_OPEN, FRAMER_STOPPED);
-        limit = $realtime + 400000.0;
-        while (model.vcs[5].departures < 110 && $realtime < limit)
-            #(100.0);
-        note($sformatf("calendar contract change: VC 5 ran %0d slots ahead after slot %0d",
-                       model.vcs[5].peak_tat / 16 - model.vcs[5].last_slot, model.vcs[5].last_slot));
-        // The cells in the egress FIFO were decided on the old contract, and
-        // the first cell after them left at a T set by the old one too, so
-        // the model takes the new contract only once they have gone. Its own
-        // times then trail the engine's, which matters nothing here because
-        // no later departure may come within the run.
+        wait_drained(20000.0);
+        stop_framers();
+        settle_stopped();
+
+        // second cells due at the standing slot, then the new contract
+        queue_cells(5, 1);
+        queue_cells(6, 1);
+        wait_sar_idle(20000.0);
+        #(3000.0);
         old_value = model.vcs[5].descriptor;
         value = old_value;
         value.peak_increment = 16'(increment_code(458752));
         value.cdvt = 9'd0;
-        write_descriptor(5, value, 1'b0);
-        model.vcs[5].descriptor = old_value;
-        earlier = model.vcs[5].departures;
-        limit = $realtime + 40000.0;
-        while ($realtime < limit && !failed)
-            #(200.0);
-        model.vcs[5].descriptor = value;
+        for (int vc = 5; vc < 7; vc++) begin
+            write_descriptor(vc, value, 1'b0);
+            model.vcs[vc].descriptor = old_value;
+        end
 
-        // none for 3,000 slots after the first cell on the new contract
-        changed = model.vcs[5].last_slot;
-        while (model.position[0] < changed + 3000 && !failed)
+        // The sweep visits VC 6 in frame 24 of every 2,048, so port 0 is
+        // started some 100 frames before that.
+        limit = $realtime + 1000000.0;
+        frames = (core_cycles - restart_cycles - 516) / 40;
+        while ((frames + 76) % 2048 >= 8 && $realtime < limit) begin
+            #(100.0);
+            frames = (core_cycles - restart_cycles - 516) / 40;
+        end
+        start_framers(FRAMER_OPEN, FRAMER_STOPPED);
+        limit = $realtime + 40000.0;
+        while ((model.vcs[5].departures < earlier[0] + 2 || model.vcs[6].departures < earlier[1] + 2)
+               && $realtime < limit)
+            #(100.0);
+        if (model.vcs[5].departures != earlier[0] + 2 || model.vcs[6].departures != earlier[1] + 2)
+            fail($sformatf("calendar contract change: VCs 5 and 6 left %0d and %0d times, expected twice",
+                           model.vcs[5].departures - earlier[0], model.vcs[6].departures - earlier[1]));
+
+        // The model takes the new contract from here. Each VC left ahead of
+        // its TAT, so the limit decides the new time.
+        for (int vc = 5; vc < 7; vc++) begin
+            departed_at[vc - 5] = model.vcs[vc].last_slot;
+            model.vcs[vc].descriptor = value;
+            model.vcs[vc].peak_tat = 16 * model.vcs[vc].last_slot + TIME_LIMIT_UNITS;
+        end
+        frames = (core_cycles - restart_cycles - 516) / 40;
+        note($sformatf("calendar contract change: VCs 5 and 6 left on the old contract at slots %0d and %0d, frame %0d",
+                       departed_at[0], departed_at[1], frames));
+
+        // late arrivals
+        queue_cells(5, 1);
+        while (model.position[0] < departed_at[1] + 1000 && !failed)
+            #(1000.0);
+        queue_cells(6, 1);
+        while (model.position[0] < departed_at[1] + 1500 && !failed)
             #(2000.0);
-        if (model.vcs[5].departures > earlier + 8 || model.vcs[5].last_slot != changed)
-            fail($sformatf("calendar contract change: VC %0d left %0d times after the write, last at slot %0d, expected it to hold its cells from slot %0d for 28,672 slots",
-                           5, model.vcs[5].departures - earlier, model.vcs[5].last_slot, changed));
-        note($sformatf("calendar contract change: VC 5 left %0d times after the write, holds %0d cells from slot %0d to slot %0d",
-                       model.vcs[5].departures - earlier, model.vcs[5].held(), changed, model.position[0]));
+        for (int vc = 5; vc < 7; vc++)
+            if (model.vcs[vc].departures != earlier[vc - 5] + 2 || model.vcs[vc].held() != 1)
+                fail($sformatf("calendar contract change: VC %0d left %0d times, last at slot %0d, expected it to hold its cell until slot %0d",
+                               vc, model.vcs[vc].departures - earlier[vc - 5], model.vcs[vc].last_slot,
+                               departed_at[vc - 5] + 28672));
+        note($sformatf("calendar contract change: VCs 5 and 6 hold their late cells up to slot %0d",
+                       model.position[0]));
         stop_framers();
         model.flush_queues();
     endtask
@@ -3122,8 +3167,8 @@ module zamora_tb;
     endfunction
 
     // same-word collisions, one port: VC 70 leaves at 255 and reinserts for
-    // 511 onto the list being cleared, VC 71 leaves at 300 and pushes T =
-    // 5,700 onto half-turn list 44, in the served slot's word, VC 72 waits on
+    // 511 onto the list being cleared, VC 71 leaves at 261 and pushes T = 700
+    // onto half-turn list 5, in the served slot's word, VC 72 waits on
     // half-turn list 4 for T = 516, in the word of due list 4, and VCs 73 to
     // 78 are spread three a frame onto due list 517. The spreading takes list
     // 4 from its head, so VCs 78 to 73 leave at 517 to 522.
@@ -3137,7 +3182,7 @@ module zamora_tb;
         review_restart("calendar same word");
         spi_read(REG_SLOT, slots);
         start = longint'(slots[14:0]);
-        target = '{255, 300, 516, 517, 517, 517, 517, 517, 517};
+        target = '{255, 261, 516, 517, 517, 517, 517, 517, 517};
         for (int i = 0; i < 9; i++) begin
             vc = 70 + i;
             configure_vc(vc, model.make_descriptor(CLASS_CBR, 0, 16 * (target[i] - start - i), 0, 0, 0, 4), 0);
@@ -3155,13 +3200,13 @@ module zamora_tb;
         while ((model.vcs[70].departures == 0 || model.vcs[71].departures == 0) && $realtime < limit)
             #(100.0);
         write_descriptor(70, model.make_descriptor(CLASS_CBR, 0, 4096, 0, 0, 0, 4), 1'b0);
-        write_descriptor(71, model.make_descriptor(CLASS_CBR, 0, 86400, 0, 0, 0, 4), 1'b0);
+        write_descriptor(71, model.make_descriptor(CLASS_CBR, 0, 16 * (700 - 261), 0, 0, 0, 4), 1'b0);
         if (model.position[0] > 250)
             fail("stimulus error: the descriptors were written too late");
 
         wait_drained(4000000.0);
         expected[0] = '{start, 255, 511};
-        expected[1] = '{start + 1, 300, 5700};
+        expected[1] = '{start + 1, 261, 700};
         expected[2] = '{start + 2, 516};
         for (int i = 3; i < 9; i++)
             expected[i] = '{start + i, 517 + 8 - i};
@@ -3182,14 +3227,12 @@ module zamora_tb;
 
     // +case: 1 crowded half-turn, 2 arrival at the current slot, 3 last slot
     // of a half-turn, 4 engine reset with half-turn lists, 5 CBR behind slow
-    // VCs, 6 contract change while ahead, 7 same-word collisions. The slot
-    // counter's wrap is left to the cell engine's unit bench, because it takes
-    // some 32,000 slots here. Case 1 also covers all 512 VCs in one half-turn.
+    // VCs, 6 contract change while ahead, 7 same-word collisions. Without
+    // +case all seven run in turn. The slot counter's wrap is left to the
+    // cell engine's unit bench, because it takes some 32,000 slots here.
     task automatic test_calendar();
-        watchdog_ns = 8000000.0;
+        watchdog_ns = 30000000.0;
         void'($value$plusargs("case=%d", review_case));
-        if (review_case == 5)
-            watchdog_ns = 14000000.0;
         if (review_case == 0 || review_case == 2)
             calendar_current_slot();
         if (review_case == 0 || review_case == 3)
@@ -3198,11 +3241,11 @@ module zamora_tb;
             calendar_engine_reset();
         if (review_case == 0 || review_case == 1)
             calendar_crowded();
-        if (review_case == 6)
+        if (review_case == 0 || review_case == 6)
             calendar_contract_change();
-        if (review_case == 7)
+        if (review_case == 0 || review_case == 7)
             calendar_same_word();
-        if (review_case == 5)
+        if (review_case == 0 || review_case == 5)
             calendar_cbr_behind_slow();
     endtask
 
