@@ -471,10 +471,12 @@ package zamora_model_pkg;
             sequences = 0;
         endfunction
 
-        // chip reset: registers, tables, queues and slots
+        // chip reset: registers, tables, queues, slots and every VC's times
         function void power_reset();
             flush_queues();
             clear_tables();
+            for (int vc = 0; vc < VC_COUNT; vc++)
+                vcs[vc] = new(vc);
             restart_slots();
             ingress_base = '0;
             irq_must = '0;
@@ -1037,15 +1039,17 @@ package zamora_model_pkg;
                     record.worst_lateness = lateness;
             end
 
-            // where the outcome is determined, a VC leaves right after another
-            if (record.follows >= 0 && lateness_on[port] && vcs[record.follows].departed)
+            // where the outcome is determined, a VC's first cell leaves right after another's
+            if (record.follows >= 0 && lateness_on[port] && record.departures == 0) begin
                 sequences++;
-            if (record.follows >= 0 && lateness_on[port] && problem == ""
-                && vcs[record.follows].departed
-                && vcs[record.follows].last_slot != t - 1)
-                problem = $sformatf("port %0d slot %0d: VC %0d left after VC %0d at slot %0d, expected right after it",
-                                    port, slot, record.number, record.follows,
-                                    vcs[record.follows].last_slot);
+                if (problem == "" && (!vcs[record.follows].departed || vcs[record.follows].last_slot != t - 1))
+                    problem = $sformatf("port %0d slot %0d: VC %0d sent its first cell %s, expected it right after VC %0d",
+                                        port, slot, record.number,
+                                        vcs[record.follows].departed
+                                            ? $sformatf("after VC %0d at slot %0d", record.follows,
+                                                        vcs[record.follows].last_slot)
+                                            : "first", record.follows);
+            end
 
             // theoretical arrival times after the departure
             record.advance(t);
