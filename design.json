@@ -86,7 +86,7 @@
       "+test=drops",
       "+test=vbr",
       "+test=review",
-      "+test=review +case=2"
+      "+test=calendar"
     ]
   },
   "spec": "doc/interface.rst",

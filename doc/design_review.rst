@@ -174,7 +174,9 @@ Calendar review
 The calendar with due lists and half-turn lists was reviewed in the same way
 before its RTL was written, from the requirements and the plan alone. The
 reviewer worked the cases on a slot-level model of the interface's rules and by
-hand. Each finding is a directed case of the bench run ``calendar``.
+hand. Each finding became a directed case of the bench run ``calendar`` or of
+the cell engine's unit bench. The bench cases use shorter periods than the
+worked cases where the point survives, to keep the runs short.
 
 .. list-table::
    :header-rows: 1
@@ -193,14 +195,14 @@ hand. Each finding is a directed case of the bench run ``calendar``.
        the tail, and the rest of a served list is appended behind the next
        slot's list, as requirement 1 words it. The slow VCs then wait longer
        but conform.
-     - bench ``calendar`` case 1
+     - bench ``calendar`` case 5 (slow VCs at 1,040 slots)
    * - A VC ran 101 slots ahead on CDVT 100, then the host wrote an increment
        of 458,752 units with CDVT 0. The next departure put PEAK_TAT 28,771
        slots ahead, which reads as 3,997 behind, so the next cell could leave
        at once.
      - medium
      - A departure limits each new time to 16 t + 458,752.
-     - bench ``calendar`` case 2
+     - bench ``calendar`` case 6
    * - One calendar word holds a due list and a half-turn list, and a frame
        can touch a word twice (a reinsert onto the list being cleared, a push
        onto the half-turn list of the served slot, spreading list k onto due
@@ -209,13 +211,13 @@ hand. Each finding is a directed case of the bench run ``calendar``.
      - medium
      - Every update writes one list's fields through the bit mask, and a read
        comes after the frame's earlier writes to the word.
-     - bench ``calendar`` case 3
+     - bench ``calendar`` case 7 (a to d)
    * - With S_p = 32,520 a VC at 348 slots gets T = 99 after the counter wraps.
        A plain comparison of half-turn numbers puts it on due list 99, a turn
        early.
      - medium
      - The rule is the modular difference (T div 128 - S_p div 128) mod 256.
-     - bench ``calendar`` case 4
+     - unit bench ``slot_wrap``
    * - Requirement 1 asks for a wrap count, for the rest of a list to be
        appended, and for skew to be recovered.
      - medium
@@ -228,7 +230,7 @@ hand. Each finding is a directed case of the bench run ``calendar``.
      - low
      - The arrival is done with the calendar and the slot-list links by cycle
        26, as the plan now says.
-     - bench ``calendar`` case 5, the engine's one-requester assertions
+     - bench ``calendar`` case 1, the engine's one-requester assertions
    * - WRITE_MAX 3 could not be derived from the plan's read timing.
      - low
      - The plan now says that the head's state is read with the visit, before
