@@ -221,7 +221,7 @@ The east side's 26 pads need 2,080 um of its 2,454 um.
 
 Coordinates are in um from the core's lower left corner. Each macro sits on the
 0.48 um site grid inside the last full row. The macros' pins lie on one long edge,
-so they stand in pairs whose pin edges face a shared channel of 140 um that holds
+so they stand in pairs whose pin edges face a shared channel of 150 um that holds
 both capture registers and both BIST collars. The floorplan generator finds every
 place from the core's size and the macros' sizes. The payload column is centred
 and stands on the south strip, pairs and the link row stand 10 um apart, and the
@@ -232,11 +232,11 @@ that is left.
 Block                                        Place
 ============================================ ===============================================
 payload banks 0 to 5                         a column at x 468.96 to 1,253.44, three facing
-                                             pairs from y 110 to 1,698.04
-calendar, slot-list links, buffer links      a row at y 1,708.04, pins up
+                                             pairs from y 110 to 1,728.04
+calendar, slot-list links, buffer links      a row at y 1,738.04, pins up
 VC state, VC descriptor                      the north row at y 2,201.40, pins down, flush
                                              with the west and east core edges
-engine, scheduler, registers, SPI, BIST      the 302 um channel between the northern rows
+engine, scheduler, registers, SPI, BIST      the 272 um channel between the northern rows
 header                                       the east band at mid height, on end (R270,
                                              pins west) with a 30 um lane to the edge
 ingress port and FIFO, arrival staging       the west band, x 0 to 469

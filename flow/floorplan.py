@@ -18,8 +18,10 @@ PINS_DOWN = "R0"
 PINS_WEST = "R270"
 
 # Facing pairs share a channel for both capture registers and both collars.
+# Global routing overflowed at the channel mouths with 140 um channels and
+# the capture registers at the pins, so the channels are 150 um.
 # Pairs and the link row stand 10 um apart, so no row fits between them.
-CHANNEL = 140.0
+CHANNEL = 150.0
 SOUTH_STRIP = 110.0
 PAIR_GAP = 10.0
 LINK_GAP = 10.0
