@@ -3,13 +3,18 @@
 # from the routed route-1 database (median over 40,000 nets, every size
 # class), so the layer capacitances are raised by 15%. Sign-off also counts
 # 20 ohm for each cut of Via1 to Via4, ten times the platform's value.
+#
+# The platform gives Metal5 half the capacitance of the layers below, but on
+# route-3 a fit over 36,000 routed nets extracts it at 0.196 fF/um, as much
+# as Metal4. Long nets that the global router takes over the macros were
+# read at half their load, so Metal5 gets Metal2's value.
 set rc_scale 1.15
 foreach {layer resistance capacitance} {
     Metal1 8.54576E-03 1e-10
     Metal2 2.53519E-03 1.69121E-04
     Metal3 1.54329E-03 1.82832E-04
     Metal4 6.31424E-04 1.66454E-04
-    Metal5 6.84051E-04 8.57431E-05
+    Metal5 6.84051E-04 1.69121E-04
 } {
     set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $rc_scale}]
 }
