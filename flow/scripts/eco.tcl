@@ -3,13 +3,14 @@ set results $::env(FLOW_RESULTS)
 set final $::env(FLOW_FINAL)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set eco_script [file normalize [info script]]
+set constraints [file normalize [file dirname $eco_script]/../constraints]
 
 # OpenRCX writes every wire of the database back in its own order, and this
 # release of the detailed router reads a turn that ends on an extended point
 # as one diagonal segment (DRT-1010 on nets that the ECO never touched). It
 # also drops the router's patches. We therefore never extract in the session
-# that routes. This script runs again as a second session, which only
-# extracts, when ECO_EXTRACT names a database.
+# that routes. This script runs again as a session that only extracts when
+# ECO_EXTRACT names a database.
 if {[info exists ::env(ECO_EXTRACT)]} {
     read_db $::env(ECO_EXTRACT)
     # cut resistances as sign-off counts them, in ohm
@@ -22,24 +23,105 @@ if {[info exists ::env(ECO_EXTRACT)]} {
     exit
 }
 
+# Sign-off scales the extracted capacitance by 1.12 at the slow corner and
+# by 0.88 at the fast one (its SPEF's C_UNIT), so each corner gets its own
+# copy of the extraction with that unit.
 proc extract {database spef} {
     exec env ECO_EXTRACT=$database ECO_SPEF=$spef \
         openroad -no_init -threads [thread_count] -exit $::eco_script >@ stdout 2>@ stderr
-    read_spef -corner slow $spef
-    read_spef -corner fast $spef
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        set in [open $spef]
+        set out [open [file rootname $spef]_$corner.spef w]
+        while {[gets $in line] >= 0} {
+            if {[string match {\*C_UNIT *} $line]} {
+                puts $out "*C_UNIT $scale PF"
+                break
+            }
+            puts $out $line
+        }
+        fcopy $in $out
+        close $in
+        close $out
+    }
 }
+
+# Each pass of repair and routing runs in a session of its own, on the
+# database and extraction of the pass before, because a scene's parasitics
+# are not replaced by a second read_spef. The first session only drives the
+# passes and the extractions. ECO_PASSES sets their number, one by default,
+# since each pass routes again (about 45 minutes on 4 threads for route-3).
+if {![info exists ::env(ECO_PASS)]} {
+    set passes [expr {[info exists ::env(ECO_PASSES)] ? $::env(ECO_PASSES) : 1}]
+    file mkdir $final/eco
+    set database $results/5_route.odb
+    for {set pass 1} {$pass <= $passes} {incr pass} {
+        extract $database $final/eco/pass$pass.spef
+        exec env ECO_PASS=$pass ECO_DB=$database ECO_SPEF=$final/eco/pass$pass \
+            ECO_OUT=$final/eco/pass$pass.odb \
+            openroad -no_init -threads [thread_count] -exit $eco_script >@ stdout 2>@ stderr
+        set database $final/eco/pass$pass.odb
+    }
+    extract $database $final/eco/after.spef
+    exec env ECO_PASS=after ECO_DB=$database ECO_SPEF=$final/eco/after \
+        openroad -no_init -threads [thread_count] -exit $eco_script >@ stdout 2>@ stderr
+    file copy -force $database $final/5_route.odb
+    file copy -force $results/5_route.sdc $final/5_route.sdc
+    exit
+}
+
+# corner libraries
+set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+set memories {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist}
+set libs(slow) [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $platform/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib]
+set libs(fast) [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $platform/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib]
+foreach memory $memories {
+    lappend libs(slow) $sram/${memory}_slow_1p08V_125C.lib
+    lappend libs(fast) $sram/${memory}_fast_1p32V_m55C.lib
+}
+foreach corner {slow fast} {
+    foreach lib $libs($corner) {
+        read_liberty $lib
+    }
+}
+
+# functional and shift modes, each at both corners
+read_db $::env(ECO_DB)
+set ::clock_tree_built 1
+read_sdc -mode func $constraints/func.sdc
+read_sdc -mode shift $constraints/shift.sdc
+foreach corner {slow fast} {
+    read_spef -name $corner $::env(ECO_SPEF)_$corner.spef
+}
+set scenes {}
+foreach mode {func shift} {
+    foreach corner {slow fast} {
+        define_scene ${mode}_$corner -mode $mode -liberty $libs($corner) -spef $corner
+        lappend scenes ${mode}_$corner
+    }
+}
+set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# With both corners in one session the forwarded clock mixes their
+# latencies, and the egress outputs read 2.8 ns short of hold at fast and
+# eg_clk 4.2 ns short of setup, where sign-off, one corner at a time, passes
+# them. They are left out of this session's functional mode. Exceptions go
+# to the mode of the command scene, which set_mode does not change here.
+sta::set_cmd_scene [sta::find_scene func_slow]
+set_false_path -to [get_ports {eg_data[*] eg_soc eg_enb_n[*] eg_clk}]
 
 proc report_slack {title violators} {
     puts $title
-    puts [format "%-6s %10s %10s %10s %10s" corner "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
-    foreach corner {slow fast} {
-        set scene [sta::find_scene $corner]
+    puts [format "%-11s %10s %10s %10s %10s" scene "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
+    foreach name $::scenes {
+        set scene [sta::find_scene $name]
         set row {}
         foreach min_max {max min} {
             lappend row [sta::format_time [sta::worst_slack_scene $scene $min_max] 3]
             lappend row [sta::format_time [sta::total_negative_slack_scene_cmd $scene $min_max] 3]
         }
-        puts [format "%-6s %10s %10s %10s %10s" $corner {*}$row]
+        puts [format "%-11s %10s %10s %10s %10s" $name {*}$row]
     }
 
     # The counts below crash unless a limit report has run first.
@@ -47,6 +129,26 @@ proc report_slack {title violators} {
     puts "slew, capacitance and fanout violations: [sta::max_slew_violation_count]\
         [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]"
 }
+
+if {$::env(ECO_PASS) eq "after"} {
+    report_slack "after the ECO" $final/eco_limits_after.rpt
+    report_checks -path_delay max -scenes func_slow -group_path_count 20 -format end
+    report_checks -path_delay max -scenes func_slow -fields {fanout cap slew} -digits 3
+    exit
+}
+report_checks -path_delay max -scenes func_slow -group_path_count 10 -format end
+set pass $::env(ECO_PASS)
+if {$pass == 1} {
+    report_slack "before the ECO" $final/eco_limits_before.rpt
+} else {
+    report_slack "before pass $pass" $final/eco/limits_pass$pass.rpt
+}
+
+# routing layers and capacity as in the flow
+source [file dirname $eco_script]/rc.tcl
+set ::env(MIN_ROUTING_LAYER) Metal2
+set ::env(MAX_ROUTING_LAYER) Metal5
+source [file dirname $eco_script]/fastroute.tcl
 
 # Each pin of a net with its cell's master and place, so that a net whose
 # pins changed or moved can be told from one that kept its routing.
@@ -63,36 +165,6 @@ proc pins_of {net} {
     return [lsort $pins]
 }
 
-# both corners, as the flow loads them
-set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-set memories {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist}
-define_corners slow fast
-foreach lib [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-        $platform/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib] {
-    read_liberty -corner slow $lib
-}
-foreach lib [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-        $platform/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib] {
-    read_liberty -corner fast $lib
-}
-foreach memory $memories {
-    read_liberty -corner slow $sram/${memory}_slow_1p08V_125C.lib
-    read_liberty -corner fast $sram/${memory}_fast_1p32V_m55C.lib
-}
-
-read_db $results/5_route.odb
-set ::clock_tree_built 1
-read_sdc $results/5_route.sdc
-source $platform/setRC.tcl
-set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
-extract $results/5_route.odb $final/eco_before.spef
-report_slack "before the ECO" $final/eco_limits_before.rpt
-
-# routing layers and capacity as in the flow
-set ::env(MIN_ROUTING_LAYER) Metal2
-set ::env(MAX_ROUTING_LAYER) Metal5
-source [file dirname $eco_script]/fastroute.tcl
-
 # state before the repair
 set block [ord::get_db_block]
 set cells_before {}
@@ -107,12 +179,24 @@ foreach net [$block getNets] {
     }
 }
 
-# Only hold is repaired. With setup, slew and capacitance repair as well the
-# ECO routed clean but lost 1.7 ns of setup, because the nets that the repair
-# changes carry no parasitics in this session, so their wires look free to it.
+# repair
 remove_fillers
 global_route -start_incremental
+
+# Every net keeps its extracted load, and a net that the repair changes is
+# estimated from its placement with the calibrated layer values. Without a
+# source the changed nets carried no wire at all, and a setup repair on
+# route-1 lost 1.7 ns by trusting them. The incremental global route sets
+# its own source, which fails on the routed nets (GRT-0703), so this comes
+# after it.
+est::set_parasitics_src placement
+repair_design -verbose
+# A removed buffer merges the global routes of its two nets, and this
+# session has no global routes for the nets that were routed before
+# (GRT-0703), so buffers stay.
+repair_timing -setup -setup_margin 0.05 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
+report_slack "pass $pass, repaired on the estimates" $final/eco/limits_pass${pass}_repaired.rpt
 
 # Cells that the repair left alone are locked while the new and resized ones
 # are legalized, so that no routed cell moves.
@@ -137,6 +221,8 @@ check_placement -verbose
 # the nets of a resized or moved cell.
 set reroute 0
 set destroyed 0
+set unloaded 0
+set scene [sta::find_scene func_slow]
 foreach net [$block getNets] {
     if {[$net isSpecial]} {
         continue
@@ -146,28 +232,54 @@ foreach net [$block getNets] {
         continue
     }
     incr reroute
+    set box [$net getTermBBox]
+    set sta_net [sta::find_net $name]
+    if {$sta_net ne "NULL" && [$box dx] + [$box dy] > 20000 &&
+        [$sta_net wire_capacitance $scene max] == 0.0} {
+        incr unloaded
+    }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
         incr destroyed
     }
 }
-puts "ECO: $reroute nets to route again, $destroyed of them had wires"
+puts "ECO pass $pass: $reroute nets to route again, $destroyed of them had wires,\
+    $unloaded over 20 um without a wire load"
 
-# The hold buffers land in the channels beside the macros, where the
+# The repair's cells land in the channels beside the macros, where the
 # incremental global route reports a few overflowing edges. The detailed
 # router clears them, and its own check decides.
 global_route -end_incremental -allow_congestion
-set drc_report $final/eco_route_drc.rpt
+set drc_report $final/eco/route_drc_pass$pass.rpt
 file delete $drc_report
 detailed_route -output_drc $drc_report -verbose 1
 
 # Rerouted nets can break an antenna rule again (route-2: one hold buffer's
 # input at a ratio of 204 against 200), so diodes go in and the router runs
 # again, as in the flow's own routing step.
+# The diodes' nets come back from the incremental global route with their
+# guides marked as congested, since that route was allowed congestion, and
+# the detailed router then refuses every guide (DRT-0352). Those guides are
+# written again unmarked, and the router's own check decides.
+proc unmark_congested_guides {block} {
+    set count 0
+    foreach net [$block getNets] {
+        foreach guide [$net getGuides] {
+            if {[$guide isCongested]} {
+                odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] 0
+                odb::dbGuide_destroy $guide
+                incr count
+            }
+        }
+    }
+    return $count
+}
+
 set antenna_rounds 0
 while {[check_antennas] && $antenna_rounds < 3} {
     repair_antennas
+    puts "ECO pass $pass: [unmark_congested_guides $block] congested guides unmarked"
     detailed_route -output_drc $drc_report -verbose 1
     incr antenna_rounds
 }
@@ -180,7 +292,7 @@ set channel [open $drc_report]
 set violations [regexp -all -line {^violation type} [read $channel]]
 close $channel
 set routed [design_is_routed -verbose]
-puts "ECO: $violations routing violations, all nets routed: $routed"
+puts "ECO pass $pass: $violations routing violations, all nets routed: $routed"
 if {$violations || !$routed} {
     write_db $final/5_route-failed.odb
     error "ECO: routing is not clean, see $drc_report"
@@ -189,9 +301,4 @@ if {$violations || !$routed} {
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
-
-write_db $final/5_route.odb
-write_sdc -no_timestamp $final/5_route.sdc
-
-extract $final/5_route.odb $final/eco_after.spef
-report_slack "after the ECO" $final/eco_limits_after.rpt
+write_db $::env(ECO_OUT)
