@@ -62,7 +62,10 @@ route_RUN = $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 eco_RUN = mkdir -p $(FLOW_ECO) && FLOW_RESULTS=$(FLOW_RESULTS) FLOW_FINAL=$(FLOW_ECO) \
     $(OPENROAD_FLOW) $(FLOW_SCRIPTS)/eco.tcl
 final_RUN = $(ORFS) FLOW_VARIANT=$(FINAL_VARIANT) do-finish do-gds && \
-    $(PYTHON_EXE) $(FLOW_SCRIPTS)/seal_fill.py $(FLOW_FINAL)/6_final.gds
+    $(PYTHON_EXE) $(FLOW_SCRIPTS)/seal_fill.py $(FLOW_FINAL)/6_final.gds $(DIE_SIZE)
+
+# die width and height from the floorplan settings, for the seal ring
+DIE_SIZE := $(wordlist 3,4,$(shell sed -n 's/^export DIE_AREA = //p' $(FLOW_CONFIG)))
 
 # stage, previous stage
 define FLOW_STAGE

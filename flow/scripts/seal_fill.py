@@ -12,7 +12,6 @@ import sys
 import tempfile
 from pathlib import Path
 
-DIE = (2400.0, 3060.0)
 KIT = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2" / "libs.tech" / "klayout"
 
 
@@ -26,11 +25,12 @@ def klayout(script, *settings, inputs=()):
 
 def main():
     gds = Path(sys.argv[1]).resolve()
+    die = (float(sys.argv[2]), float(sys.argv[3]))
     with tempfile.TemporaryDirectory(dir=gds.parent) as work:
         sealed = Path(work) / "sealed.gds"
         filled = Path(work) / "filled.gds"
         # The seal ring cell takes its length along x as "height".
-        klayout(KIT / "tech/scripts/sealring.py", f"width={DIE[1]}", f"height={DIE[0]}",
+        klayout(KIT / "tech/scripts/sealring.py", f"width={die[1]}", f"height={die[0]}",
                 f"input={gds}", f"output={sealed}")
         klayout(KIT / "tech/scripts/filler.py", f"output_file={filled}", "no_activ",
                 inputs=[str(sealed)])
