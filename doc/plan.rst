@@ -282,15 +282,14 @@ cell rails are on Metal1. Signals use Metal1 to Metal5.
 
 The grid is sized for 3% static drop per rail, 36 mV at 1.2 V, at about 110 mA
 per rail, which is the functional estimate with all twelve macros in BIST on top.
-A strap fed at both ends with an even load drops I R L / 8 W, so 22 TopMetal1
-straps of 5 um at a 75.6 um pitch (W = 110 um) drop 0.11 A x 0.021 ohm/sq x
-2,360 um / (8 x 110 um) = 6.2 mV. TopMetal2 straps of the same size cross them,
+A strap fed at both ends with an even load drops I R L / 8 W, so 23 TopMetal1
+straps of 5 um at a 75.6 um pitch (W = 115 um) drop 0.11 A x 0.021 ohm/sq x
+2,393 um / (8 x 115 um) = 6.0 mV. TopMetal2 straps of the same size cross them,
 and twelve 2 um Metal5 straps over each macro carry up to 48 mA against a BIST
-draw of under 10 mA. On the routed database (signoff-1) the functional workload
-draws 63 mW, of which 40 mW is in the pads, and the worst static drop is 3.2 mV
-(0.27%). Our current-density check holds every grid segment in the core to the
-technology LEF's DC limits, and the worst is at half its limit. The BIST case is
-the sizing estimate above and has not been run.
+draw of under 10 mA. Sign-off analyses the functional workload on the routed
+database, and ``make reports`` estimates the drop and the supply current density
+with all twelve macros in BIST on the same grid (release notes, The BIST
+estimate). The figures of each run are in runs/.
 
 Clock tree
 ----------
