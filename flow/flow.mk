@@ -154,7 +154,6 @@ flow-timing: $(TIMING_STAGE)
 	    libs="$(FLOW_SLOW_LIBS)"; [ $$corner = fast ] && libs="$(FLOW_FAST_LIBS)"; \
 	    FLOW_CHECK_DB=$($(TIMING_STAGE)_RESULT) FLOW_LIBS="$$libs" \
 	    FLOW_PARASITICS=$(if $(filter grt route,$(TIMING_STAGE)),global_routing,placement) \
-	    FLOW_GUIDES=$(FLOW_RESULTS)/route.guide \
 	    MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
 	    $(OPENROAD_FLOW) $(FLOW_SCRIPTS)/corner_timing.tcl > $(FLOW_BUILD)/timing_$(TIMING_STAGE)_$$corner.txt \
 	    || exit 1; \

@@ -3,7 +3,7 @@
 # so the flow's own figures for eg_clk are not to be trusted. This session
 # loads one corner, as sign-off does.
 # usage: FLOW_CHECK_DB=... FLOW_LIBS="..." FLOW_PARASITICS=placement|global_routing
-#        FLOW_GUIDES=route.guide openroad -exit corner_timing.tcl
+#        openroad -exit corner_timing.tcl
 foreach lib $::env(FLOW_LIBS) {
     read_liberty $lib
 }
@@ -12,8 +12,10 @@ set ::clock_tree_built 1
 read_sdc $::env(ZAMORA_SDC)
 source [file dirname [info script]]/rc.tcl
 if {$::env(FLOW_PARASITICS) eq "global_routing"} {
+    # Guides read back from a file give no wire estimate (GRT-0008), and
+    # 3,088 of route-3's long nets then read 0 fF, so we route again here.
     source [file dirname [info script]]/fastroute.tcl
-    read_guides $::env(FLOW_GUIDES)
+    global_route
 }
 estimate_parasitics -$::env(FLOW_PARASITICS)
 
