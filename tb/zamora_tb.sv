@@ -1463,6 +1463,7 @@ module zamora_tb;
     // BIST: refused in traffic, the procedure, then traffic after BIST
     task automatic test_bist();
         logic [31:0] status;
+        logic [31:0] failing;
         logic [31:0] cycles;
         real limit;
         watchdog_ns = 800000.0;
@@ -1513,9 +1514,10 @@ module zamora_tb;
             fail("no BIST_DONE interrupt within 300 us, expected BIST to finish");
         model.raise_irq(IRQ_BIST_DONE);
         spi_read(REG_STATUS, status);
-        if (status[5:0] != 6'b011000)
-            fail($sformatf("STATUS %08h after BIST, expected BIST_DONE and BIST_PASS", status));
-        expect_register(REG_BIST_FAIL, 32'h0, "BIST_FAIL");
+        spi_read(REG_BIST_FAIL, failing);
+        if (status[5:0] != 6'b011000 || failing != 32'h0)
+            fail($sformatf("STATUS %08h and BIST_FAIL %03h after BIST, expected BIST_DONE, BIST_PASS and no failing macro",
+                           status, failing));
         spi_read(REG_BIST_CYCLES, cycles);
         if (cycles < 5120 || cycles > 65535)
             fail($sformatf("BIST_CYCLES %0d, expected at least the 5,120 operations of March C-", cycles));
