@@ -128,3 +128,124 @@ scheme = "static"
 from = ["u_core.u_egress_port.launch_latency_max"]
 to = ["u_core.u_registers.spi_rdata"]
 reason = "LAUNCH_MAX is read only while no traffic flows, as the interface specification says, so it is steady"
+
+# faults: a stuck read bit in each macro, in the RTL and in the final netlist
+[[fault]]
+name = "rtl_payload_0_read_bit"
+build = "python3 tests/faults/stuck_read_bit.py rtl u_payload_0"
+fails = "bench:run/test=bist"
+
+[[fault]]
+name = "rtl_payload_1_read_bit"
+build = "python3 tests/faults/stuck_read_bit.py rtl u_payload_1"
+fails = "bench:run/test=bist"
+
+[[fault]]
+name = "rtl_payload_2_read_bit"
+build = "python3 tests/faults/stuck_read_bit.py rtl u_payload_2"
+fails = "bench:run/test=bist"
+
+[[fault]]
+name = "rtl_payload_3_read_bit"
+build = "python3 tests/faults/stuck_read_bit.py rtl u_payload_3"
+fails = "bench:run/test=bist"
+
+[[fault]]
+name = "rtl_payload_4_read_bit"
+build = "python3 tests/faults/stuck_read_bit.py rtl u_payload_4"
+fails = "bench:run/test=bist"
+
+[[fault]]
+name = "rtl_payload_5_read_bit"
+build = "python3 tests/faults/stuck_read_bit.py rtl u_payload_5"
+fails = "bench:run/test=bist"
+
+[[fault]]
+name = "rtl_state_read_bit"
+build = "python3 tests/faults/stuck_read_bit.py rtl u_state"
+fails = "bench:run/test=bist"
+
+[[fault]]
+name = "rtl_descriptor_read_bit"
+build = "python3 tests/faults/stuck_read_bit.py rtl u_descriptor"
+fails = "bench:run/test=bist"
+
+[[fault]]
+name = "rtl_calendar_read_bit"
+build = "python3 tests/faults/stuck_read_bit.py rtl u_calendar"
+fails = "bench:run/test=bist"
+
+[[fault]]
+name = "rtl_header_read_bit"
+build = "python3 tests/faults/stuck_read_bit.py rtl u_header"
+fails = "bench:run/test=bist"
+
+[[fault]]
+name = "rtl_slot_link_read_bit"
+build = "python3 tests/faults/stuck_read_bit.py rtl u_slot_link"
+fails = "bench:run/test=bist"
+
+[[fault]]
+name = "rtl_buffer_link_read_bit"
+build = "python3 tests/faults/stuck_read_bit.py rtl u_buffer_link"
+fails = "bench:run/test=bist"
+
+[[fault]]
+name = "netlist_payload_0_read_bit"
+build = "python3 tests/faults/stuck_read_bit.py netlist u_payload_0 --bit 63 --value 0"
+fails = "gatesim:final/test=bist"
+
+[[fault]]
+name = "netlist_payload_1_read_bit"
+build = "python3 tests/faults/stuck_read_bit.py netlist u_payload_1 --bit 63 --value 0"
+fails = "gatesim:final/test=bist"
+
+[[fault]]
+name = "netlist_payload_2_read_bit"
+build = "python3 tests/faults/stuck_read_bit.py netlist u_payload_2 --bit 63 --value 0"
+fails = "gatesim:final/test=bist"
+
+[[fault]]
+name = "netlist_payload_3_read_bit"
+build = "python3 tests/faults/stuck_read_bit.py netlist u_payload_3 --bit 63 --value 0"
+fails = "gatesim:final/test=bist"
+
+[[fault]]
+name = "netlist_payload_4_read_bit"
+build = "python3 tests/faults/stuck_read_bit.py netlist u_payload_4 --bit 63 --value 0"
+fails = "gatesim:final/test=bist"
+
+[[fault]]
+name = "netlist_payload_5_read_bit"
+build = "python3 tests/faults/stuck_read_bit.py netlist u_payload_5 --bit 63 --value 0"
+fails = "gatesim:final/test=bist"
+
+[[fault]]
+name = "netlist_state_read_bit"
+build = "python3 tests/faults/stuck_read_bit.py netlist u_state --bit 63 --value 0"
+fails = "gatesim:final/test=bist"
+
+[[fault]]
+name = "netlist_descriptor_read_bit"
+build = "python3 tests/faults/stuck_read_bit.py netlist u_descriptor --bit 63 --value 0"
+fails = "gatesim:final/test=bist"
+
+[[fault]]
+name = "netlist_calendar_read_bit"
+build = "python3 tests/faults/stuck_read_bit.py netlist u_calendar --bit 31 --value 0"
+fails = "gatesim:final/test=bist"
+
+[[fault]]
+name = "netlist_header_read_bit"
+build = "python3 tests/faults/stuck_read_bit.py netlist u_header --bit 31 --value 0"
+fails = "gatesim:final/test=bist"
+
+[[fault]]
+name = "netlist_slot_link_read_bit"
+build = "python3 tests/faults/stuck_read_bit.py netlist u_slot_link --bit 15 --value 0"
+fails = "gatesim:final/test=bist"
+
+[[fault]]
+name = "netlist_buffer_link_read_bit"
+build = "python3 tests/faults/stuck_read_bit.py netlist u_buffer_link --bit 15 --value 0"
+fails = "gatesim:final/test=bist"
