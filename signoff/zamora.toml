@@ -129,7 +129,7 @@ from = ["u_core.u_egress_port.launch_latency_max"]
 to = ["u_core.u_registers.spi_rdata"]
 reason = "LAUNCH_MAX is read only while no traffic flows, as the interface specification says, so it is steady"
 
-# faults: a stuck read bit in each macro, in the RTL and in the final netlist
+# stuck read bits, RTL and final netlist
 [[fault]]
 name = "rtl_payload_0_read_bit"
 build = "python3 tests/faults/stuck_read_bit.py rtl u_payload_0"

@@ -65,8 +65,8 @@ set net [$pin getNet]
 
 # stuck gate between the macro and the loads
 set enable [[$macro findITerm A_BIST_EN] getNet]
-set gate [odb::dbInst_create $block [[ord::get_db] findMaster {cell}] stuck_read_bit]
-set stuck [odb::dbNet_create $block stuck_read_bit]
+set gate [odb::dbInst_create $block [[ord::get_db] findMaster {cell}] stuck_read_gate]
+set stuck [odb::dbNet_create $block stuck_read_data]
 set moved 0
 foreach term [$net getITerms] {{
     if {{[$term getInst] ne $macro}} {{
