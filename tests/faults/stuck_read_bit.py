@@ -36,7 +36,7 @@ def plant_rtl(instance, bit, value):
     stuck = replace_once(r"^endmodule\b",
                          "    always_comb begin\n"
                          "        dout = macro_dout;\n"
-                         f"        if (bist_en)\n"
+                         "        if (bist_en)\n"
                          f"            dout[{bit}] = 1'b{value};\n"
                          "    end\n\nendmodule",
                          stuck, "endmodule", re.M)
