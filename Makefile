@@ -40,11 +40,13 @@ xcheck:
 # sign-off: the command, then the checks that it does not make
 FINAL := $(FLOW_FINAL)
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
-# The own checks run whatever the command's verdict, and either failing fails.
+# The own checks and the hand-off reports run whatever the command's verdict,
+# and any of them failing fails.
 signoff: gds views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(FINAL_VARIANT) -j $(THREADS) $(SIGNOFF_FLAGS) || status=$$?; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) reports || status=1; \
 	exit $$status
 
 own-checks:

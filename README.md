@@ -116,7 +116,8 @@ installed sign-off command `signoff`, which judges every result.
 | `make gds views` | synthesis, scan, floorplan, placement, clock tree, routing, the hold ECO, GDS with seal ring and fill, and the hand-off views under build/ (`FINAL_VARIANT=base` finishes without the ECO stage) |
 | `make bench` | the testbench on the RTL through `signoff` |
 | `make unit` | the unit benches |
-| `make signoff` | everything from a clean checkout, then `signoff` and the own checks (`make own-checks`); `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
+| `make signoff` | everything from a clean checkout, then `signoff`, the own checks (`make own-checks`) and the hand-off reports (`make reports`); `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
+| `make reports` | timing of every mode at the slow and fast corners from the extracted parasitics, static drop per rail and supply current density in the functional workload and with all twelve macros in BIST, under build/reports |
 | `bash .ci/run` | the test command, as CI runs it: lock, design, bench, coverage and mutants through `signoff`, the flow through global placement with its floorplan, scan and constraint checks, and `signoff --early` on the placed database |
 
 `build/` is a scratch folder and is not committed. Each flow stage is redone when
