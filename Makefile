@@ -54,7 +54,7 @@ own-checks:
 	bash tests/run_scan_shift.sh $(FINAL)/6_final.odb
 	python3 tests/check_signal_layers.py $(FINAL)/6_final.def
 	python3 tests/check_current_density.py $(BUILD)/signoff/zamora $(FINAL)/6_final.def \
-	    $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+	    $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(MACRO_LEFS)
 
 signoff-only:
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(FINAL_VARIANT) -j $(THREADS) $(SIGNOFF_FLAGS)
