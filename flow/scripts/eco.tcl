@@ -190,6 +190,9 @@ global_route -start_incremental
 # its own source, which fails on the routed nets (GRT-0703), so this comes
 # after it.
 est::set_parasitics_src placement
+if {$pass == 1} {
+    source [file dirname $eco_script]/eco_in_clav.tcl
+}
 repair_design -verbose
 # A removed buffer merges the global routes of its two nets, and this
 # session has no global routes for the nets that were routed before
