@@ -126,6 +126,33 @@ figures come from its multi-corner session, and the sign-off figures from
      - 0
      - 0
      - 62.0%
+   * - grt-14
+     - global route (stopped)
+     - n/a
+     - n/a
+     - n/a
+     - 9 after 30 rounds
+     - n/a
+     - n/a
+     - n/a
+   * - grt-15
+     - global route (stopped)
+     - -1.378 (in_clav)
+     - -1.9
+     - -1.37 (unrepaired)
+     - 0, then a loop in the repair's reroute
+     - n/a
+     - n/a
+     - n/a
+   * - route-4
+     - running
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 grt-6 and grt-7 are the flow's first global routes of the whole design, and
 route-1 took grt-7 through detailed routing. grt-10 to grt-12 and route-2 carry
@@ -135,6 +162,9 @@ replaced. route-3 is the frozen RTL from a clean clone through ``make signoff``
 in one run, and the README's figures come from it. Flow figures are the
 flow's own (both corners in one session); sign-off figures are ``signoff``'s,
 one corner at a time.
+
+grt-14, grt-15 and route-4 are the RTL with the rebuilt calendar on the 52%
+outline (records in ``route-4.rst``).
 
 Records: ``route-1.rst`` (route-1, the failed ECO runs and signoff-1),
 ``route-2.rst`` (grt-10 to grt-12, route-2 and its ECO), ``route-3.rst``

@@ -1,0 +1,83 @@
+route-4: the rebuilt calendar on the 52% outline
+================================================
+
+route-4 is the RTL with the rebuilt calendar (due lists and half-turn lists)
+taken through the flow from a clean clone at 8 threads, on the outline derived
+for 52% starting utilization (die 2,423 x 3,094 um). Besides the RTL and the
+outline, the flow changed in these ways since route-3:
+
+- Every macro's capture registers are fixed at the free sites nearest their
+  A_DOUT pins before global placement.
+- After the tree, the scan chains are reordered by clock leaf, so that a scan
+  hop rarely joins two branches of different latency.
+- The tree stage also repairs hold with the shift constraints, where scan_en is
+  now free so that the capture cycle is timed too.
+- The wire estimate gives Metal5 the capacitance that extraction gives it.
+- The ECO stage repairs slew, capacitance, setup and hold in the functional and
+  shift modes at both corners on the extracted parasitics.
+
+Trials before the run
+---------------------
+
+Two trials of the new capture placement stopped early. In the first, the
+resizer widened a capture register that stood at the end of its row during the
+tree's repair, and a FIRM cell is never legalized back::
+
+    [WARNING DPL-0004] Placed in rows check failed (1).
+     u_core.u_engine.u_header.rdata\[25\]$_DFF_P_
+    [ERROR DPL-0033] detailed placement checks failed.
+
+Keeping the registers from the resizer then stopped global placement, because
+scan_en could no longer be buffered (RSZ-3006). Each register now keeps room
+for the widest scan flop on its right.
+
+grt-14 had the Metal3 reserve at 0.2. Its first global route ended 30 rounds
+with 9 gcells one horizontal track short, all in the middle payload channel
+(capacity 24 to 25), and the router then began to drop the clock nets' spacing
+rule one net at a time. We stopped it and lowered the reserves of the two
+horizontal layers to 0.15 (Metal3) and 0.05 (Metal5).
+
+grt-15 routed with no overflow. The stage's own repair then took setup from
+-2.38 ns to -1.378 ns (in_clav) on the global-route estimate and left hold at
+-1.37 ns on 2,567 endpoints, and the incremental reroute after it went into
+the same loop, dropping the spacing rule of the ingress FIFO's word clocks::
+
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_core.u_ingress_fifo...
+
+We stopped it after five such rounds. The stage now routes without its own
+repair (SKIP_INCREMENTAL_REPAIR), and the ECO repairs on extracted parasitics.
+
+Clock tree
+----------
+
+============================================ ============ ============
+Figure                                       route-3      route-4
+============================================ ============ ============
+hold buffers, functional repair              4,757        480
+hold buffers, shift-mode repair              none         1,836
+ingress port registers, latency against mean 3.72 / 3.82  4.33 / 4.32
+scan hops between clock nets                 n/a          6,947 -> 2,628
+============================================ ============ ============
+
+in_clav
+-------
+
+in_clav's register is on the ingress port branch, which follows clk_in's mean
+for the port skew rule, and its 16 mA pad takes 4.5 ns into the SAR's 7 pF at
+the slow corner. On the larger outline clk_in's mean rose from 3.82 ns to
+4.32 ns, and in_clav missed its 1.0 ns output budget by 0.81 ns on the placement
+estimate::
+
+    4.36 ^ u_core.u_ingress_port.in_clav$_DFF_PN0_/CLK (sg13g2_sdfrbpq_2)
+    4.80 ^ u_core.u_ingress_port.in_clav$_DFF_PN0_/Q (sg13g2_sdfrbpq_2)
+    9.51 ^ pad_in_clav/pad (sg13g2_IOPadOut16mA)
+   -0.81   slack (VIOLATED)
+
+The port skew rule allows the register 0.5 ns before the mean, and the pad
+needs it about 0.8 ns before, so the two rules leave no window at this mean.
+A mux2_2 in place of clk_in's mux2_1 test mux takes 0.34 ns off every clk_in
+register alike, and the ECO makes that swap. A leaf buffer of its own for the
+register gained nothing, because the wire from the south clock pads to the
+north end of the west side stays. A 30 mA pad, as the egress outputs have,
+would close it, but it changes the pad ring's cells.

@@ -11,24 +11,18 @@ the part that it replaces.
 
 ![layout](runs/layout.png)
 
-**Not signed off.** The frozen RTL went from a clean clone through the whole flow and one
-complete `make signoff` (run route-3, from commit 647fcde, RTL of commit
-60e7d6b; records in runs/). Every figure below comes from that run unless the
-last column says otherwise, and the picture is route-3 after routing. The
-verdict is FAIL: besides the open items below, two pending rows of hold in the
-functional and BIST modes no longer matched a failure, and the gatesim runs of
-review case 2 had no pending row. With the list corrected, the same two
-checks run again on route-3 read OPEN (run route3-recheck).
+**Not signed off.** The figures below come from route-3, the last run with a
+complete `make signoff` (commit 647fcde, RTL of commit 60e7d6b), unless the
+last column says otherwise, and the picture is route-3 after routing. Since
+then the calendar was rebuilt (review case 2 passes on the RTL), the outline
+was derived for 52% starting utilization, and the flow and the ECO stage
+changed as runs/route-4.rst describes. route-4, the first run of all of that,
+is running and has no sign-off figures yet.
 
-Two things stand between the design and sign-off. The calendar's three visits
-per slot can starve a CBR VC when many wrapped VCs share its slots (review case
-2, a failing bench run), and setup at the slow corner misses by 2.88 ns on long
-nets around the egress FIFOs that the flow's global-route estimate reads far
-too light.
-
-**RTL freeze.** The RTL is frozen at commit 60e7d6b. A later RTL change needs a
-reason from a report, a review or a failing test. The one known reason is review
-case 2 below.
+**RTL freeze.** The RTL was frozen at commit 60e7d6b. The calendar change after
+it (commits 931aa94 to f3f2388 and the RTL commits of the rtl branch merged
+before them) has its reason in the failing review case 2 and the calendar
+review in doc/design_review.rst.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
