@@ -106,35 +106,11 @@ Via4 cuts at 73%, both on VSS.
 Open items
 ----------
 
-Each stands in the pending list of the sign-off configuration with its figure.
+Each stands in the pending list of the sign-off configuration with its figure,
+its cause and the attempts that missed it. The final run's list is given in its
+record in runs/.
 
-========================= ===================================================================
-Item                      Cause
-========================= ===================================================================
-review case 2             With three wrapped VCs in each of 166 neighbouring slots, the
-                          calendar's visits per slot fall behind and a CBR VC due every 4
-                          slots gets 38 to 53 cells per turn instead of 64. The fix (a due
-                          and a wrapped list per slot) is not built.
-coverage, mutants         not measured while the review case 2 run fails
-setup at slow             Small gates drive long nets around the egress FIFOs. The global
-                          route's estimate reads such nets far below their extracted load,
-                          and the ECO stage repairs hold only.
-hold in shift mode        The FIFO handshakes and pointers run on clk_core through trees of
-                          different depth in test mode, and hold is repaired in the
-                          functional mode only. The misses are on data inputs, so they
-                          corrupt capture and not shift.
-port skew                 Two ingress port registers are fed through an inverter that the
-                          branch script does not follow, and stand 0.75 ns from clk_in's
-                          mean against 0.5 ns. In shift mode two ingress FIFO registers at a
-                          chain end stand 2.10 ns from clk_core's mean against 1.5 ns.
-clock slew                23 of 7,765 clock pins over 150 ps at typical, the worst (569 ps)
-                          on an egress FIFO register
-slew and capacitance      83 slew and 49 capacitance misses, repair buffers and the macros'
-                          A_WEN and A_DOUT pins among them
-routing top layer         a fault of the sign-off command, which counts the kit's bond-pad
-                          pins on TopMetal2 as signal routing. Our own check finds no signal
-                          wire above Metal5.
-========================= ===================================================================
+*figure*
 
 What was checked
 ----------------
@@ -168,13 +144,19 @@ The sign-off run leaves these out:
 Limits of the tests
 -------------------
 
-- No run has made a macro fail BIST. The kit's macro models take no fault from
-  the pins, so the mismatch branch of the collar is never reached, and a
-  mutant that holds the collar's compare enable low survives.
+- A macro fault is planted by the sign-off command's own fault check, in a
+  copy of the project: one read-data bit of each of the twelve macros is held
+  during BIST, in the RTL and in the final netlist, and BIST must report exactly
+  that macro. The bench itself cannot plant a fault in a macro, so two mutants
+  of the BIST compare and of the payload enable survive. The mutants of the
+  egress FIFO's drain flag and of the ingress word count without reset, and of
+  the arrival's GCRA load, change nothing that the pins can show.
 - The BIST procedure has been simulated with all clocks running only.
 - The scan shift simulation is a zero-delay simulation of the final netlist.
   No ATPG patterns come with the release, and no fault coverage is measured.
-- The top-level bench's framer model does not hold the chip to the four-cycle
-  eg_clav rule. The egress unit bench does.
-- Coverage and mutants come from a copy of the bench list without review case
-  2 (run nocase2).
+- The calendar's slot-counter wrap at 2^15 and the largest distance of a target
+  slot are run in the cell engine's unit bench only, because the top-level
+  bench would need about 32,000 slots of traffic for them.
+- The top-level bench checks the exact order of a collision only for the first
+  cells of the paced run, and lateness against the bound that the
+  specification gives elsewhere.
