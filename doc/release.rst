@@ -10,7 +10,7 @@ and every other figure names the run that made it.
 ============ ==============================
 Final run    *figure*
 Commit       *figure*
-RTL          commit 60e7d6b (the freeze)
+RTL          *figure*
 Verdict      *figure*
 ============ ==============================
 
@@ -138,8 +138,7 @@ The sign-off run leaves these out:
 - The BIST workload's drop and current density are estimates (see above).
 - Board loads above the output cells' Liberty limits are timed from the cells'
   tables, and no transistor-level simulation of the pads was run.
-- The freeze, rebuilt-view, level and planted-fault checks had nothing to
-  judge.
+- The freeze, rebuilt-view and level checks have nothing to judge.
 
 Limits of the tests
 -------------------
