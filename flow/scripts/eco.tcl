@@ -197,7 +197,14 @@ repair_design -verbose
 # A removed buffer merges the global routes of its two nets, and this
 # session has no global routes for the nets that were routed before
 # (GRT-0703), so buffers stay.
-repair_timing -setup -setup_margin 0.05 -skip_buffer_removal -verbose
+# Setup is left as routed. On route-3's database (trial eco-6) the setup
+# repair read -0.44 ns on its estimates and -3.94 ns once its changes were
+# routed and extracted, against -2.88 ns before, because the rerouted nets of
+# the egress word fetch came out far longer than their placement estimate.
+# ECO_SETUP=1 repairs setup again.
+if {[info exists ::env(ECO_SETUP)] && $::env(ECO_SETUP)} {
+    repair_timing -setup -setup_margin 0.05 -skip_buffer_removal -verbose
+}
 repair_timing -hold -hold_margin 0.05 -verbose
 report_slack "pass $pass, repaired on the estimates" $final/eco/limits_pass${pass}_repaired.rpt
 
