@@ -81,3 +81,26 @@ register alike, and the ECO makes that swap. A leaf buffer of its own for the
 register gained nothing, because the wire from the south clock pads to the
 north end of the west side stays. A 30 mA pad, as the egress outputs have,
 would close it, but it changes the pad ring's cells.
+
+Global route
+------------
+
+With the repair left to the ECO, the stage routed with no overflow at 14.6% use
+(Metal2 23%, Metal3 20%, Metal4 11%, Metal5 8%). One corner at a time on the
+global-route estimate (``make flow-timing``, which now routes in its own
+session), the worst paths were these:
+
+========================================== ============ ============
+Path                                       slow         fast
+========================================== ============ ============
+setup, payload 0 collar's bist_fail        -2.37 ns     met
+setup, egress word fetch (prefetch)        -2.35 ns     met
+setup, in_clav                             -1.51 ns     met
+hold, ingress FIFO word 16 data            n/a          -1.75 ns
+hold, egress FIFO slot data and collars    n/a          -1.04 ns
+========================================== ============ ============
+
+The hold misses on the ingress FIFO's word registers come from their gated word
+clocks, which the estimate reads 1.7 ns later than at the tree, where hold was
+met with its 0.08 ns margin. Those clock nets lie in the part of the west band
+that the router found most crowded.
