@@ -40,48 +40,41 @@ review in doc/design_review.rst.
 | static IR drop in BIST (estimate, set powers) | 3% | 1.73% VDD, 1.57% VSS at 125 mW | route-2 grid (same as route-3) |
 | scan chains | 6, within 10% | 1,293 to 1,294 stages, shift simulated through all six | route-3, own check |
 | no control output unknown after reset | four-state simulation | pass on the final netlist | route-3, own check |
-| coverage | 90% lines and branches | 99.81% and 99.77%, review case 2 left out | nocase2 |
-| mutants | 85% and 70% caught | 27 of 30 and 18 of 20, review case 2 left out | nocase2 |
+| coverage | 90% lines and branches | 99.82% and 99.79% | CI run at commit 51fd9d2 |
+| mutants | 85% and 70% caught | 27 of 30 and 18 of 20 | CI run at commit 51fd9d2 |
 | LVS | clean | clean (28 of 28 items) | route-3 |
 | DRC with density | clean | clean, density included (the kit's 949 Pad.fR markers inside its pads are not counted) | route-3 |
 
 ### Closed
 
-- Second design review: cases 1 and 4 fixed in the engine (ageing of queued
-  VCs, TATs restarted on a port move), cases 3 and 5 already handled by the
-  design, each shown by a directed run of the bench (`+test=review`).
-- Bench, gatesim on both netlists, equivalence, RTL, structure and every
-  clock-domain crossing, apart from review case 2.
-- Hold in the functional and BIST modes at every corner, after the ECO stage,
-  which now routes cleanly and repairs antennas after its reroute.
-- Constraints (sdc, constrained, exceptions), corners and parasitics.
-- Placement, macros, grid, antenna, power, IR drop and LVS of the sealed and
-  filled GDS, and DRC with density.
-- The hand-off views (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC)
-  from the finished database.
+- The calendar: due lists and half-turn lists per port replace the wrap-count
+  visits, after a review of the changed plan (doc/design_review.rst, Calendar
+  review). Review case 2 and the review's cases pass on the RTL (bench runs
+  `review` and `calendar`, unit bench `slot_wrap`), and the rest of the bench
+  still passes.
+- Coverage and mutants run again, in CI and in sign-off.
+- The top-level bench's framer model holds the chip to the four-edge eg_clav
+  rule, and sign-off's fault check plants a stuck read bit in each of the
+  twelve macros, in the RTL and the final netlist, which BIST must report.
+- The outline is derived for 52% starting utilization (die 2,423 x 3,094 um,
+  7.497 mm2), and CI holds the floorplan to 52 +- 0.5%.
+- Every macro's capture registers stand at its data pins, within 146 um, and CI
+  checks it.
+- Earlier: the second design review's cases, equivalence, RTL, structure and
+  crossings, constraints, corners and parasitics, placement, macros, grid,
+  antenna, power, IR drop, LVS and DRC with density on route-3.
 
 ### Open
 
-Each open item stands in `signoff/pending` with its figure and cause.
+Each open item stands in `signoff/pending` with its figure and cause. The
+route-3 figures stand until route-4's sign-off replaces them.
 
-- Review case 2: with three wrapped VCs in each of 166 neighbouring slots, a
-  CBR VC due every 4 slots gets 38 to 53 cells per turn instead of 64. The
-  bench run `+test=review +case=2` fails on the RTL and both netlists, and
-  coverage and mutants do not run while it fails. The fix (a due and a
-  wrapped list per slot) is not built.
-- Setup at slow (-2.88 ns): the egress word fetch and other long nets driven by
-  small gates. The global-route estimate reads such nets far below their
-  extracted load, and the ECO stage repairs hold only.
-- Hold in shift mode (-2.24 ns on the FIFO handshakes), two ingress port
-  registers off clk_in's mean, 23 clock pins over 150 ps of slew, and 83 slew
-  and 49 capacitance misses.
+- Setup at slow: the egress word fetch, the BIST collars' compare and in_clav.
+  in_clav's register must stay within 0.5 ns of clk_in's mean for the port skew
+  rule, and on the larger outline that mean leaves its 16 mA pad too little of
+  the 1.0 ns output budget (runs/route-4.rst).
 - routing top_layer: `signoff` counts the kit's bond-pad pins on TopMetal2 as
-  signal routing (again with 1.6d). Our own check finds no signal wire above
-  Metal5.
-- The current density with all macros in BIST is not estimated.
-- The top-level bench's framer model does not hold the chip to the four-cycle
-  eg_clav rule; the unit bench does, and it caught an egress output stage that
-  broke it.
+  signal routing. Our own check finds no signal wire above Metal5.
 
 ## Layout of the repository
 
