@@ -104,3 +104,22 @@ The hold misses on the ingress FIFO's word registers come from their gated word
 clocks, which the estimate reads 1.7 ns later than at the tree, where hold was
 met with its 0.08 ns margin. Those clock nets lie in the part of the west band
 that the router found most crowded.
+
+Detailed route
+--------------
+
+The detailed router reached no marker in 16 iterations (67 minutes on 8
+threads). It stalled for nine iterations on a few spacing markers, the last a
+Metal2 spacing between a signal net and a clk_core leaf, before it cleared
+them::
+
+    [INFO DRT-0199]   Number of violations = 36093.
+    [INFO DRT-0199]   Number of violations = 13967.
+    [INFO DRT-0199]   Number of violations = 12861.
+    [INFO DRT-0199]   Number of violations = 1090.
+    ...
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 0.
+
+The antenna check then found 10 nets over the ratio, and the flow repaired them
+and routed again.
