@@ -190,6 +190,9 @@ name = "rtl_buffer_link_read_bit"
 build = "python3 tests/faults/stuck_read_bit.py rtl u_buffer_link"
 fails = "bench:run/test=bist"
 
+# Each netlist fault reruns the whole gatesim (about 11 minutes at three
+# jobs), so one macro of each width runs in every sign-off and the other nine
+# at a release run.
 [[fault]]
 name = "netlist_payload_0_read_bit"
 build = "python3 tests/faults/stuck_read_bit.py netlist u_payload_0 --bit 63 --value 0"
@@ -199,36 +202,43 @@ fails = "gatesim:final/test=bist"
 name = "netlist_payload_1_read_bit"
 build = "python3 tests/faults/stuck_read_bit.py netlist u_payload_1 --bit 63 --value 0"
 fails = "gatesim:final/test=bist"
+release = true
 
 [[fault]]
 name = "netlist_payload_2_read_bit"
 build = "python3 tests/faults/stuck_read_bit.py netlist u_payload_2 --bit 63 --value 0"
 fails = "gatesim:final/test=bist"
+release = true
 
 [[fault]]
 name = "netlist_payload_3_read_bit"
 build = "python3 tests/faults/stuck_read_bit.py netlist u_payload_3 --bit 63 --value 0"
 fails = "gatesim:final/test=bist"
+release = true
 
 [[fault]]
 name = "netlist_payload_4_read_bit"
 build = "python3 tests/faults/stuck_read_bit.py netlist u_payload_4 --bit 63 --value 0"
 fails = "gatesim:final/test=bist"
+release = true
 
 [[fault]]
 name = "netlist_payload_5_read_bit"
 build = "python3 tests/faults/stuck_read_bit.py netlist u_payload_5 --bit 63 --value 0"
 fails = "gatesim:final/test=bist"
+release = true
 
 [[fault]]
 name = "netlist_state_read_bit"
 build = "python3 tests/faults/stuck_read_bit.py netlist u_state --bit 63 --value 0"
 fails = "gatesim:final/test=bist"
+release = true
 
 [[fault]]
 name = "netlist_descriptor_read_bit"
 build = "python3 tests/faults/stuck_read_bit.py netlist u_descriptor --bit 63 --value 0"
 fails = "gatesim:final/test=bist"
+release = true
 
 [[fault]]
 name = "netlist_calendar_read_bit"
@@ -239,11 +249,13 @@ fails = "gatesim:final/test=bist"
 name = "netlist_header_read_bit"
 build = "python3 tests/faults/stuck_read_bit.py netlist u_header --bit 31 --value 0"
 fails = "gatesim:final/test=bist"
+release = true
 
 [[fault]]
 name = "netlist_slot_link_read_bit"
 build = "python3 tests/faults/stuck_read_bit.py netlist u_slot_link --bit 15 --value 0"
 fails = "gatesim:final/test=bist"
+release = true
 
 [[fault]]
 name = "netlist_buffer_link_read_bit"
