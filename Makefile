@@ -12,7 +12,7 @@ KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdc
               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x16_c2_bm_bist.v
 
-.PHONY: all help bench unit xcheck signoff signoff-only own-checks ci reports
+.PHONY: all help bench unit xcheck signoff signoff-only signoff-release own-checks ci reports
 
 all: gds views
 
@@ -58,6 +58,10 @@ own-checks:
 
 signoff-only:
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(FINAL_VARIANT) -j $(THREADS) $(SIGNOFF_FLAGS)
+
+# the release bars: every fault entry, and nothing may stand open
+signoff-release:
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(FINAL_VARIANT) -j $(THREADS) --release --out $(BUILD)/signoff/release
 
 ci:
 	bash .ci/run

@@ -104,6 +104,7 @@ installed sign-off command `signoff`, which judges every result.
 | `make bench` | the testbench on the RTL through `signoff` |
 | `make unit` | the unit benches |
 | `make signoff` | everything from a clean checkout, then `signoff`, the own checks (`make own-checks`) and the hand-off reports (`make reports`); `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
+| `make signoff-release` | `signoff --release` on the built database: all 24 planted faults, and no item may stand open |
 | `make reports` | timing of every mode at the slow and fast corners from the extracted parasitics, static drop per rail and supply current density in the functional workload and with all twelve macros in BIST, under build/reports |
 | `bash .ci/run` | the test command, as CI runs it: lock, design, bench, coverage and mutants through `signoff`, the flow through global placement with its floorplan, scan and constraint checks, and `signoff --early` on the placed database |
 
