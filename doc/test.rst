@@ -100,23 +100,23 @@ Scan
 Every register is on one of six chains, and test_mode puts every clock domain
 on clk_core and every asynchronous reset on rst_n. The chains are stitched by
 the flow after synthesis, so their lengths come with each netlist. The figures
-below are those of run route-3 (the flow's scan report of its final database),
-and the scan shift simulation of that netlist passed through all six chains.
+below are those of run route-4 (the flow's scan report), whose final netlist
+the scan shift simulation of ``make own-checks`` takes through all six chains.
 
 ===== ============ ============= ======
 Chain Scan in      Scan out      Length
 ===== ============ ============= ======
-0     in_data[0]   eg_data[0]    1,293
-1     in_data[1]   eg_data[1]    1,294
-2     in_data[2]   eg_data[2]    1,294
-3     in_data[3]   eg_data[3]    1,293
-4     in_data[4]   eg_data[4]    1,294
-5     in_data[5]   eg_data[5]    1,294
+0     in_data[0]   eg_data[0]    1,299
+1     in_data[1]   eg_data[1]    1,300
+2     in_data[2]   eg_data[2]    1,300
+3     in_data[3]   eg_data[3]    1,299
+4     in_data[4]   eg_data[4]    1,300
+5     in_data[5]   eg_data[5]    1,300
 ===== ============ ============= ======
 
 Three lockup latches join chain segments on different clock branches. They
 are transparent while clk_core is low and add no shift cycle. A load therefore
-takes 1,294 shift cycles (64.7 us at 20 MHz), and chains 0 and 3 take one
+takes 1,300 shift cycles (65.0 us at 20 MHz), and chains 0 and 3 take one
 leading filler bit.
 
 ================= ============ ============ =============================
