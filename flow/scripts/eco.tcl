@@ -197,16 +197,45 @@ repair_design -verbose
 # A removed buffer merges the global routes of its two nets, and this
 # session has no global routes for the nets that were routed before
 # (GRT-0703), so buffers stay.
-# Setup is left as routed. On route-3's database (trial eco-6) the setup
-# repair read -0.44 ns on its estimates and -3.94 ns once its changes were
-# routed and extracted, against -2.88 ns before, because the rerouted nets of
-# the egress word fetch came out far longer than their placement estimate.
+# Setup is left as routed. On route-3's database the setup repair read
+# -0.44 ns on its estimates, and the ECO ended at -3.94 ns once routed and
+# extracted (trial eco-6), against -2.88 ns before. Without it the ECO ended
+# at -3.96 ns (eco-7), so the repair gained nothing that survived routing.
 # ECO_SETUP=1 repairs setup again.
 if {[info exists ::env(ECO_SETUP)] && $::env(ECO_SETUP)} {
     repair_timing -setup -setup_margin 0.05 -skip_buffer_removal -verbose
 }
 repair_timing -hold -hold_margin 0.05 -verbose
 report_slack "pass $pass, repaired on the estimates" $final/eco/limits_pass${pass}_repaired.rpt
+
+# The decap cells placed before detailed routing fill the free sites, so
+# those near a new or resized cell are taken out first. With them in place,
+# 29 hold buffers of route-4's ECO found no site (DPL-0036).
+set changed_boxes {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name] ||
+        [lindex [dict get $cells_before $name] 2] ne [[$inst getMaster] getName]} {
+        lassign [$inst getLocation] x y
+        lappend changed_boxes [list $x $y]
+    }
+}
+set reach [ord::microns_to_dbu 30.0]
+set decaps_removed 0
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_decap_* [[$inst getMaster] getName]]} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    foreach box $changed_boxes {
+        if {abs($x - [lindex $box 0]) < $reach && abs($y - [lindex $box 1]) < $reach} {
+            odb::dbInst_destroy $inst
+            incr decaps_removed
+            break
+        }
+    }
+}
+puts "ECO pass $pass: $decaps_removed decap cells taken out near [llength $changed_boxes] new or resized cells"
 
 # Cells that the repair left alone are locked while the new and resized ones
 # are legalized, so that no routed cell moves.
