@@ -123,3 +123,37 @@ them::
 
 The antenna check then found 10 nets over the ratio, and the flow repaired them
 and routed again.
+
+ECO
+---
+
+Read with its own extraction, scaled as sign-off scales it, the routed
+database stood as follows before the ECO, and the repair on the estimates
+then gave the second table::
+
+    before the ECO
+    scene        setup WNS  setup TNS   hold WNS   hold TNS
+    func_slow       -3.269    -52.272     -1.045    -25.275
+    func_fast        2.511      0.000     -0.467    -36.363
+    shift_slow      12.075      0.000     -1.045    -25.131
+    shift_fast      18.555      0.000     -0.467    -37.492
+    slew, capacitance and fanout violations: 165 55 83
+    pass 1, repaired on the estimates
+    func_slow       -3.186    -42.245      0.067      0.000
+    func_fast        2.176      0.000      0.050      0.000
+    slew, capacitance and fanout violations: 92 35 2
+
+The worst setup paths were the BIST collars' compare into bist_fail (-3.27 ns on
+payload 3's collar), the egress word fetch into prefetch (-2.70 ns) and egress
+FIFO slot writes (-1.40 ns).
+
+The legalization of the repair's 92 buffers and 73 hold buffers then failed::
+
+    [INFO DPL-0034] Detailed placement failed on the following 29 instances:
+    [ERROR DPL-0036] Detailed placement failed.
+
+The decap cells that the flow places before detailed routing had taken the
+free sites around them, and every routed cell was locked. The ECO now takes out
+the decap cells within 30 um of each new or resized cell before it legalizes.
+That fix came too late for this run's sign-off, which therefore judges the
+routed database without the ECO (``make signoff FINAL_VARIANT=base``).
