@@ -208,35 +208,6 @@ if {[info exists ::env(ECO_SETUP)] && $::env(ECO_SETUP)} {
 repair_timing -hold -hold_margin 0.05 -verbose
 report_slack "pass $pass, repaired on the estimates" $final/eco/limits_pass${pass}_repaired.rpt
 
-# The decap cells placed before detailed routing fill the free sites, so
-# those near a new or resized cell are taken out first. With them in place,
-# 29 hold buffers of route-4's ECO found no site (DPL-0036).
-set changed_boxes {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $cells_before $name] ||
-        [lindex [dict get $cells_before $name] 2] ne [[$inst getMaster] getName]} {
-        lassign [$inst getLocation] x y
-        lappend changed_boxes [list $x $y]
-    }
-}
-set reach [ord::microns_to_dbu 30.0]
-set decaps_removed 0
-foreach inst [$block getInsts] {
-    if {![string match sg13g2_decap_* [[$inst getMaster] getName]]} {
-        continue
-    }
-    lassign [$inst getLocation] x y
-    foreach box $changed_boxes {
-        if {abs($x - [lindex $box 0]) < $reach && abs($y - [lindex $box 1]) < $reach} {
-            odb::dbInst_destroy $inst
-            incr decaps_removed
-            break
-        }
-    }
-}
-puts "ECO pass $pass: $decaps_removed decap cells taken out near [llength $changed_boxes] new or resized cells"
-
 # Cells that the repair left alone are locked while the new and resized ones
 # are legalized, so that no routed cell moves.
 set locked {}
@@ -249,7 +220,43 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
-detailed_placement
+# With every routed cell locked, 29 hold buffers of route-4's ECO found no
+# site (DPL-0036), so a failed legalization is tried again with the routed
+# cells within 30 um of a new or resized cell left free. Their nets are routed
+# again below, since their pins moved.
+if {[catch {detailed_placement} message]} {
+    puts "ECO pass $pass: legalization failed with every routed cell locked ($message)"
+    set changed_boxes {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $cells_before $name] ||
+            [lindex [dict get $cells_before $name] 2] ne [[$inst getMaster] getName]} {
+            lappend changed_boxes [$inst getLocation]
+        }
+    }
+    set reach [ord::microns_to_dbu 30.0]
+    set still_locked {}
+    set freed 0
+    foreach inst $locked {
+        lassign [$inst getLocation] x y
+        set near 0
+        foreach box $changed_boxes {
+            if {abs($x - [lindex $box 0]) < $reach && abs($y - [lindex $box 1]) < $reach} {
+                set near 1
+                break
+            }
+        }
+        if {$near} {
+            $inst setPlacementStatus PLACED
+            incr freed
+        } else {
+            lappend still_locked $inst
+        }
+    }
+    set locked $still_locked
+    puts "ECO pass $pass: $freed routed cells near [llength $changed_boxes] new or resized cells left free"
+    detailed_placement
+}
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
