@@ -152,8 +152,10 @@ The legalization of the repair's 92 buffers and 73 hold buffers then failed::
     [INFO DPL-0034] Detailed placement failed on the following 29 instances:
     [ERROR DPL-0036] Detailed placement failed.
 
-The decap cells that the flow places before detailed routing had taken the
-free sites around them, and every routed cell was locked. The ECO now takes out
-the decap cells within 30 um of each new or resized cell before it legalizes.
-That fix came too late for this run's sign-off, which therefore judges the
-routed database without the ECO (``make signoff FINAL_VARIANT=base``).
+Every routed cell was locked, so that none would move, and the fillers and
+decap cells had been taken out, so the 29 buffers found no free site within
+the placer's reach in the crowded parts around their sinks. The ECO now tries
+a failed legalization again with the routed cells within 30 um of a new or
+resized cell left free, and routes their nets again. That fix came too late for
+this run's sign-off, which therefore judges the routed database without the
+ECO (``make signoff FINAL_VARIANT=base``).
