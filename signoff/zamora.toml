@@ -195,69 +195,69 @@ fails = "bench:run/test=bist"
 # at a release run.
 [[fault]]
 name = "netlist_payload_0_read_bit"
-build = "python3 tests/faults/stuck_read_bit.py netlist u_payload_0 --bit 63 --value 0"
+build = "python3 tests/faults/stuck_read_bit.py netlist u_payload_0 --bit 63 --value 0 --database build/flow/results/ihp-sg13g2/zamora/$variant/6_final.odb"
 fails = "gatesim:final/test=bist"
 
 [[fault]]
 name = "netlist_payload_1_read_bit"
-build = "python3 tests/faults/stuck_read_bit.py netlist u_payload_1 --bit 63 --value 0"
+build = "python3 tests/faults/stuck_read_bit.py netlist u_payload_1 --bit 63 --value 0 --database build/flow/results/ihp-sg13g2/zamora/$variant/6_final.odb"
 fails = "gatesim:final/test=bist"
 release = true
 
 [[fault]]
 name = "netlist_payload_2_read_bit"
-build = "python3 tests/faults/stuck_read_bit.py netlist u_payload_2 --bit 63 --value 0"
+build = "python3 tests/faults/stuck_read_bit.py netlist u_payload_2 --bit 63 --value 0 --database build/flow/results/ihp-sg13g2/zamora/$variant/6_final.odb"
 fails = "gatesim:final/test=bist"
 release = true
 
 [[fault]]
 name = "netlist_payload_3_read_bit"
-build = "python3 tests/faults/stuck_read_bit.py netlist u_payload_3 --bit 63 --value 0"
+build = "python3 tests/faults/stuck_read_bit.py netlist u_payload_3 --bit 63 --value 0 --database build/flow/results/ihp-sg13g2/zamora/$variant/6_final.odb"
 fails = "gatesim:final/test=bist"
 release = true
 
 [[fault]]
 name = "netlist_payload_4_read_bit"
-build = "python3 tests/faults/stuck_read_bit.py netlist u_payload_4 --bit 63 --value 0"
+build = "python3 tests/faults/stuck_read_bit.py netlist u_payload_4 --bit 63 --value 0 --database build/flow/results/ihp-sg13g2/zamora/$variant/6_final.odb"
 fails = "gatesim:final/test=bist"
 release = true
 
 [[fault]]
 name = "netlist_payload_5_read_bit"
-build = "python3 tests/faults/stuck_read_bit.py netlist u_payload_5 --bit 63 --value 0"
+build = "python3 tests/faults/stuck_read_bit.py netlist u_payload_5 --bit 63 --value 0 --database build/flow/results/ihp-sg13g2/zamora/$variant/6_final.odb"
 fails = "gatesim:final/test=bist"
 release = true
 
 [[fault]]
 name = "netlist_state_read_bit"
-build = "python3 tests/faults/stuck_read_bit.py netlist u_state --bit 63 --value 0"
+build = "python3 tests/faults/stuck_read_bit.py netlist u_state --bit 63 --value 0 --database build/flow/results/ihp-sg13g2/zamora/$variant/6_final.odb"
 fails = "gatesim:final/test=bist"
 release = true
 
 [[fault]]
 name = "netlist_descriptor_read_bit"
-build = "python3 tests/faults/stuck_read_bit.py netlist u_descriptor --bit 63 --value 0"
+build = "python3 tests/faults/stuck_read_bit.py netlist u_descriptor --bit 63 --value 0 --database build/flow/results/ihp-sg13g2/zamora/$variant/6_final.odb"
 fails = "gatesim:final/test=bist"
 release = true
 
 [[fault]]
 name = "netlist_calendar_read_bit"
-build = "python3 tests/faults/stuck_read_bit.py netlist u_calendar --bit 31 --value 0"
+build = "python3 tests/faults/stuck_read_bit.py netlist u_calendar --bit 31 --value 0 --database build/flow/results/ihp-sg13g2/zamora/$variant/6_final.odb"
 fails = "gatesim:final/test=bist"
 
 [[fault]]
 name = "netlist_header_read_bit"
-build = "python3 tests/faults/stuck_read_bit.py netlist u_header --bit 31 --value 0"
+build = "python3 tests/faults/stuck_read_bit.py netlist u_header --bit 31 --value 0 --database build/flow/results/ihp-sg13g2/zamora/$variant/6_final.odb"
 fails = "gatesim:final/test=bist"
 release = true
 
 [[fault]]
 name = "netlist_slot_link_read_bit"
-build = "python3 tests/faults/stuck_read_bit.py netlist u_slot_link --bit 15 --value 0"
+build = "python3 tests/faults/stuck_read_bit.py netlist u_slot_link --bit 15 --value 0 --database build/flow/results/ihp-sg13g2/zamora/$variant/6_final.odb"
 fails = "gatesim:final/test=bist"
 release = true
 
 [[fault]]
 name = "netlist_buffer_link_read_bit"
-build = "python3 tests/faults/stuck_read_bit.py netlist u_buffer_link --bit 15 --value 0"
+build = "python3 tests/faults/stuck_read_bit.py netlist u_buffer_link --bit 15 --value 0 --database build/flow/results/ihp-sg13g2/zamora/$variant/6_final.odb"
 fails = "gatesim:final/test=bist"
