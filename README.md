@@ -11,70 +11,87 @@ the part that it replaces.
 
 ![layout](runs/layout.png)
 
-**Not signed off.** The figures below come from route-3, the last run with a
-complete `make signoff` (commit 647fcde, RTL of commit 60e7d6b), unless the
-last column says otherwise, and the picture is route-3 after routing. Since
-then the calendar was rebuilt (review case 2 passes on the RTL), the outline
-was derived for 52% starting utilization, and the flow and the ECO stage
-changed as runs/route-4.rst describes. route-4, the first run of all of that,
-is running and has no sign-off figures yet.
+**Not signed off.** Release 1.0 comes from route-4: the RTL with the rebuilt
+calendar on the 52% outline, taken from a clean clone through `make signoff
+FINAL_VARIANT=base` at commit 77dbde7 (RTL of commit f3f2388; records in
+runs/route-4.rst, release notes in doc/release.rst). The picture is route-4
+after detailed routing. The verdict was FAIL with 25 checks passed: setup at
+the slow corner, hold, port skew and the netlist faults failed, and routing and
+electrical were open. The ECO stage, which repairs hold, slew and load on the
+extracted parasitics, stopped at legalization in this run, so the sign-off
+judges the routed database without it, and most of the hold, slew and load
+misses below are those the ECO exists to repair. The pending list was then
+brought up to date and the failing groups run again on the same database (run
+route4-recheck).
 
 **RTL freeze.** The RTL was frozen at commit 60e7d6b. The calendar change after
-it (commits 931aa94 to f3f2388 and the RTL commits of the rtl branch merged
-before them) has its reason in the failing review case 2 and the calendar
-review in doc/design_review.rst.
+it (commits dcb173e to f3f2388) has its reason in the failing review case 2 and
+in the calendar review of doc/design_review.rst.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core clock, setup at slow | 8.474 ns (118 MHz) | -2.88 ns (126 endpoints) | route-3 |
-| hold, all modes and corners | 0 ns | met in func and bist; -2.24 ns in shift mode | route-3 |
-| cycles per cell in (capacity run) | 40 | 40.0 | route-3 bench workload |
-| cycles per cell out (capacity run) | 40 | 40.0 | route-3 bench workload |
-| reinsert and merge latency | 40 core cycles | 10 | route-3 bench workload |
-| first egress word on an idle bus | 100.84 ns | 65.42 ns | route-3 bench workload |
-| BIST, all 12 macros | 14,999 cycles | 5,126 | route-3 bench bist |
-| size (planned 31,000 cells) | 62,000 | 24,419 cells, buffers and ties aside | route-3 |
-| utilization at start | 52% | 62.0% routed | route-3 |
-| supply current density | technology LEF DC limits | at most 63% of a layer's limit | route-3, own check |
-| static IR drop per rail | 3% | 0.37% (4.4 mV) at 68.9 mW | route-3 |
-| static IR drop in BIST (estimate, set powers) | 3% | 1.73% VDD, 1.57% VSS at 125 mW | route-2 grid (same as route-3) |
-| scan chains | 6, within 10% | 1,293 to 1,294 stages, shift simulated through all six | route-3, own check |
-| no control output unknown after reset | four-state simulation | pass on the final netlist | route-3, own check |
-| coverage | 90% lines and branches | 99.82% and 99.79% | CI run at commit 51fd9d2 |
-| mutants | 85% and 70% caught | 27 of 30 and 18 of 20 | CI run at commit 51fd9d2 |
-| LVS | clean | clean (28 of 28 items) | route-3 |
-| DRC with density | clean | clean, density included (the kit's 949 Pad.fR markers inside its pads are not counted) | route-3 |
+| core clock, setup at slow | 8.474 ns (118 MHz) | -3.27 ns (92 endpoints); typ +1.33, fast +1.29 | route-4 |
+| in_clav output budget | 1.0 ns before in_clk | -0.13 ns | route-4 |
+| hold, all modes and corners | 0 ns | -1.04 ns at slow, -0.47 ns at fast, without the ECO | route-4 |
+| cycles per cell in (capacity run) | 40 | 40.0 | route-4 bench workload |
+| cycles per cell out (capacity run) | 40 | 40.0 | route-4 bench workload |
+| reinsert and merge latency | 40 core cycles | 10 | route-4 bench workload |
+| first egress word on an idle bus | 100.84 ns | 65.42 ns | route-4 bench workload |
+| every shaped departure conforms | reference policer | every bench run passes on the RTL and both netlists | route-4 bench, gatesim |
+| BIST, all 12 macros | 14,999 cycles | 5,126, passes on both netlists | route-4 bench, gatesim |
+| BIST finds a stuck read bit in each macro | all 12 | 12 of 12 in the RTL; netlist faults in route4-recheck | route-4 faults |
+| size (planned 31,000 cells) | 62,000 | 24,980 cells, buffers and ties aside | route-4 |
+| die area | 7,500,000 um2 | 7,496,762 um2 (2,423 x 3,094 um) | route-4 |
+| utilization at start | 52% | 52.1% at floorplan (59.1% routed) | route-4 |
+| supply current density | technology LEF DC limits | at most 59% of a layer's limit | route-4, own check |
+| static IR drop per rail | 3% | 0.47% (5.7 mV) at 69.2 mW | route-4 |
+| static IR drop with all macros in BIST (estimate) | 3% | see doc/release.rst | route-4, make reports |
+| scan chains | 6, within 10% | 1,299 to 1,300 stages, shift simulated through all six | route-4, own check |
+| no control output unknown after reset | four-state simulation | pass on the final netlist | route-4, own check |
+| coverage | 90% lines and branches | 99.82% and 99.79% | route-4 |
+| mutants | 85% and 70% caught | 27 of 30 and 18 of 20 | route-4 |
+| LVS | clean | clean (28 of 28 items) | route-4 |
+| DRC with density | clean | clean | route-4 |
 
 ### Closed
 
 - The calendar: due lists and half-turn lists per port replace the wrap-count
   visits, after a review of the changed plan (doc/design_review.rst, Calendar
-  review). Review case 2 and the review's cases pass on the RTL (bench runs
-  `review` and `calendar`, unit bench `slot_wrap`), and the rest of the bench
-  still passes.
-- Coverage and mutants run again, in CI and in sign-off.
+  review). Review case 2, the review's cases (bench runs `review` and
+  `calendar`, unit bench `slot_wrap`) and every other run pass on the RTL and
+  on both netlists.
+- Coverage and mutants run again, in CI and in sign-off, above their bars.
 - The top-level bench's framer model holds the chip to the four-edge eg_clav
-  rule, and sign-off's fault check plants a stuck read bit in each of the
-  twelve macros, in the RTL and the final netlist, which BIST must report.
-- The outline is derived for 52% starting utilization (die 2,423 x 3,094 um,
-  7.497 mm2), and CI holds the floorplan to 52 +- 0.5%.
-- Every macro's capture registers stand at its data pins, within 146 um, and CI
-  checks it.
-- Earlier: the second design review's cases, equivalence, RTL, structure and
-  crossings, constraints, corners and parasitics, placement, macros, grid,
-  antenna, power, IR drop, LVS and DRC with density on route-3.
+  rule, and sign-off's fault check plants a stuck read bit in each macro, which
+  BIST must report exactly (12 of 12 in the RTL).
+- The outline is derived for 52% starting utilization, and CI holds the
+  floorplan to 52 +- 0.5%. Every macro's capture registers stand at its data
+  pins, within 146 um, which CI checks; the header's A_DOUT load miss is gone.
+- Clock slew: no clock pin over 150 ps (was 23).
+- Equivalence, RTL, structure, crossings, constraints, corners, parasitics,
+  placement, macros, grid, antenna, power, IR drop, LVS and DRC with density on
+  route-4, and the hand-off views and reports built from its database.
 
 ### Open
 
-Each open item stands in `signoff/pending` with its figure and cause. The
-route-3 figures stand until route-4's sign-off replaces them.
+Each open item stands in `signoff/pending` with its figure, cause and attempts.
 
-- Setup at slow: the egress word fetch, the BIST collars' compare and in_clav.
-  in_clav's register must stay within 0.5 ns of clk_in's mean for the port skew
-  rule, and on the larger outline that mean leaves its 16 mA pad too little of
-  the 1.0 ns output budget (runs/route-4.rst).
+- Setup at slow (-3.27 ns): the BIST collars' 64-bit compare, the egress word
+  fetch and egress FIFO slot writes. Calibrated estimates, a placement region
+  and an ECO setup repair did not close them. A pipeline stage in the compare
+  and a word select inside each egress FIFO (RTL changes) are the next step.
+- in_clav (-0.13 ns): the port skew rule and the 16 mA pad into 7 pF leave no
+  window at clk_in's mean on this outline; the ECO's larger clk_in mux did not
+  run, and a 30 mA pad would change the ring's cells.
+- Hold (-1.04 ns), port skew in shift mode and at one clk_in synchronizer,
+  145 slew and 55 load misses: route-4's ECO stopped at legalization
+  (DPL-0036). The ECO now frees the routed cells near its new ones when that
+  happens; a trial on route-4's database legalized, but no sign-off of the ECO
+  variant has run.
 - routing top_layer: `signoff` counts the kit's bond-pad pins on TopMetal2 as
   signal routing. Our own check finds no signal wire above Metal5.
+- Hold repair takes 2,316 buffers after the tree (480 functional, 1,836 for the
+  shift mode), against 4,757 in route-3; the functional ones are now hundreds.
 
 ## Layout of the repository
 
