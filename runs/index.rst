@@ -145,14 +145,14 @@ figures come from its multi-corner session, and the sign-off figures from
      - n/a
      - n/a
    * - route-4
-     - running
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     - sign-off, without the ECO
+     - -3.27 (signoff)
+     - -52.3
+     - -0.47 (fast), -1.04 (slow)
+     - 0
+     - 0
+     - 0
+     - 59.1%
 
 grt-6 and grt-7 are the flow's first global routes of the whole design, and
 route-1 took grt-7 through detailed routing. grt-10 to grt-12 and route-2 carry

@@ -159,3 +159,43 @@ a failed legalization again with the routed cells within 30 um of a new or
 resized cell left free, and routes their nets again. That fix came too late for
 this run's sign-off, which therefore judges the routed database without the
 ECO (``make signoff FINAL_VARIANT=base``).
+
+Sign-off
+--------
+
+``make signoff FINAL_VARIANT=base SIGNOFF_FLAGS=--record`` finished the routed
+database (seal ring and fill for the new die), wrote the hand-off views and ran
+every check in about 55 minutes at 14 jobs, ``drc`` the longest at 46 minutes::
+
+    SIGNOFF FAIL zamora (not signed off): 25 passed; failed: slack, clocks,
+    faults; open: routing, electrical
+
+============ ======== ================================================================
+Group        Result   What failed or is open
+============ ======== ================================================================
+function     pass     bench (16 items, review case 2 and the calendar run included),
+                      coverage 99.82% and 99.79%, mutants 27 of 30 and 18 of 20,
+                      gatesim on both netlists from all four starts
+logic        pass     size (24,980 cells), equiv, rtl, structure, crossings
+layout       open     placement, macros, grid, antenna, power, ir (0.47%), drc and
+                      lvs pass; routing top_layer counts the bond-pad pins again
+timing       fail     setup -3.27 ns at slow (92 endpoints); in_clav -0.13 ns; hold
+                      -1.04 ns at slow and -0.47 ns at fast in every mode; port skew
+                      0.63 ns at a clk_in synchronizer and 2.19 ns in shift mode;
+                      145 slew and 55 load misses; clock slew passes (no pin over
+                      150 ps, against 23 in route-3)
+faults       fail     the twelve RTL faults are caught, each with exactly its
+                      macro's BIST_FAIL bit; the three netlist faults could not be
+                      built, because their script opened the ECO variant's
+                      database, which this run did not have
+============ ======== ================================================================
+
+The failures follow from the stopped ECO, apart from setup, in_clav and the
+top-layer row. Two pending rows no longer matched (hold was listed for the
+shift mode only, and clock slew now passes), so the list was brought up to
+date, the netlist faults take the variant's database, and the failing groups
+were run again on the same database (run route4-recheck).
+
+Our own checks passed on the final netlist and DEF: the four-state reset check,
+the scan shift through six chains of 1,299 to 1,300 stages, the signal layers,
+and the supply current density (at most 59% of a limit, Metal1 on VSS).
