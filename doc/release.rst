@@ -4,15 +4,17 @@ Zamora-TM release 1.0
 Zamora-TM is a dual OC-12c ATM traffic shaper on one flat IHP SG13G2 die,
 with twelve SRAM macros, memory BIST, full scan and a 72-pad ring in the
 pinout of the part that it replaces. Release 1.0 hands the chip to
-integration. Cells marked *figure* are filled from the final sign-off run,
-and every other figure names the run that made it.
+integration. It is not signed off: its sign-off run fails on setup at the
+slow corner, on hold and on port skew, and the other open items are listed
+below. Every figure names the run that made it.
 
-============ ==============================
-Final run    *figure*
-Commit       *figure*
-RTL          *figure*
-Verdict      *figure*
-============ ==============================
+============ ===================================================================
+Final run    route-4, ``make signoff FINAL_VARIANT=base`` from a clean clone
+Commit       77dbde7 (flow and configuration of the run)
+RTL          f3f2388 (the freeze at 60e7d6b and the rebuilt calendar)
+Verdict      SIGNOFF FAIL, 25 checks passed, without the ECO stage, which
+             stopped at legalization in this run
+============ ===================================================================
 
 Contents
 --------
@@ -41,39 +43,38 @@ are not part of the repository.
 Sign-off state
 --------------
 
-The route-3 column is the run of the frozen RTL from a clean clone through
-``make signoff`` (records in runs/). Its BIST rows come from ``make reports``
-on route-3's database and sign-off output.
+The route-4 column is the release's sign-off run, and route-3 the run of the
+frozen RTL before the calendar was rebuilt (records in runs/). The BIST rows
+come from ``make reports`` on each run's database and sign-off output.
 
-============================== ===================== ========== ==========================================
-Check                          Limit                 Final run  route-3
-============================== ===================== ========== ==========================================
-sign-off verdict               SIGNOFF PASS          *figure*   FAIL: gatesim and slack failed, bench,
-                                                                coverage, mutants, routing, clocks and
-                                                                electrical open
-setup, slow corner             0 ns                  *figure*   -2.88 ns, 126 endpoints
-setup, fast corner             0 ns                  *figure*   +1.30 ns
-hold, func and bist            0 ns                  *figure*   +0.040 ns (fast), +0.082 ns (slow)
-hold, shift                    0 ns                  *figure*   -2.24 ns, 41 endpoints (slow)
-clock slew at typical          150 ps                *figure*   569 ps on 23 of 7,765 clock pins
-slew and capacitance           Liberty limits        *figure*   83 and 49 pins over at slow
-power, functional workload                           *figure*   68.9 mW, 40.3 mW of it in the pads
-static drop, functional        3%                    *figure*   0.37% (4.38 mV)
-static drop, BIST (estimate)   3%                    *figure*   1.44% on VDD, 1.26% on VSS at 136.7 mW
-current density, functional    LEF DC limits         *figure*   at most 63% of a limit (Metal1, VDD)
-current density, BIST          LEF DC limits         *figure*   at most 80% of a limit (Metal1, VSS)
-(estimate)
-DRC with density               clean                 *figure*   clean
-LVS                            clean                 *figure*   clean, 28 of 28 items
-equivalence                    proved                *figure*   proved
-bench and gatesim              every run passes      *figure*   every run but review case 2
-coverage                       90% lines, branches   *figure*   not run (99.81% and 99.77% in nocase2)
-mutants                        85% and 70%           *figure*   not run (27 of 30, 18 of 20 in nocase2)
-scan chains                    6, within 10%         *figure*   1,293 to 1,294 stages, shift simulated
-no unknown control output      after reset           *figure*   pass on the final netlist
-BIST cycles                    under 15,000          *figure*   5,126
-size                           62,000 cells          *figure*   24,419 cells
-============================== ===================== ========== ==========================================
+============================ ==================== ================================================================== =============================================================================================
+Check                        Limit                route-4                                                            route-3
+============================ ==================== ================================================================== =============================================================================================
+sign-off verdict             SIGNOFF PASS         FAIL: slack, clocks and faults failed, routing and electrical open FAIL: gatesim and slack failed, bench, coverage, mutants, routing, clocks and electrical open
+setup, slow corner           0 ns                 -3.27 ns, 92 endpoints                                             -2.88 ns, 126 endpoints
+setup, fast corner           0 ns                 +1.29 ns                                                           +1.30 ns
+in_clav output               1.0 ns budget        -0.13 ns                                                           met
+hold, every mode             0 ns                 -1.04 ns (slow), -0.47 ns (fast), no ECO                           -2.24 ns in shift (slow), met in func and bist
+port skew                    0.5 ns, 1.5 in shift 0.63 ns (clk_in), 2.19 ns (shift)                                  0.75 ns (clk_in), 2.10 ns (shift)
+clock slew at typical        150 ps               met                                                                569 ps on 23 of 7,765 clock pins
+slew and capacitance         Liberty limits       145 and 55 pins over at slow, no ECO                               83 and 49 pins over at slow
+power, functional workload                        69.2 mW, 40.3 mW of it in the pads                                 68.9 mW, 40.3 mW of it in the pads
+static drop, functional      3%                   0.47% (5.7 mV)                                                     0.37% (4.38 mV)
+static drop, BIST (estimate) 3%                   see below                                                          1.44% on VDD, 1.26% on VSS at 136.7 mW
+current density, functional  LEF DC limits        at most 59% of a limit (Metal1, VSS)                               at most 63% of a limit (Metal1, VDD)
+DRC with density             clean                clean                                                              clean
+LVS                          clean                clean, 28 of 28 items                                              clean, 28 of 28 items
+equivalence                  proved               proved                                                             proved
+bench and gatesim            every run passes     every run passes                                                   every run but review case 2
+coverage                     90% lines, branches  99.82% and 99.79%                                                  not run
+mutants                      85% and 70%          27 of 30, 18 of 20                                                 not run
+planted read-bit faults      each caught          12 of 12 in the RTL                                                none planted
+scan chains                  6, within 10%        1,299 to 1,300 stages, shift simulated                             1,293 to 1,294 stages
+no unknown control output    after reset          pass on the final netlist                                          pass on the final netlist
+BIST cycles                  under 15,000         5,126                                                              5,126
+size                         62,000 cells         24,980 cells                                                       24,419 cells
+die area                     7,500,000 um2        7,496,762 um2                                                      7,344,000 um2
+============================ ==================== ================================================================== =============================================================================================
 
 The BIST estimate
 -----------------
@@ -107,10 +108,30 @@ Open items
 ----------
 
 Each stands in the pending list of the sign-off configuration with its figure,
-its cause and the attempts that missed it. The final run's list is given in its
-record in runs/.
+its cause and the attempts that missed it.
 
-*figure*
+======================= ======================================================================
+Item                    Cause
+======================= ======================================================================
+setup at slow           The BIST collars' 64-bit compare into bist_fail, the egress word
+                        fetch and egress FIFO slot writes are too long for one cycle at the
+                        slow corner. Calibrated wire estimates, a placement region for the
+                        egress FIFOs and an ECO setup repair did not close them. A pipeline
+                        stage in the compare and a word select inside each FIFO are RTL
+                        changes for the next release.
+in_clav                 The port skew rule keeps its register within 0.5 ns of clk_in's
+                        mean, and its 16 mA pad takes 4.5 ns into the SAR's 7 pF, which
+                        leaves no window on this outline. A larger clk_in mux gains 0.34 ns
+                        in the ECO, and a 30 mA pad would close it.
+hold, port skew in      The ECO stage, which repairs hold, slew and load on the extracted
+shift mode, slew and    parasitics, stopped at legalization in route-4, so these are the
+load                    routed database's own figures. The ECO now frees the routed cells
+                        near its new ones when legalization fails, but no sign-off of the
+                        ECO variant has run.
+routing top layer       A fault of the sign-off command, which counts the kit's bond-pad
+                        pins on TopMetal2 as signal routing. Our own check finds no signal
+                        wire above Metal5.
+======================= ======================================================================
 
 What was checked
 ----------------
