@@ -76,6 +76,34 @@ size                         62,000 cells         24,980 cells                  
 die area                     7,500,000 um2        7,496,762 um2                                                      7,344,000 um2
 ============================ ==================== ================================================================== =============================================================================================
 
+Exit criteria
+-------------
+
+Each criterion is shown by a named run of the bench, on the RTL and, through
+sign-off's gatesim, on the synthesized and final netlists of route-4.
+
+============================= ========================================================= ==================
+Criterion                     Shown by                                                  Figure
+============================= ========================================================= ==================
+cycles per cell in and out    run ``workload``, both ports loaded to capacity           40 and 40
+(cycles_per_cell_in, _out)
+every shaped departure        the model polices every CBR and VBR departure against     every run passes
+conforms                      its GCRA in every run; ``paced`` and ``vbr`` load both
+                              ports with 4-way and 5-way collisions, ``review`` and
+                              ``calendar`` hold review case 2's load, wrapped and
+                              spread VCs
+reinsert with merge           run ``latency``: three VCs that meet on one slot every     10 core cycles
+(reinsert_cycles_max)         six slots, so each departure merges the rest into the     (limit 40)
+                              next slot, and two VCs that return through half-turn
+                              lists; REINSERT_MAX read from the chip
+first egress word on an idle  run ``latency``: single cells, each alone in the chip,    65.42 ns
+bus (first_word_ns_max)       in rounds over both ports, so the engine's departure       (limit 100.84)
+                              falls at different phases of the egress clock
+BIST on all twelve macros     run ``bist`` in the final netlist simulation, and a       5,126 cycles
+                              stuck read bit planted in each macro by sign-off's fault
+                              check
+============================= ========================================================= ==================
+
 The BIST estimate
 -----------------
 
