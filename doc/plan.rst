@@ -230,6 +230,8 @@ by 633 rows, a core of 1,722.72 x 2,392.74 um (4,122,021 um2, 52.0%) from
 (350.40, 351.54). Each side of the ring takes about 350 um: 70 um of seal ring,
 70 um of bond pad, 180 um of pad and 30 um for the core ring. The die is
 therefore 2,423 x 3,094 um, or 7,496,762 um2, within the 7.5 mm2 die-area goal.
+The rebuilt calendar added 5,716 um2 after the freeze, so route-4 started at
+52.1%.
 The east side's 26 pads need 2,080 um of its 2,454 um.
 
 Coordinates are in um from the core's lower left corner. Each macro sits on the
