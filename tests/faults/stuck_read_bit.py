@@ -62,6 +62,8 @@ if {{$macro eq "NULL"}} {{ error "no macro under u_core.u_engine.{instance}" }}
 set pin [$macro findITerm "A_DOUT\\[{bit}\\]"]
 if {{$pin eq "NULL"}} {{ error "[$macro getName] has no A_DOUT\\[{bit}\\]" }}
 set net [$pin getNet]
+# the flow keeps read-data nets from the resizer
+$net setDoNotTouch 0
 
 # stuck gate between the macro and the loads
 set enable [[$macro findITerm A_BIST_EN] getNet]
