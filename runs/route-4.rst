@@ -199,3 +199,37 @@ were run again on the same database (run route4-recheck).
 Our own checks passed on the final netlist and DEF: the four-state reset check,
 the scan shift through six chains of 1,299 to 1,300 stages, the signal layers,
 and the supply current density (at most 59% of a limit, Metal1 on VSS).
+
+Hand-off reports
+----------------
+
+``make reports`` on route-4's final database (no ECO) with sign-off's
+extraction, one corner per session (build/reports/timing/summary.txt)::
+
+    bist fast     setup worst    1.293 ns  total      0.000 ns  failing endpoints 0
+    bist fast     hold  worst   -0.467 ns  total    -36.363 ns  failing endpoints 339
+    bist slow     setup worst   -3.269 ns  total    -52.399 ns  failing endpoints 93
+    bist slow     hold  worst   -1.045 ns  total    -25.275 ns  failing endpoints 145
+    func fast     setup worst    1.293 ns  total      0.000 ns  failing endpoints 0
+    func fast     hold  worst   -0.467 ns  total    -36.363 ns  failing endpoints 339
+    func slow     setup worst   -3.269 ns  total    -52.399 ns  failing endpoints 93
+    func slow     hold  worst   -1.045 ns  total    -25.275 ns  failing endpoints 145
+    shift fast    setup worst   17.998 ns  total      0.000 ns  failing endpoints 0
+    shift fast    hold  worst   -0.467 ns  total    -37.492 ns  failing endpoints 366
+    shift slow    setup worst   10.938 ns  total      0.000 ns  failing endpoints 0
+    shift slow    hold  worst   -1.045 ns  total    -25.131 ns  failing endpoints 143
+
+Static drop and supply current density (build/reports/ir), the functional
+workload on sign-off's power table and the BIST estimate (every macro doing one
+BIST operation a cycle, the BIST logic toggling every cycle, pads left out)::
+
+    functional  VDD 0.36% (4.35 mV), VSS 0.47% (5.66 mV) at 69.2 mW
+    BIST        VDD 1.40% (16.9 mV), VSS 1.36% (16.3 mV) at 134.7 mW
+    BIST        VSS Metal1  0.167 mA against 0.160 mA (104.3%) over
+                VDD Metal1  0.152 mA against 0.160 mA ( 95.0%)
+                VDD Via4    0.282 mA against 0.400 mA ( 70.6%)
+
+Under the BIST estimate one Metal1 rail segment on VSS carries 4% more than
+its DC limit. The estimate is high by construction (March C- changes its data
+once per element, not every cycle), but it is not under the limit, so it stays
+listed.
