@@ -60,7 +60,7 @@ clock slew at typical        150 ps               met                           
 slew and capacitance         Liberty limits       145 and 55 pins over at slow, no ECO                               83 and 49 pins over at slow
 power, functional workload                        69.2 mW, 40.3 mW of it in the pads                                 68.9 mW, 40.3 mW of it in the pads
 static drop, functional      3%                   0.47% (5.7 mV)                                                     0.37% (4.38 mV)
-static drop, BIST (estimate) 3%                   see below                                                          1.44% on VDD, 1.26% on VSS at 136.7 mW
+static drop, BIST (estimate) 3%                   1.40% on VDD, 1.36% on VSS at 134.7 mW                             1.44% on VDD, 1.26% on VSS at 136.7 mW
 current density, functional  LEF DC limits        at most 59% of a limit (Metal1, VSS)                               at most 63% of a limit (Metal1, VDD)
 DRC with density             clean                clean                                                              clean
 LVS                          clean                clean, 28 of 28 items                                              clean, 28 of 28 items
@@ -112,8 +112,8 @@ twelve macros in BIST the drop and the supply currents are estimated on the
 final grid by ``make reports``, which feeds each rail at its four supply bond
 pads with the technology LEF's resistances and leaves the pads' own current
 out, as sign-off does. On sign-off's functional power table the same estimate
-reproduces sign-off's figures exactly (4.38 mV on VDD and 3.87 mV on VSS in
-route-3).
+reproduces sign-off's figures (4.38 mV on VDD and 3.87 mV on VSS in route-3,
+4.35 mV and 5.66 mV in route-4).
 
 The BIST powers rest on three assumptions. Every macro does one BIST operation
 a cycle at 118 MHz, half writes and half reads as in March C-, at its Liberty
@@ -126,11 +126,15 @@ functional workload, although the engine is held in reset during BIST. The
 estimate is therefore high, and it rests on the typical corner's Liberty and
 the typical extraction.
 
-At 136.7 mW the worst static drop is 17.3 mV (1.44%) on VDD and 15.1 mV
-(1.26%) on VSS, against 36 mV. No supply segment is over its DC limit. The
-TopMetal1 and TopMetal2 straps carry at most 4% and 7% of theirs, the macros'
-Metal4 supply pins 11%, and the worst segments are Metal1 rails at 80% and
-Via4 cuts at 73%, both on VSS.
+In route-4 the estimate gives 134.7 mW (84.6 mW of it in the macros) and a
+worst static drop of 16.9 mV (1.40%) on VDD and 16.3 mV (1.36%) on VSS,
+against 36 mV. One Metal1 rail segment on VSS carries 0.167 mA against its DC
+limit of 0.160 mA (104%), and the next worst are a Metal1 rail on VDD at 95% and
+Via4 cuts at 71%. The TopMetal straps carry a few percent of theirs. Because the
+estimate is high by construction, the Metal1 rail may well be within its limit
+in BIST, but the estimate does not show it, so it stays an open item. On
+route-3's grid the same estimate gave 1.44% and 1.26% and no segment over its
+limit.
 
 Open items
 ----------
@@ -156,6 +160,8 @@ shift mode, slew and    parasitics, stopped at legalization in route-4, so these
 load                    routed database's own figures. The ECO now frees the routed cells
                         near its new ones when legalization fails, but no sign-off of the
                         ECO variant has run.
+BIST current density    Under the BIST estimate one Metal1 rail segment on VSS carries 104%
+                        of its DC limit (see The BIST estimate).
 routing top layer       A fault of the sign-off command, which counts the kit's bond-pad
                         pins on TopMetal2 as signal routing. Our own check finds no signal
                         wire above Metal5.

@@ -45,7 +45,7 @@ in the calendar review of doc/design_review.rst.
 | utilization at start | 52% | 52.1% at floorplan (59.1% routed) | route-4 |
 | supply current density | technology LEF DC limits | at most 59% of a layer's limit | route-4, own check |
 | static IR drop per rail | 3% | 0.47% (5.7 mV) at 69.2 mW | route-4 |
-| static IR drop with all macros in BIST (estimate) | 3% | see doc/release.rst | route-4, make reports |
+| static IR drop with all macros in BIST (estimate) | 3% | 1.40% VDD, 1.36% VSS at 134.7 mW; one Metal1 rail segment at 104% of its DC limit | route-4, make reports |
 | scan chains | 6, within 10% | 1,299 to 1,300 stages, shift simulated through all six | route-4, own check |
 | no control output unknown after reset | four-state simulation | pass on the final netlist | route-4, own check |
 | coverage | 90% lines and branches | 99.82% and 99.79% | route-4 |
