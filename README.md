@@ -126,4 +126,11 @@ installed sign-off command `signoff`, which judges every result.
 | `bash .ci/run` | the test command, as CI runs it: lock, design, bench, coverage and mutants through `signoff`, the flow through global placement with its floorplan, scan and constraint checks, and `signoff --early` on the placed database |
 
 `build/` is a scratch folder and is not committed. Each flow stage is redone when
-the content of its inputs changes.
+the content of its inputs changes. In route-4, on 8 flow threads and 14
+sign-off jobs, synthesis to the finished GDS took 2 hours 15 minutes (detailed
+routing with its antenna rounds 97 minutes of that), the sign-off run 55
+minutes and the own checks and reports about 15, so `make signoff` takes
+about 3.5 hours without the ECO stage, which adds about 40 minutes.
+
+Release 1.0 is the commit that carries this README with route-4's figures; it
+is not signed off (see above and doc/release.rst).
