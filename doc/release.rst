@@ -158,8 +158,8 @@ in_clav                 The port skew rule keeps its register within 0.5 ns of c
 hold, port skew in      The ECO stage, which repairs hold, slew and load on the extracted
 shift mode, slew and    parasitics, stopped at legalization in route-4, so these are the
 load                    routed database's own figures. The ECO now frees the routed cells
-                        near its new ones when legalization fails, but no sign-off of the
-                        ECO variant has run.
+                        near its new ones when legalization fails, but its incremental
+                        global route then met the congestion round the ingress FIFO.
 BIST current density    Under the BIST estimate one Metal1 rail segment on VSS carries 104%
                         of its DC limit (see The BIST estimate).
 routing top layer       A fault of the sign-off command, which counts the kit's bond-pad

@@ -158,7 +158,12 @@ the placer's reach in the crowded parts around their sinks. The ECO now tries
 a failed legalization again with the routed cells within 30 um of a new or
 resized cell left free, and routes their nets again. That fix came too late for
 this run's sign-off, which therefore judges the routed database without the
-ECO (``make signoff FINAL_VARIANT=base``).
+ECO (``make signoff FINAL_VARIANT=base``). A trial of it on route-4's database
+legalized, freeing 28,441 cells and leaving 2,733 nets to route again, and its
+incremental global route then went into the same loop of dropped clock
+spacing rules as grt-15. We stopped it. The ECO must touch fewer nets, and the
+crowding round the ingress FIFO must go down (its depth of 4 cells may be 3 by
+requirement 3), before the ECO can serve this floorplan.
 
 Sign-off
 --------

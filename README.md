@@ -86,8 +86,9 @@ Each open item stands in `signoff/pending` with its figure, cause and attempts.
 - Hold (-1.04 ns), port skew in shift mode and at one clk_in synchronizer,
   145 slew and 55 load misses: route-4's ECO stopped at legalization
   (DPL-0036). The ECO now frees the routed cells near its new ones when that
-  happens; a trial on route-4's database legalized, but no sign-off of the ECO
-  variant has run.
+  happens; a trial on route-4's database legalized, but its incremental global
+  route met the congestion round the ingress FIFO and was stopped, so no
+  sign-off of the ECO variant has run.
 - routing top_layer: `signoff` counts the kit's bond-pad pins on TopMetal2 as
   signal routing. Our own check finds no signal wire above Metal5.
 - Hold repair takes 2,316 buffers after the tree (480 functional, 1,836 for the
@@ -130,7 +131,8 @@ the content of its inputs changes. In route-4, on 8 flow threads and 14
 sign-off jobs, synthesis to the finished GDS took 2 hours 15 minutes (detailed
 routing with its antenna rounds 97 minutes of that), the sign-off run 55
 minutes and the own checks and reports about 15, so `make signoff` takes
-about 3.5 hours without the ECO stage, which adds about 40 minutes.
+about 3.5 hours without the ECO stage, whose trials on route-3's database took
+about an hour at 4 threads.
 
 Release 1.0 is the commit that carries this README with route-4's figures; it
 is not signed off (see above and doc/release.rst).
