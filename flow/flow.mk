@@ -10,9 +10,10 @@ FLOW_CORES ?= 8
 FLOW_CPUS ?= 0-7
 FLOW_BUILD := build/flow
 FLOW_RESULTS := $(FLOW_BUILD)/results/ihp-sg13g2/zamora/base
-# The finishing stage takes the ECO's database (eco). FINAL_VARIANT=base
-# finishes the routed database without it.
-FINAL_VARIANT ?= eco
+# The finishing stage takes the routed database (base), as release 1.0 did.
+# FINAL_VARIANT=eco runs the ECO stage first and finishes its database; on
+# route-4's floorplan that stage does not yet get through its reroute.
+FINAL_VARIANT ?= base
 FLOW_ECO := $(FLOW_BUILD)/results/ihp-sg13g2/zamora/eco
 FLOW_FINAL := $(FLOW_BUILD)/results/ihp-sg13g2/zamora/$(FINAL_VARIANT)
 FLOW_REPORTS := $(FLOW_BUILD)/reports/ihp-sg13g2/zamora/base

@@ -13,7 +13,7 @@ the part that it replaces.
 
 **Not signed off.** Release 1.0 comes from route-4: the RTL with the rebuilt
 calendar on the 52% outline, taken from a clean clone through `make signoff
-FINAL_VARIANT=base` at commit 77dbde7 (RTL of commit f3f2388; records in
+FINAL_VARIANT=base` (now the default) at commit 77dbde7 (RTL of commit f3f2388; records in
 runs/route-4.rst, release notes in doc/release.rst). The picture is route-4
 after detailed routing. The verdict was FAIL with 25 checks passed: setup at
 the slow corner, hold, port skew and the netlist faults failed, and routing and
@@ -118,7 +118,7 @@ installed sign-off command `signoff`, which judges every result.
 
 | Command | What it does |
 |---|---|
-| `make gds views` | synthesis, scan, floorplan, placement, clock tree, routing, the hold ECO, GDS with seal ring and fill, and the hand-off views under build/ (`FINAL_VARIANT=base` finishes without the ECO stage) |
+| `make gds views` | synthesis, scan, floorplan, placement, clock tree, routing, GDS with seal ring and fill, and the hand-off views under build/ (`FINAL_VARIANT=eco` runs the ECO stage first, which does not yet get through its reroute on this floorplan) |
 | `make bench` | the testbench on the RTL through `signoff` |
 | `make unit` | the unit benches |
 | `make signoff` | everything from a clean checkout, then `signoff`, the own checks (`make own-checks`) and the hand-off reports (`make reports`); `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
