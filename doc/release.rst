@@ -68,7 +68,7 @@ equivalence                  proved               proved                        
 bench and gatesim            every run passes     every run passes                                                   every run but review case 2
 coverage                     90% lines, branches  99.82% and 99.79%                                                  not run
 mutants                      85% and 70%          27 of 30, 18 of 20                                                 not run
-planted read-bit faults      each caught          12 of 12 in the RTL                                                none planted
+planted read-bit faults      each caught          12 of 12 RTL, 3 of 3 netlist                                       none planted
 scan chains                  6, within 10%        1,299 to 1,300 stages, shift simulated                             1,293 to 1,294 stages
 no unknown control output    after reset          pass on the final netlist                                          pass on the final netlist
 BIST cycles                  under 15,000         5,126                                                              5,126

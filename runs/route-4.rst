@@ -238,3 +238,15 @@ Under the BIST estimate one Metal1 rail segment on VSS carries 4% more than
 its DC limit. The estimate is high by construction (March C- changes its data
 once per element, not every cycle), but it is not under the limit, so it stays
 listed.
+
+The netlist faults then failed at their build on the read-data nets' dont_touch
+(ODB-0372), which the capture placement sets, and the script now clears it. In
+run route4-faults each of the three was built and failed the bist run on the
+final netlist with exactly its macro's bit::
+
+    netlist_payload_0_read_bit     STATUS 00000008 and BIST_FAIL 001 after BIST
+    netlist_calendar_read_bit      BIST_FAIL 100 after BIST
+    netlist_buffer_link_read_bit   BIST_FAIL 800 after BIST
+
+The check's own gatesim of the clean copy was still running when this record
+was written, so the faults check has no verdict here.

@@ -39,7 +39,7 @@ in the calendar review of doc/design_review.rst.
 | first egress word on an idle bus | 100.84 ns | 65.42 ns | route-4 bench workload |
 | every shaped departure conforms | reference policer | every bench run passes on the RTL and both netlists | route-4 bench, gatesim |
 | BIST, all 12 macros | 14,999 cycles | 5,126, passes on both netlists | route-4 bench, gatesim |
-| BIST finds a stuck read bit in each macro | all 12 | 12 of 12 in the RTL; netlist faults in route4-recheck | route-4 faults |
+| BIST finds a stuck read bit in each macro | all 12 | 12 of 12 in the RTL; in the final netlist 3 of 3 run (one macro of each width, the other nine at a release run) | route-4, route4-faults |
 | size (planned 31,000 cells) | 62,000 | 24,980 cells, buffers and ties aside | route-4 |
 | die area | 7,500,000 um2 | 7,496,762 um2 (2,423 x 3,094 um) | route-4 |
 | utilization at start | 52% | 52.1% at floorplan (59.1% routed) | route-4 |
