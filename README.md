@@ -21,8 +21,10 @@ electrical were open. The ECO stage, which repairs hold, slew and load on the
 extracted parasitics, stopped at legalization in this run, so the sign-off
 judges the routed database without it, and most of the hold, slew and load
 misses below are those the ECO exists to repair. The pending list was then
-brought up to date and the failing groups run again on the same database (run
-route4-recheck).
+brought up to date and the failing groups run again on the same database: slack,
+clocks, electrical and routing read OPEN (run route4-recheck), and the netlist
+faults, whose script had opened the wrong database, were each caught by BIST
+(run route4-faults). CI passes on this commit's tree (756 s, empty HOME).
 
 **RTL freeze.** The RTL was frozen at commit 60e7d6b. The calendar change after
 it (commits dcb173e to f3f2388) has its reason in the failing review case 2 and
@@ -35,8 +37,8 @@ in the calendar review of doc/design_review.rst.
 | hold, all modes and corners | 0 ns | -1.04 ns at slow, -0.47 ns at fast, without the ECO | route-4 |
 | cycles per cell in (capacity run) | 40 | 40.0 | route-4 bench workload |
 | cycles per cell out (capacity run) | 40 | 40.0 | route-4 bench workload |
-| reinsert and merge latency | 40 core cycles | 10 | route-4 bench workload |
-| first egress word on an idle bus | 100.84 ns | 65.42 ns | route-4 bench workload |
+| reinsert and merge latency | 40 core cycles | 10 | route-4 bench latency |
+| first egress word on an idle bus | 100.84 ns | 65.42 ns | route-4 bench latency |
 | every shaped departure conforms | reference policer | every bench run passes on the RTL and both netlists | route-4 bench, gatesim |
 | BIST, all 12 macros | 14,999 cycles | 5,126, passes on both netlists | route-4 bench, gatesim |
 | BIST finds a stuck read bit in each macro | all 12 | 12 of 12 in the RTL; in the final netlist 3 of 3 run (one macro of each width, the other nine at a release run) | route-4, route4-faults |
