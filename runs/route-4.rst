@@ -248,5 +248,6 @@ final netlist with exactly its macro's bit::
     netlist_calendar_read_bit      BIST_FAIL 100 after BIST
     netlist_buffer_link_read_bit   BIST_FAIL 800 after BIST
 
-The check's own gatesim of the clean copy was still running when this record
-was written, so the faults check has no verdict here.
+The faults check then passed, 15 of 15 items (35 minutes at 12 jobs)::
+
+    PASS  faults       15 of 15 items passed, 2077 s
