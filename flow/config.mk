@@ -85,6 +85,13 @@ export ZAMORA_RC = $(ZAMORA_FLOW)/scripts/rc.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 100
+# The tree's nets route without a wider spacing rule: with one, the global
+# route's incremental passes dropped the rule one clock net at a time round
+# the crowded middle channel and routed again after each (GRT-0273), a loop
+# that stopped grt-14, grt-15 and route-4's first ECO trial. CTS_ARGS
+# replaces the three settings above, so they are repeated as flags.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 100 \
+    -sink_clustering_size 8 -sink_clustering_max_diameter 60 -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(ZAMORA_RC)
 export POST_CTS_TCL = $(ZAMORA_FLOW)/scripts/post_cts.tcl
@@ -93,6 +100,11 @@ export POST_CTS_TCL = $(ZAMORA_FLOW)/scripts/post_cts.tcl
 # buffers after the tree (grt-11), and the legalization that followed moved
 # cells so far that the incremental global route stalled.
 export HOLD_SLACK_MARGIN = 0.08
+# route-4's worst setup paths ran through nets inside their slew limit at 1.3
+# to 2.5 ns of slew, which the repair had left alone, so the repair aims 20%
+# inside the slew and load limits.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0.2
 
 #-------------------------------------------------------------------------

@@ -58,11 +58,10 @@ floorplan_RUN = $(ORFS) do-floorplan
 gpl_RUN = $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 place_RUN = $(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 cts_RUN = $(ORFS) do-cts
-# The global route's own repair left route-4 in a loop of incremental reroutes
-# round the ingress FIFO, each dropping a clock net's spacing rule, after a
-# first route with no overflow. The ECO stage repairs on extracted
-# parasitics instead.
-grt_RUN = $(ORFS) SKIP_INCREMENTAL_REPAIR=1 do-grt
+# The global route repairs setup, hold and slew on its own estimate. With the
+# tree's spacing rule gone (CTS_ARGS), its incremental reroutes no longer loop
+# as grt-15's did.
+grt_RUN = $(ORFS) do-grt
 route_RUN = $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 eco_RUN = mkdir -p $(FLOW_ECO) && FLOW_RESULTS=$(FLOW_RESULTS) FLOW_FINAL=$(FLOW_ECO) \
     $(OPENROAD_FLOW) $(FLOW_SCRIPTS)/eco.tcl

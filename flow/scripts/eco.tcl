@@ -180,7 +180,16 @@ foreach net [$block getNets] {
 }
 
 # repair
+# The routing stage's decap cells (decap.tcl) are spacers to the database, so
+# remove_fillers takes them out with the fill, and before this release the
+# ECO's result had no decap at all. They go back into the sites left free
+# once the new cells are legal, ahead of the detailed route.
 remove_fillers
+foreach name [dict keys $cells_before] {
+    if {[$block findInst $name] eq "NULL"} {
+        dict unset cells_before $name
+    }
+}
 global_route -start_incremental
 
 # Every net keeps its extracted load, and a net that the repair changes is
@@ -207,6 +216,20 @@ if {[info exists ::env(ECO_SETUP)] && $::env(ECO_SETUP)} {
 }
 repair_timing -hold -hold_margin 0.05 -verbose
 report_slack "pass $pass, repaired on the estimates" $final/eco/limits_pass${pass}_repaired.rpt
+# the repaired netlist before legalization, for a look at where new cells went
+write_db $final/eco/pass${pass}_repaired.odb
+set core [$block getCoreArea]
+set outside 0
+foreach inst [$block getInsts] {
+    if {![dict exists $cells_before [$inst getName]]} {
+        lassign [$inst getLocation] x y
+        if {$x < [$core xMin] || $x > [$core xMax] || $y < [$core yMin] || $y > [$core yMax]} {
+            incr outside
+            puts "ECO pass $pass: [$inst getName] at [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] is outside the core"
+        }
+    }
+}
+puts "ECO pass $pass: $outside new cells outside the core"
 
 # Cells that the repair left alone are locked while the new and resized ones
 # are legalized, so that no routed cell moves.
@@ -220,10 +243,14 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
-# With every routed cell locked, 29 hold buffers of route-4's ECO found no
-# site (DPL-0036), so a failed legalization is tried again with the routed
-# cells within 30 um of a new or resized cell left free. Their nets are routed
-# again below, since their pins moved.
+# Should a new cell still find no site, legalization is tried again with the
+# routed cells near a new or resized cell left free, within 10, 30 and then
+# 60 um (by bins of that size, so up to twice as far). Their nets are routed
+# again below, since their pins moved. The
+# channels between the payload macros are packed to about 100% of their rows
+# (route-4), and hold buffers at the macros' pins found no site there with
+# every routed cell locked (29 of them) or with those within 10 um free (5);
+# with 30 um, route-4's trial freed 28,441 cells and 2,733 nets.
 if {[catch {detailed_placement} message]} {
     puts "ECO pass $pass: legalization failed with every routed cell locked ($message)"
     set changed_boxes {}
@@ -234,33 +261,57 @@ if {[catch {detailed_placement} message]} {
             lappend changed_boxes [$inst getLocation]
         }
     }
-    set reach [ord::microns_to_dbu 30.0]
-    set still_locked {}
-    set freed 0
-    foreach inst $locked {
-        lassign [$inst getLocation] x y
-        set near 0
+    # Each try frees the locked cells within a wider reach of a changed one.
+    # The cells near one another are found through bins of the reach's size.
+    set placed 0
+    foreach microns {10 30 60} {
+        set reach [ord::microns_to_dbu $microns]
+        set bins {}
         foreach box $changed_boxes {
-            if {abs($x - [lindex $box 0]) < $reach && abs($y - [lindex $box 1]) < $reach} {
-                set near 1
-                break
+            dict set bins [expr {[lindex $box 0] / $reach}],[expr {[lindex $box 1] / $reach}] 1
+        }
+        set still_locked {}
+        set freed 0
+        foreach inst $locked {
+            lassign [$inst getLocation] x y
+            set bin_x [expr {$x / $reach}]
+            set bin_y [expr {$y / $reach}]
+            set near 0
+            foreach dx {-1 0 1} {
+                foreach dy {-1 0 1} {
+                    if {[dict exists $bins [expr {$bin_x + $dx}],[expr {$bin_y + $dy}]]} {
+                        set near 1
+                    }
+                }
+            }
+            if {$near} {
+                $inst setPlacementStatus PLACED
+                incr freed
+            } else {
+                lappend still_locked $inst
             }
         }
-        if {$near} {
-            $inst setPlacementStatus PLACED
-            incr freed
-        } else {
-            lappend still_locked $inst
+        set locked $still_locked
+        puts "ECO pass $pass: $freed more routed cells within $microns um of [llength $changed_boxes] new or resized cells left free"
+        if {![catch {detailed_placement} message]} {
+            set placed 1
+            break
         }
+        puts "ECO pass $pass: legalization failed again ($message)"
     }
-    set locked $still_locked
-    puts "ECO pass $pass: $freed routed cells near [llength $changed_boxes] new or resized cells left free"
-    detailed_placement
+    if {!$placed} {
+        error "ECO: legalization failed with the routed cells within 60 um left free"
+    }
 }
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+
+# decap back into the free sites, as in the routing stage
+analyze_power_grid -net VDD -source_type STRAPS
+insert_decap -target_cap 200 -cells {sg13g2_decap_8 0.029 sg13g2_decap_4 0.015}
+global_connect
 
 # A net whose pins changed, moved or are new loses its old wire. That covers
 # both nets around an inserted buffer, the merged net of a removed one and
@@ -268,6 +319,7 @@ check_placement -verbose
 set reroute 0
 set destroyed 0
 set unloaded 0
+set ndr_cleared 0
 set scene [sta::find_scene func_slow]
 foreach net [$block getNets] {
     if {[$net isSpecial]} {
@@ -289,9 +341,17 @@ foreach net [$block getNets] {
         odb::dbWire_destroy $wire
         incr destroyed
     }
+    # A rerouted net goes without the tree's wide spacing rule, since the
+    # incremental global route otherwise drops such rules one net at a time
+    # round the ingress FIFO and routes again after each (GRT-0273), a loop
+    # that stopped route-4's first ECO trial.
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr ndr_cleared
+    }
 }
 puts "ECO pass $pass: $reroute nets to route again, $destroyed of them had wires,\
-    $unloaded over 20 um without a wire load"
+    $unloaded over 20 um without a wire load, $ndr_cleared without their spacing rule"
 
 # The repair's cells land in the channels beside the macros, where the
 # incremental global route reports a few overflowing edges. The detailed

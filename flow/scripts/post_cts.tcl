@@ -166,6 +166,42 @@ foreach net [$block getNets] {
 }
 global_connect
 
+# clock gates beside their tree's root
+# The tree builder puts a gated tree's root buffer among the gate's registers
+# and leaves the gate by its enable logic, so 42 of the 146 clock gates
+# (sg13g2_slgcp_1, a weak cell) drove their root over 100 to 470 um
+# (route-4). After routing, the ingress FIFO's slot 2 word 16 gate took
+# 1.04 ns into 0.21 pF, 1.4 to 1.6 ns later than at the tree, and broke hold.
+# The root buffer moves beside its gate, so the strong buffer drives the
+# long wire instead.
+set roots_moved 0
+foreach inst [$block getInsts] {
+    if {![string match *lgcp* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set loads [lsearch -all -inline -not [$net getITerms] [$inst findITerm GCLK]]
+    if {[llength $loads] != 1} {
+        continue
+    }
+    set root [[lindex $loads 0] getInst]
+    if {![string match sg13g2_buf_* [[$root getMaster] getName]]} {
+        continue
+    }
+    lassign [$inst getLocation] gate_x gate_y
+    lassign [$root getLocation] root_x root_y
+    if {abs($gate_x - $root_x) + abs($gate_y - $root_y) < 50000} {
+        continue
+    }
+    $root setLocation $gate_x $gate_y
+    $root setPlacementStatus PLACED
+    incr roots_moved
+}
+puts "Clock: $roots_moved gated tree roots moved beside their clock gate"
+
 # The tree builder hangs some registers straight on upper nets of the tree,
 # which span up to a millimetre across the egress FIFO, and those clock pins
 # see up to 0.7 ns of slew against 0.15. Registers on a long net that sit
@@ -231,6 +267,7 @@ foreach net [$block getNets] {
 }
 global_connect
 puts "Clock: $far_groups buffers for registers far from their tree driver"
+
 
 # clock mux test inputs
 # The tree builder hung each clock mux's test input on a late leaf of
