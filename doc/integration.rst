@@ -48,7 +48,7 @@ irq_n                                            asynchronous, one core cycle af
 rst_n, eg_clav[1:0]                              asynchronous
 ===================================== ========== =============================================== ======
 
-in_clav leaves a register on the in_clk tree, and its pad alone takes 3.9 ns
+in_clav leaves a register on the in_clk tree, and its pad alone takes about 3 ns
 into 7 pF at the slow corner. The SAR therefore keeps 1.0 ns for the trace and
 its own setup before it samples in_clav on the next edge. Data on the egress
 bus leaves on the rising edge of clk_eg, and eg_clk is that clock inverted

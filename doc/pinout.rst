@@ -16,7 +16,7 @@ of run route-3. The drive is the output cell's rating.
 ===== ===== =========== =================== ====== == ============= ==========================================
 Side  Order Pin         Pad cell            Dir    mA Bond pad (um) Function
 ===== ===== =========== =================== ====== == ============= ==========================================
-west  1     in_clav     sg13g2_IOPadOut16mA out    16 105, 2656     room for one whole cell
+west  1     in_clav     sg13g2_IOPadOut30mA out    30 105, 2656     room for one whole cell
 west  2     in_enb_n    sg13g2_IOPadIn      in        105, 2548     SAR write enable, active low
 west  3     in_soc      sg13g2_IOPadIn      in        105, 2440     start of cell
 west  4     in_data[15] sg13g2_IOPadIn      in        105, 2332     ingress data bit 15
@@ -93,9 +93,11 @@ south 12    IOVSS       sg13g2_IOPadIOVss   supply    1972, 105     I/O ground I
 Outputs
 -------
 
-The egress bus, its enables and eg_clk drive the framers' 8 pF per pin through
-30 mA cells, and in_clav drives the SAR through a 16 mA cell. spi_miso and
-irq_n use 4 mA cells. Timing closes with 7 pF on in_clav, spi_miso and irq_n.
+The egress bus, its enables, eg_clk and in_clav drive their 8 pF and 7 pF
+through 30 mA cells. in_clav had a 16 mA cell up to release 1.0, which took
+4.5 ns into the SAR's 7 pF at the slow corner and left in_clav 0.13 ns outside
+its window (route-4), because the port skew rule holds its register near
+clk_in's mean. spi_miso and irq_n use 4 mA cells. Timing closes with 7 pF on in_clav, spi_miso and irq_n.
 These loads lie above the output cells' Liberty limits but inside their
 tables.
 

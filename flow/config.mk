@@ -71,7 +71,11 @@ export PDN_TCL = $(ZAMORA_FLOW)/scripts/pdn.tcl
 # placement
 #-------------------------------------------------------------------------
 export DONT_BUFFER_PORTS = 1
-export PLACE_DENSITY = 0.62
+# The standard cells fill 43% of the rows at placement and 53% once routed,
+# and at 0.62 the placer left the west and east thirds of the bands empty
+# while the tree, hold and repair cells took the macro flanks and channels
+# to about 100% (route-4). At 0.55 the cells spread and keep room there.
+export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(ZAMORA_FLOW)/scripts/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(ZAMORA_FLOW)/scripts/case_nets.tcl
 
