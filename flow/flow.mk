@@ -14,6 +14,8 @@ FLOW_RESULTS := $(FLOW_BUILD)/results/ihp-sg13g2/zamora/base
 # FINAL_VARIANT=eco runs the ECO stage first and finishes its database; on
 # route-4's floorplan that stage does not yet get through its reroute.
 FINAL_VARIANT ?= base
+ECO_PASSES ?= 2
+ECO_SETUP ?= 1
 FLOW_ECO := $(FLOW_BUILD)/results/ihp-sg13g2/zamora/eco
 FLOW_FINAL := $(FLOW_BUILD)/results/ihp-sg13g2/zamora/$(FINAL_VARIANT)
 FLOW_REPORTS := $(FLOW_BUILD)/reports/ihp-sg13g2/zamora/base
@@ -38,7 +40,7 @@ place_INPUTS := $(FLOW_SCRIPTS)/case_nets.tcl $(FLOW_SCRIPTS)/rc.tcl
 cts_INPUTS := $(FLOW_SCRIPTS)/post_cts.tcl $(FLOW_SCRIPTS)/rc.tcl flow/constraints/func.sdc flow/constraints/shift.sdc
 grt_INPUTS := $(FLOW_SCRIPTS)/fastroute.tcl $(FLOW_SCRIPTS)/rc.tcl
 route_INPUTS := $(FLOW_SCRIPTS)/decap.tcl
-eco_INPUTS := $(addprefix $(FLOW_SCRIPTS)/,eco.tcl eco_in_clav.tcl rc.tcl fastroute.tcl) \
+eco_INPUTS := flow/flow.mk $(addprefix $(FLOW_SCRIPTS)/,eco.tcl eco_in_clav.tcl rc.tcl fastroute.tcl) \
     flow/constraints/func.sdc flow/constraints/shift.sdc
 final_INPUTS := $(FLOW_SCRIPTS)/seal_fill.py $(FLOW_SCRIPTS)/fill_tiles.py
 
@@ -63,7 +65,10 @@ cts_RUN = $(ORFS) do-cts
 # as grt-15's did.
 grt_RUN = $(ORFS) do-grt
 route_RUN = $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+# Two passes, each on the extraction of the pass before: the first repairs on
+# estimates for the nets that it changes, the second on their routed loads.
 eco_RUN = mkdir -p $(FLOW_ECO) && FLOW_RESULTS=$(FLOW_RESULTS) FLOW_FINAL=$(FLOW_ECO) \
+    ECO_PASSES=$(ECO_PASSES) ECO_SETUP=$(ECO_SETUP) \
     $(OPENROAD_FLOW) $(FLOW_SCRIPTS)/eco.tcl
 final_RUN = $(ORFS) FLOW_VARIANT=$(FINAL_VARIANT) do-finish do-gds && \
     $(PYTHON_EXE) $(FLOW_SCRIPTS)/seal_fill.py $(FLOW_FINAL)/6_final.gds $(DIE_SIZE)

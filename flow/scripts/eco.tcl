@@ -48,8 +48,8 @@ proc extract {database spef} {
 # Each pass of repair and routing runs in a session of its own, on the
 # database and extraction of the pass before, because a scene's parasitics
 # are not replaced by a second read_spef. The first session only drives the
-# passes and the extractions. ECO_PASSES sets their number, one by default,
-# since each pass routes again (about 45 minutes on 4 threads for route-3).
+# passes and the extractions. ECO_PASSES sets their number (the flow gives 2),
+# and each pass routes again (about 25 minutes on 4 threads for route-6).
 if {![info exists ::env(ECO_PASS)]} {
     set passes [expr {[info exists ::env(ECO_PASSES)] ? $::env(ECO_PASSES) : 1}]
     file mkdir $final/eco
@@ -203,18 +203,76 @@ if {$pass == 1} {
     source [file dirname $eco_script]/eco_in_clav.tcl
 }
 repair_design -verbose
+
+# drivers still over a limit
+# repair_design left a few drivers whose routed load breaks a limit by a little
+# (route-6: an inv_1 on a link macro's A_WEN and A_BM[0] at 0.80 ns against
+# 0.60, and two cells at 308 fF against 300). Each such driver takes the next
+# size of its cell, which drives the same routed net harder and is allowed a
+# larger load. The pads' outside pins face the board and are left out.
+# A driver may take up to three steps, one for each round.
+set upsized {}
+for {set round 1} {$round <= 3} {incr round} {
+    set stepped {}
+    report_check_types -max_slew -max_capacitance -violators > $final/eco/limits_pass${pass}_design$round.rpt
+    set channel [open $final/eco/limits_pass${pass}_design$round.rpt]
+    foreach line [split [read $channel] "\n"] {
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+            continue
+        }
+        if {[string match pad_*/pad $pin_name]} {
+            continue
+        }
+        set pin [get_pins -quiet $pin_name]
+        if {$pin eq ""} {
+            set pin [get_pins -quiet [string map {[ \\[ ] \\]} [file dirname $pin_name]]/[file tail $pin_name]]
+        }
+        if {$pin eq ""} {
+            puts "ECO pass $pass: no pin $pin_name"
+            continue
+        }
+        set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+        if {$driver eq ""} {
+            continue
+        }
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+        if {[dict exists $stepped [$inst getName]] ||
+            ![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} [[$inst getMaster] getName] -> family size]} {
+            continue
+        }
+        set larger {}
+        foreach candidate {2 4 8 16} {
+            if {$candidate > $size && [[ord::get_db] findMaster ${family}_$candidate] ne "NULL"} {
+                set larger ${family}_$candidate
+                break
+            }
+        }
+        if {$larger ne ""} {
+            replace_cell [$inst getName] $larger
+            dict set upsized [$inst getName] $larger
+            dict set stepped [$inst getName] $larger
+        }
+    }
+    close $channel
+    puts "ECO pass $pass, round $round: [dict size $stepped] drivers over a slew or load limit a size up: $stepped"
+    if {![dict size $stepped]} {
+        break
+    }
+}
 # A removed buffer merges the global routes of its two nets, and this
 # session has no global routes for the nets that were routed before
 # (GRT-0703), so buffers stay.
-# Setup is left as routed. On route-3's database the setup repair read
-# -0.44 ns on its estimates, and the ECO ended at -3.94 ns once routed and
-# extracted (trial eco-6), against -2.88 ns before. Without it the ECO ended
-# at -3.96 ns (eco-7), so the repair gained nothing that survived routing.
-# ECO_SETUP=1 repairs setup again.
+# Setup repair (ECO_SETUP=1, the flow's default) mostly upsizes cells on
+# routed nets, whose loads the extraction gives. On route-3's database it
+# gained nothing that survived routing, where the misses were long-wire
+# paths that it rebuffered on estimates (trials eco-6 and eco-7).
 if {[info exists ::env(ECO_SETUP)] && $::env(ECO_SETUP)} {
     repair_timing -setup -setup_margin 0.05 -skip_buffer_removal -verbose
 }
-repair_timing -hold -hold_margin 0.05 -verbose
+# The hold repair keeps 0.2 ns of setup slack on the estimate. Without it,
+# route-6's first ECO pass put hold delay on the payload macros' A_DIN paths
+# that read +0.05 ns of setup on the estimate and -0.23 ns once routed.
+repair_timing -hold -hold_margin 0.05 -setup_margin 0.2 -verbose
 report_slack "pass $pass, repaired on the estimates" $final/eco/limits_pass${pass}_repaired.rpt
 # the repaired netlist before legalization, for a look at where new cells went
 write_db $final/eco/pass${pass}_repaired.odb
