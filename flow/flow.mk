@@ -40,7 +40,7 @@ place_INPUTS := $(FLOW_SCRIPTS)/case_nets.tcl $(FLOW_SCRIPTS)/rc.tcl
 cts_INPUTS := $(FLOW_SCRIPTS)/post_cts.tcl $(FLOW_SCRIPTS)/rc.tcl flow/constraints/func.sdc flow/constraints/shift.sdc
 grt_INPUTS := $(FLOW_SCRIPTS)/fastroute.tcl $(FLOW_SCRIPTS)/rc.tcl
 route_INPUTS := $(FLOW_SCRIPTS)/decap.tcl
-eco_INPUTS := flow/flow.mk $(addprefix $(FLOW_SCRIPTS)/,eco.tcl eco_in_clav.tcl rc.tcl fastroute.tcl) \
+eco_INPUTS := flow/flow.mk $(addprefix $(FLOW_SCRIPTS)/,eco.tcl eco_in_clav.tcl eco_macro_clock.tcl rc.tcl fastroute.tcl) \
     flow/constraints/func.sdc flow/constraints/shift.sdc
 final_INPUTS := $(FLOW_SCRIPTS)/seal_fill.py $(FLOW_SCRIPTS)/fill_tiles.py
 

@@ -202,6 +202,8 @@ est::set_parasitics_src placement
 if {$pass == 1} {
     source [file dirname $eco_script]/eco_in_clav.tcl
 }
+source [file dirname $eco_script]/eco_macro_clock.tcl
+eco_macro_clock_trim
 repair_design -verbose
 
 # drivers still over a limit
