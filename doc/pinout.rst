@@ -94,10 +94,17 @@ Outputs
 -------
 
 The egress bus, its enables, eg_clk and in_clav drive their 8 pF and 7 pF
-through 30 mA cells. in_clav had a 16 mA cell up to release 1.0, which took
-4.5 ns into the SAR's 7 pF at the slow corner and left in_clav 0.13 ns outside
-its window (route-4), because the port skew rule holds its register near
-clk_in's mean. spi_miso and irq_n use 4 mA cells. Timing closes with 7 pF on in_clav, spi_miso and irq_n.
+through 30 mA cells. in_clav had a 16 mA cell up to release 1.0, and it
+missed its window by 0.13 ns in route-4, where the pad took 4.5 ns into the
+SAR's 7 pF at the slow corner, because the port skew rule holds its register
+near clk_in's mean. The 30 mA cell replaced it for route-6, but the kit's
+Liberty tables give it no faster edge into 7 pF: 3.88 ns rising and 3.65 ns
+falling at the slow corner with 0.3 ns of slew at its input, against 3.85 and
+3.58 ns for the 16 mA cell. What sets the pad's delay is the slew at its
+input (4.49 ns rising with 1.5 ns), which the flow's repair now keeps low.
+The 16 mA cell should come back at the next netlist change, since the
+stronger cell gains nothing and switches more current. spi_miso and irq_n use
+4 mA cells. Timing closes with 7 pF on in_clav, spi_miso and irq_n.
 These loads lie above the output cells' Liberty limits but inside their
 tables.
 
