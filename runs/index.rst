@@ -153,6 +153,42 @@ figures come from its multi-corner session, and the sign-off figures from
      - 0
      - 0
      - 59.1%
+   * - eco-r4
+     - ECO on route-4 (stopped in detailed route)
+     - +0.06 (estimate)
+     - 0.0 (estimate)
+     - +0.07 (estimate)
+     - 0 (incremental)
+     - 5,749 after 4 iterations
+     - n/a
+     - n/a
+   * - grt-16
+     - global route (stopped)
+     - -1.61 (in_clav)
+     - -2.2
+     - -0.87 (stalled)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+   * - cts-c
+     - clock tree
+     - -0.55
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - route-5
+     - global route (stopped)
+     - -1.79 (in_clav)
+     - n/a
+     - -1.68 (stopped)
+     - 0
+     - n/a
+     - n/a
+     - n/a
 
 grt-6 and grt-7 are the flow's first global routes of the whole design, and
 route-1 took grt-7 through detailed routing. grt-10 to grt-12 and route-2 carry
@@ -165,6 +201,10 @@ one corner at a time.
 
 grt-14, grt-15 and route-4 are the RTL with the rebuilt calendar on the 52%
 outline (records in ``route-4.rst``).
+
+eco-r4, grt-16, cts-c, route-5 and route-6 are the trials that followed
+route-4's sign-off, with the tree built without its spacing rule and the
+global route repairing again (records in ``route-6.rst``).
 
 Records: ``route-1.rst`` (route-1, the failed ECO runs and signoff-1),
 ``route-2.rst`` (grt-10 to grt-12, route-2 and its ECO), ``route-3.rst``
