@@ -48,9 +48,10 @@ irq_n                                            asynchronous, one core cycle af
 rst_n, eg_clav[1:0]                              asynchronous
 ===================================== ========== =============================================== ======
 
-in_clav leaves a register on the in_clk tree, and its pad alone takes 3.65 to
-3.88 ns into 7 pF at the slow corner with 0.3 ns of slew at its input, and
-4.49 ns rising with 1.5 ns (the kit's Liberty tables, read with sta). The SAR therefore keeps 1.0 ns for the trace and
+in_clav leaves a register on the in_clk tree, and its pad alone takes 4.06 ns
+into 7 pF at the slow corner in route-6's sign-off (the kit's Liberty tables
+give 3.65 to 3.88 ns with 0.3 ns of slew at the pad's input, and 4.49 ns
+rising with 1.5 ns). The SAR therefore keeps 1.0 ns for the trace and
 its own setup before it samples in_clav on the next edge. Data on the egress
 bus leaves on the rising edge of clk_eg, and eg_clk is that clock inverted
 with a delay chain, so the framers sample near the middle of the data eye.

@@ -272,6 +272,21 @@ Data moves west to east through the payload column, and the engine sits with its
 five control memories at the north end. The longest single-cycle path runs from a
 payload capture register to an egress FIFO, about 2.3 mm.
 
+Placement density
+-----------------
+
+The standard cells take 43% of the rows at placement and 53% once routed
+(route-4), so the placer's target density, which caps each bin, could be set
+anywhere from 0.45 up. At 0.62 the placer filled the middle of the core and
+left the outer 250 um of the west and east bands almost empty, and the tree,
+hold and repair cells then took the channels between the payload macros and
+their flanks to 85 to 100% of their rows, where the ECO's new cells found no
+site (route-4). The flow therefore places at 0.55 (route-6). The ingress FIFO
+does not keep to the west band of the table above: in route-4, 2,073 to 2,286
+of its 3,459 cells stood in the channels between the payload macros, next to
+the A_DIN pins that its read side drives. A trial at 0.48, together with an RTL
+change, routed with worse setup and hold (route-7).
+
 Power grid
 ----------
 
