@@ -268,19 +268,13 @@ for {set round 1} {$round <= 3} {incr round} {
 # routed nets, whose loads the extraction gives. On route-3's database it
 # gained nothing that survived routing, where the misses were long-wire
 # paths that it rebuffered on estimates (trials eco-6 and eco-7).
-# It aims 0.15 ns above zero: in route-6's second pass, the estimate read
-# +0.067 ns and the routed result -0.058 ns.
 if {[info exists ::env(ECO_SETUP)] && $::env(ECO_SETUP)} {
-    repair_timing -setup -setup_margin 0.15 -skip_buffer_removal -verbose
+    repair_timing -setup -setup_margin 0.05 -skip_buffer_removal -verbose
 }
 # The hold repair keeps 0.2 ns of setup slack on the estimate. Without it,
 # route-6's first ECO pass put hold delay on the payload macros' A_DIN paths
 # that read +0.05 ns of setup on the estimate and -0.23 ns once routed.
-# Its own margin is 0.02 ns, since this session's extraction gives sign-off's
-# figures (route-6: -0.345 ns setup, -0.027 ns and -0.480 ns hold, equal to
-# the ps), and at 0.05 ns it put up to five delay cells on A_DIN paths that
-# met hold, which then missed setup by 0.54 ns once routed.
-repair_timing -hold -hold_margin 0.02 -setup_margin 0.2 -verbose
+repair_timing -hold -hold_margin 0.05 -setup_margin 0.2 -verbose
 report_slack "pass $pass, repaired on the estimates" $final/eco/limits_pass${pass}_repaired.rpt
 # the repaired netlist before legalization, for a look at where new cells went
 write_db $final/eco/pass${pass}_repaired.odb

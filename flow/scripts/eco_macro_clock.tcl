@@ -1,5 +1,4 @@
-# Macro clocks a step earlier or later where a macro's read path or its
-# inputs miss setup
+# Macro clocks a step earlier where the read path misses
 # post_cts.tcl delays each macro's clock pins to the mean clock arrival of
 # the macro's capture registers, on placement estimates, with a chain of
 # sg13g2_dlygate4sd1_1 steps. Once routed, a long chain can come out later
@@ -9,13 +8,9 @@
 # setup by 0.04 ns, which no repair of logic can mend. Where a macro's read
 # path misses setup at the slow corner, the step nearest the tree takes a
 # sg13g2_buf_2 in its place, one step at a time, while the paths into the
-# macro keep 0.5 ns of setup slack. Each such step gains about 0.2 ns.
-# The other way round, route-6's first ECO pass left payload 0's and 1's
-# A_DIN paths 0.54 ns short with their read paths 0.57 to 0.76 ns to spare.
-# Where a macro's inputs miss setup and its read path has 0.3 ns to spare,
-# the step nearest the pin takes the slower sg13g2_dlygate4sd2_1 of the same
-# footprint, which delays the clock by about 0.2 ns at the slow corner. The
-# hold repair that follows mends any hold miss at the macro's inputs.
+# macro keep 0.5 ns of setup slack. Each step gains about
+# 0.2 ns. The hold repair that follows mends any hold miss at the macro's
+# inputs.
 proc eco_macro_clock_trim {} {
     set input_margin 0.5
     set read_margin 0.05
@@ -42,7 +37,6 @@ proc eco_macro_clock_trim {} {
                 continue
             }
         }]]
-        set later_steps [lreverse $steps]
         while {1} {
             set read_slack [eco_worst_slack $capture max]
             set input_slack [eco_worst_slack $inputs max]
@@ -55,22 +49,6 @@ proc eco_macro_clock_trim {} {
             incr trimmed
             puts [format "Macro %s: read path %.3f ns, inputs %.3f ns, %s now sg13g2_buf_2" \
                 $name $read_slack $input_slack $step]
-        }
-        while {1} {
-            set read_slack [eco_worst_slack $capture max]
-            set input_slack [eco_worst_slack $inputs max]
-            if {$input_slack >= $read_margin || ![llength $later_steps] || $read_slack < 0.3} {
-                break
-            }
-            set step [lindex $later_steps 0]
-            set later_steps [lrange $later_steps 1 end]
-            if {[[[[ord::get_db_block] findInst $step] getMaster] getName] ne "sg13g2_dlygate4sd1_1"} {
-                continue
-            }
-            replace_cell $step sg13g2_dlygate4sd2_1
-            incr trimmed
-            puts [format "Macro %s: inputs %.3f ns, read path %.3f ns, %s now sg13g2_dlygate4sd2_1" \
-                $name $input_slack $read_slack $step]
         }
         puts [format "Macro %s: read path %.3f ns, inputs %.3f ns after the trim" $name \
             [eco_worst_slack $capture max] [eco_worst_slack $inputs max]]
