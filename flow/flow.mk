@@ -11,9 +11,10 @@ FLOW_CPUS ?= 0-7
 FLOW_BUILD := build/flow
 FLOW_RESULTS := $(FLOW_BUILD)/results/ihp-sg13g2/zamora/base
 # The finishing stage takes the routed database (base), as release 1.0 did.
-# FINAL_VARIANT=eco runs the ECO stage first and finishes its database; on
-# route-4's floorplan that stage does not yet get through its reroute.
-FINAL_VARIANT ?= base
+# The ECO stage runs on the routed database and the final stage finishes its
+# result (route-6 ECO, the release). FINAL_VARIANT=base finishes the routed
+# database without it.
+FINAL_VARIANT ?= eco
 ECO_PASSES ?= 2
 ECO_SETUP ?= 1
 FLOW_ECO := $(FLOW_BUILD)/results/ihp-sg13g2/zamora/eco

@@ -5,7 +5,7 @@ patience = 4
 
 [vars]
 flow = "build/flow"
-variant = "base"
+variant = "eco"
 
 [files]
 synth = "$flow/results/ihp-sg13g2/zamora/base/1_2_yosys.v"
