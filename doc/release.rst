@@ -1,20 +1,34 @@
-Zamora-TM release 1.0
+Zamora-TM release 1.1
 =====================
 
 Zamora-TM is a dual OC-12c ATM traffic shaper on one flat IHP SG13G2 die,
 with twelve SRAM macros, memory BIST, full scan and a 72-pad ring in the
-pinout of the part that it replaces. Release 1.0 hands the chip to
-integration. It is not signed off: its sign-off run fails on setup at the
-slow corner, on hold and on port skew, and the other open items are listed
+pinout of the part that it replaces. Release 1.1 hands the chip to
+integration. It is not signed off: its sign-off run misses setup at the slow
+corner by 0.058 ns on five endpoints, and the other open items are listed
 below. Every figure names the run that made it.
 
 ============ ===================================================================
-Final run    route-4, ``make signoff FINAL_VARIANT=base`` from a clean clone
-Commit       77dbde7 (flow and configuration of the run)
-RTL          f3f2388 (the freeze at 60e7d6b and the rebuilt calendar)
-Verdict      SIGNOFF FAIL, 25 checks passed, without the ECO stage, which
-             stopped at legalization in this run
+Final run    route-6 ECO: route-6 through the ECO stage, ``make signoff`` with
+             FINAL_VARIANT=eco, built this session from an empty build folder
+Commit       the commit of this document (flow, RTL and configuration of the run: d7c03c3)
+RTL          b8639e3 (release 1.0's RTL with a 30 mA cell on in_clav)
+Verdict      SIGNOFF FAIL: DRC failed on one Metal5 density window (M5Fil.h), setup at slow and the routing top layer open, every other finished check passed, and the fault check still running when this release landed
 ============ ===================================================================
+
+Changes since release 1.0
+-------------------------
+
+- The clock tree is built without its wide spacing rule, and each gated tree's
+  root buffer stands beside its clock gate; the global route repairs setup,
+  hold, slew and load again; repair aims 20% inside the slew and load limits;
+  placement density 0.55 in place of 0.62 (route-6).
+- The ECO stage runs through on this floorplan and is the default: two passes
+  of repair on the extracted parasitics, a size up for drivers still over a
+  limit, a macro clock a delay step earlier where its read path misses, and
+  every new cell legalized with the routed cells locked (route-6 ECO).
+- in_clav has a 30 mA output cell, which gains nothing over the 16 mA cell in
+  the kit's tables (doc/pinout.rst, Outputs).
 
 Contents
 --------
@@ -25,7 +39,7 @@ Item                        Content                                         Buil
 RTL                         SystemVerilog, top zamora_chip                  
 Testbench                   top-level bench, unit benches, reference model  ``make bench``, ``make unit``
 Constraints                 func, shift and bist modes                      
-Flow                        synthesis to GDS with the hold ECO              ``make gds``
+Flow                        synthesis to GDS with the ECO stage             ``make gds``
 Hand-off views              GDS, LEF, Liberty at three corners, netlist,    ``make views``
                             SPEF, SDC of each mode
 Reports                     timing of every mode at the slow and fast       ``make reports``
@@ -43,44 +57,45 @@ are not part of the repository.
 Sign-off state
 --------------
 
-The route-4 column is the release's sign-off run, and route-3 the run of the
-frozen RTL before the calendar was rebuilt (records in runs/). The BIST rows
-come from ``make reports`` on each run's database and sign-off output.
+The route-6 ECO column is the release's sign-off run, and route-4 that of
+release 1.0 (records in runs/). The BIST rows come from ``make reports`` on
+each run's database and sign-off output.
 
-============================ ==================== ================================================================== =============================================================================================
-Check                        Limit                route-4                                                            route-3
-============================ ==================== ================================================================== =============================================================================================
-sign-off verdict             SIGNOFF PASS         FAIL: slack, clocks and faults failed, routing and electrical open FAIL: gatesim and slack failed, bench, coverage, mutants, routing, clocks and electrical open
-setup, slow corner           0 ns                 -3.27 ns, 92 endpoints                                             -2.88 ns, 126 endpoints
-setup, fast corner           0 ns                 +1.29 ns                                                           +1.30 ns
-in_clav output               1.0 ns budget        -0.13 ns                                                           met
-hold, every mode             0 ns                 -1.04 ns (slow), -0.47 ns (fast), no ECO                           -2.24 ns in shift (slow), met in func and bist
-port skew                    0.5 ns, 1.5 in shift 0.63 ns (clk_in), 2.19 ns (shift)                                  0.75 ns (clk_in), 2.10 ns (shift)
-clock slew at typical        150 ps               met                                                                569 ps on 23 of 7,765 clock pins
-slew and capacitance         Liberty limits       145 and 55 pins over at slow, no ECO                               83 and 49 pins over at slow
-power, functional workload                        69.2 mW, 40.3 mW of it in the pads                                 68.9 mW, 40.3 mW of it in the pads
-static drop, functional      3%                   0.47% (5.7 mV)                                                     0.37% (4.38 mV)
-static drop, BIST (estimate) 3%                   1.40% on VDD, 1.36% on VSS at 134.7 mW                             1.44% on VDD, 1.26% on VSS at 136.7 mW
-current density, functional  LEF DC limits        at most 59% of a limit (Metal1, VSS)                               at most 63% of a limit (Metal1, VDD)
-DRC with density             clean                clean                                                              clean
-LVS                          clean                clean, 28 of 28 items                                              clean, 28 of 28 items
-equivalence                  proved               proved                                                             proved
-bench and gatesim            every run passes     every run passes                                                   every run but review case 2
-coverage                     90% lines, branches  99.82% and 99.79%                                                  not run
-mutants                      85% and 70%          27 of 30, 18 of 20                                                 not run
-planted read-bit faults      each caught          12 of 12 RTL, 3 of 3 netlist                                       none planted
-scan chains                  6, within 10%        1,299 to 1,300 stages, shift simulated                             1,293 to 1,294 stages
-no unknown control output    after reset          pass on the final netlist                                          pass on the final netlist
-BIST cycles                  under 15,000         5,126                                                              5,126
-size                         62,000 cells         24,980 cells                                                       24,419 cells
-die area                     7,500,000 um2        7,496,762 um2                                                      7,344,000 um2
-============================ ==================== ================================================================== =============================================================================================
+============================ ==================== =========================================================== ==================================================================
+Check                        Limit                route-6 ECO (release 1.1)                                   route-4 (release 1.0)
+============================ ==================== =========================================================== ==================================================================
+sign-off verdict             SIGNOFF PASS         FAIL: drc failed, slack and routing open, faults unfinished FAIL: slack, clocks and faults failed, routing and electrical open
+setup, slow corner           0 ns                 -0.058 ns, 5 endpoints                                      -3.27 ns, 92 endpoints
+setup, typical and fast      0 ns                 +2.19 ns and +2.64 ns                                       +1.33 ns and +1.29 ns
+in_clav output               1.0 ns budget        +0.98 ns                                                    -0.13 ns
+hold, every mode             0 ns                 +0.002 ns (fast)                                            -1.04 ns (slow), -0.47 ns (fast), no ECO
+port skew                    0.5 ns, 1.5 in shift met in every mode                                           0.63 ns (clk_in), 2.19 ns (shift)
+clock slew at typical        150 ps               met                                                         met
+slew and capacitance         Liberty limits       no pin over                                                 145 and 55 pins over at slow, no ECO
+power, functional workload                        68.7 mW, 40.4 mW of it in the pads                          69.2 mW, 40.3 mW of it in the pads
+static drop, functional      3%                   0.37% (4.5 mV)                                              0.47% (5.7 mV)
+static drop, BIST (estimate) 3%                   1.39% on VDD, 1.28% on VSS at 134.4 mW                      1.40% on VDD, 1.36% on VSS at 134.7 mW
+current density, functional  LEF DC limits        at most 93% of a limit (Metal1, VSS)                        at most 59% of a limit (Metal1, VSS)
+current density, BIST        LEF DC limits        126% (Metal1, VSS), an estimate                             104% (Metal1, VSS), an estimate
+DRC with density             clean                one Metal5 density window under 25%                         clean
+LVS                          clean                clean, 27 of 27 items                                       clean, 28 of 28 items
+equivalence                  proved               proved                                                      proved
+bench and gatesim            every run passes     every run passes                                            every run passes
+coverage                     90% lines, branches  above both (3 of 3 items)                                   99.82% and 99.79%
+mutants                      85% and 70%          27 of 30, 18 of 20                                          27 of 30, 18 of 20
+planted read-bit faults      each caught          unfinished at landing                                       12 of 12 RTL, 3 of 3 netlist
+scan chains                  6, within 10%        1,299 to 1,300 stages, shift simulated                      1,299 to 1,300 stages, shift simulated
+no unknown control output    after reset          pass on the final netlist                                   pass on the final netlist
+BIST cycles                  under 15,000         5,126                                                       5,126
+size                         62,000 cells         24,980 cells                                                24,980 cells
+die area                     7,500,000 um2        7,496,762 um2                                               7,496,762 um2
+============================ ==================== =========================================================== ==================================================================
 
 Exit criteria
 -------------
 
 Each criterion is shown by a named run of the bench, on the RTL and, through
-sign-off's gatesim, on the synthesized and final netlists of route-4.
+sign-off's gatesim, on the synthesized and final netlists of route-6 ECO.
 
 ============================= ========================================================= ==================
 Criterion                     Shown by                                                  Figure
@@ -113,28 +128,29 @@ final grid by ``make reports``, which feeds each rail at its four supply bond
 pads with the technology LEF's resistances and leaves the pads' own current
 out, as sign-off does. On sign-off's functional power table the same estimate
 reproduces sign-off's figures (4.38 mV on VDD and 3.87 mV on VSS in route-3,
-4.35 mV and 5.66 mV in route-4).
+4.35 mV and 5.66 mV in route-4, 4.47 mV and 3.94 mV in route-6 ECO).
 
 The BIST powers rest on three assumptions. Every macro does one BIST operation
 a cycle at 118 MHz, half writes and half reads as in March C-, at its Liberty
 energy (80.0 pJ a write and 68.9 pJ a read for a 512x64 macro), which gives
 84.6 mW for the twelve. The BIST controller, the collars, the capture
 registers and the logic between them take the power of every net toggling
-once a cycle, 27.0 mW above their functional power, although March C- changes
+once a cycle, 25.0 mW above their functional power in route-6 ECO, although March C- changes
 its data only once per element. Every other instance keeps its power in the
 functional workload, although the engine is held in reset during BIST. The
 estimate is therefore high, and it rests on the typical corner's Liberty and
 the typical extraction.
 
-In route-4 the estimate gives 134.7 mW (84.6 mW of it in the macros) and a
-worst static drop of 16.9 mV (1.40%) on VDD and 16.3 mV (1.36%) on VSS,
-against 36 mV. One Metal1 rail segment on VSS carries 0.167 mA against its DC
-limit of 0.160 mA (104%), and the next worst are a Metal1 rail on VDD at 95% and
-Via4 cuts at 71%. The TopMetal straps carry a few percent of theirs. Because the
-estimate is high by construction, the Metal1 rail may well be within its limit
-in BIST, but the estimate does not show it, so it stays an open item. On
-route-3's grid the same estimate gave 1.44% and 1.26% and no segment over its
-limit.
+In route-6 ECO the estimate gives 134.4 mW (84.6 mW of it in the macros, and
+25.0 mW for the BIST logic of 4,022 cells) and a worst static drop of 16.7 mV
+(1.39%) on VDD and 15.3 mV (1.28%) on VSS, against 36 mV. One Metal1 rail
+segment on VSS carries 0.202 mA against its DC limit of 0.160 mA (126%), one on
+VDD 0.190 mA (118%), and the next worst are Via4 cuts at 68%. In the functional
+workload the worst Metal1 rail is at 93% of its limit (route-4: 59%). In route-4
+the BIST estimate gave 134.7 mW, 1.40% and 1.36%, and one Metal1 rail at 104%.
+Because the estimate is high by construction, the rails may well be within
+their limits in BIST, but the estimate does not show it, so it stays an open
+item; Metal1 rails tied to the straps at a shorter pitch would lower it.
 
 Open items
 ----------
@@ -145,27 +161,29 @@ its cause and the attempts that missed it.
 ======================= ======================================================================
 Item                    Cause
 ======================= ======================================================================
-setup at slow           The BIST collars' 64-bit compare into bist_fail, the egress word
-                        fetch and egress FIFO slot writes are too long for one cycle at the
-                        slow corner. Calibrated wire estimates, a placement region for the
-                        egress FIFOs and an ECO setup repair did not close them. A pipeline
-                        stage in the compare and a word select inside each FIFO are RTL
-                        changes for the next release.
-in_clav                 The port skew rule keeps its register within 0.5 ns of clk_in's
-                        mean, and its 16 mA pad takes 4.5 ns into the SAR's 7 pF, which
-                        leaves no window on this outline. A larger clk_in mux gains 0.34 ns
-                        in the ECO, and a 30 mA pad would close it.
-hold, port skew in      The ECO stage, which repairs hold, slew and load on the extracted
-shift mode, slew and    parasitics, stopped at legalization in route-4, so these are the
-load                    routed database's own figures. The ECO now frees the routed cells
-                        near its new ones when legalization fails, but its incremental
-                        global route then met the congestion round the ingress FIFO.
-BIST current density    Under the BIST estimate one Metal1 rail segment on VSS carries 104%
-                        of its DC limit (see The BIST estimate).
+setup at slow           Five A_DIN paths of payloads 0 and 1 miss by up to 0.058 ns. The
+                        ingress FIFO's head-slot select reaches them through a ten-buffer
+                        fan-out, and the ECO's first pass put hold delay cells on them that
+                        cost more once routed than its estimate said. A smaller hold margin,
+                        a larger setup margin and later macro clocks halved the first
+                        pass's miss in trial eco-7, which then stopped on fillers that
+                        overlapped decap cells. A registered one-hot head-slot select is
+                        the RTL change that removes the fan-out.
+BIST current density    Under the BIST estimate one Metal1 rail segment on VSS carries 126%
+                        of its DC limit and one on VDD 118% (see The BIST estimate).
+Metal5 density          One 800 x 800 um window has under 25% Metal5 with its fill (M5Fil.h),
+                        where route-4's GDS was clean. The cause is not yet analysed.
 routing top layer       A fault of the sign-off command, which counts the kit's bond-pad
                         pins on TopMetal2 as signal routing. Our own check finds no signal
                         wire above Metal5.
 ======================= ======================================================================
+
+Known weaknesses that are not sign-off items:
+
+- Hold repair still takes thousands of buffers (2,270 functional and 2,072 for
+  the shift mode after the tree in route-6, 51 more in the ECO).
+- in_clav's 30 mA cell gains nothing over the 16 mA cell of release 1.0 in
+  the kit's tables and switches more current (doc/pinout.rst, Outputs).
 
 What was checked
 ----------------

@@ -189,6 +189,33 @@ figures come from its multi-corner session, and the sign-off figures from
      - n/a
      - n/a
      - n/a
+   * - route-6
+     - sign-off, without the ECO (stopped at DRC)
+     - -0.345 (signoff)
+     - -1.6
+     - -0.027 (fast), -0.480 (shift)
+     - 0
+     - 0
+     - n/a
+     - n/a
+   * - route-7
+     - detailed route (stopped in the ECO)
+     - -0.486 (ECO session)
+     - -3.0
+     - -0.262 (fast), -0.371 (shift)
+     - 0
+     - 0
+     - n/a
+     - n/a
+   * - route-6 ECO
+     - sign-off with the ECO (release 1.1)
+     - -0.058 (signoff)
+     - -0.15
+     - +0.002 (fast)
+     - 0
+     - 0
+     - 1 (Metal5 density)
+     - 59.5%
 
 grt-6 and grt-7 are the flow's first global routes of the whole design, and
 route-1 took grt-7 through detailed routing. grt-10 to grt-12 and route-2 carry
@@ -204,7 +231,9 @@ outline (records in ``route-4.rst``).
 
 eco-r4, grt-16, cts-c, route-5 and route-6 are the trials that followed
 route-4's sign-off, with the tree built without its spacing rule and the
-global route repairing again (records in ``route-6.rst``).
+global route repairing again (records in ``route-6.rst``), and route-7 a
+trial beside route-6's rebuild (``route-7.rst``). route-6 ECO is route-6's
+routed database through the ECO stage, the release's sign-off run.
 
 Records: ``route-1.rst`` (route-1, the failed ECO runs and signoff-1),
 ``route-2.rst`` (grt-10 to grt-12, route-2 and its ECO), ``route-3.rst``

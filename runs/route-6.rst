@@ -93,3 +93,136 @@ threads against 97 for route-4::
     [INFO DRT-0199]   Number of violations = 371.
     [INFO DRT-0199]   Number of violations = 1.
     [INFO DRT-0199]   Number of violations = 0.
+
+Sign-off of the routed database
+-------------------------------
+
+route-6 was rebuilt in this form from a clean build folder on 8 flow threads
+(synthesis to the routed database in 96 minutes, detailed routing 65 of
+them), with the same figures at every stage as its first build.
+``make signoff FINAL_VARIANT=base`` then ran 22 checks before it was stopped
+by mistake during DRC, together with another run's jobs; it was not run again,
+since the ECO variant below is the release. Of those checks, slack and clocks
+failed and electrical and routing were open, and the rest passed (lock,
+design, size, structure, placement, antenna, bench, equiv, crossings, grid,
+coverage, macros, parasitics, corners, exceptions, constrained, sdc, gatesim,
+power, ir, rtl, mutants, lvs)::
+
+    fail setup/func/slow_1p08V_125C: -0.34486 ns (at least 0),
+        u_core.u_egress_port.fetch_word[0]$_DFFE_PN0P_/Q to
+        u_core.u_egress_port.prefetch[7]$_DFFE_PN0P_/D; 15 of 25341 endpoints miss, by 1.635 ns in all
+    fail hold/func/fast_1p32V_m40C: -0.026569 ns (at least 0), ... 4 of 17269 endpoints miss
+    fail hold/shift/slow_1p08V_125C: -0.48044 ns (at least 0),
+        u_core.u_registers.spi_rdata[27]$_DFF_PN0_/Q to u_core.u_spi_target.shift[27]$_DFF_P_/D; 49 of 25306 endpoints miss
+    fail slew/func/slow_1p08V_125C: 2 pins over; worst u_core.u_engine.u_buffer_link.g_512x16.u_macro/A_WEN 0.7967 ns (at most 0.5952)
+    fail capacitance/func/slow_1p08V_125C: 3 pins over; worst _26989_/Y 308 fF (at most 300)
+
+in_clav met its window with 0.76 ns to spare, and port skew passed in every
+mode, so their pending rows went. The egress word fetch is an electrical path
+more than a deep one: fetch_word[0] drives a chain of four sg13g2_buf_1
+placement buffers (0.6 to 0.95 ns each) and a sg13g2_nand3b_1 that drives
+154 fF at 2.14 ns of slew (1.86 ns), and the select's decode and fan-out take 4.7 ns of the
+9.7 ns. The next worst were bist_fail in payload 1's collar (-0.33 ns) and
+payload 4's read path (-0.04 ns), a macro pin straight into its capture
+register, whose clock came 1.35 ns after the registers' through its chain of
+nine delay steps.
+
+ECO
+---
+
+``make signoff FINAL_VARIANT=eco`` runs the ECO stage on the routed database:
+two passes, each on the extraction of the pass before, each with the macro
+clock trim, repair_design, a size up for drivers still over a limit, setup
+repair and hold repair, legalization of the new and resized cells with every
+other cell locked, and an incremental global and detailed route of the nets
+that changed. Its timing reads the same extraction as sign-off, and its first
+figures equalled the sign-off's above to the picosecond.
+
+=========================================== ============ ============ ============
+Figure (func slow setup, fast hold)         routed       after pass 1 after pass 2
+=========================================== ============ ============ ============
+setup WNS                                   -0.345 ns    -0.542 ns    -0.058 ns
+setup TNS                                   -1.635 ns    -7.638 ns    -0.150 ns
+hold WNS, func                              -0.027 ns    -0.003 ns    +0.002 ns
+hold WNS, shift (slow)                      -0.480 ns    +0.052 ns    +0.051 ns
+cells changed or added                                   287          40
+nets routed again                                        585          86
+=========================================== ============ ============ ============
+
+The first pass made one of payload 4's clock delay steps a sg13g2_buf_2 (its
+read path -0.043 to +0.113 ns on the estimate), put 43 buffers into 26 nets
+and took 5 drivers a size up for slew and load, upsized 31 cells and swapped
+pins on 8 for setup, and inserted 34 hold buffers for 156 endpoints. Its
+estimates read +0.053 ns of setup and hold. Every new cell legalized with the
+routed cells locked, the router cleared the changed nets, and 21 diodes went
+in for antennas. Once routed, setup read -0.542 ns on payload 0's and 1's
+A_DIN paths: the hold repair, aiming at 0.05 ns, had put up to five delay
+cells on paths from the ingress FIFO's head-slot select that met hold, and
+they cost more once routed than the estimate said. The second pass mended
+most of it (8 upsized cells, 3 buffers, 17 hold buffers), and the run ended
+at -0.058 ns on five A_DIN endpoints of payloads 0 and 1, with the egress word
+fetch at +0.01 ns, payload 4's read path at +0.11 ns and bist_fail met. The
+stage took 92 minutes on 8 threads, beside other runs.
+
+Sign-off of the ECO variant
+---------------------------
+
+``make signoff`` (FINAL_VARIANT=eco) finished the ECO's database, wrote the
+hand-off views and ran the sign-off command, the own checks and the reports.
+That sign-off run still had route-4's pending rows, and the checks that
+failed did so only on them: hold, port skew, in_clav, slew and load passed,
+and their rows asked to be removed. We stopped it during DRC, so that the own
+checks and the reports ran while the second run below went on. With the pending list brought up to date, the sign-off command ran
+again on the same database (run rel, ``make signoff-only SIGNOFF_FLAGS="--record
+--out build/signoff/rel"``), and its verdict is the release's: SIGNOFF FAIL: DRC failed on one Metal5 density window (M5Fil.h), setup at slow and the routing top layer open, every other finished check passed, and the fault check still running when this release landed::
+
+    fail setup/func/slow_1p08V_125C: -0.058363 ns (at least 0),
+        u_core.u_ingress_fifo.u_reader.head_slot[0]$_DFFE_PN1P_/Q to
+        u_core.u_engine.u_payload_0.g_512x64.u_macro/A_DIN[28]; 5 of 25343 endpoints miss, by 0.1499 ns in all
+    fail top_layer: 52 nets above Metal5: clk_core on TopMetal2 at 1138.000 105.000 um, ...
+    fail rule/M5Fil.h: 1 of '5.18. M5Fil.h: Min. Metal5 and Metal5:filler coverage ratio
+        for any 800.0 x 800.0 um2 chip area [%]: 25.00' at (1200.00, 2000.00) in zamora_chip
+
+Worst slack of each mode and corner, from sign-off's timing of route-6 ECO:
+
+====== ============ ============ ============
+Mode   corner       setup (ns)   hold (ns)
+====== ============ ============ ============
+func   slow         -0.058       +0.055
+func   typical      +2.193       +0.069
+func   fast         +2.637       +0.002
+shift  slow         +19.977      +0.051
+shift  typical      +21.220      +0.069
+shift  fast         +21.976      +0.002
+bist   slow         -0.058       +0.055
+bist   typical      +2.193       +0.069
+bist   fast         +2.637       +0.002
+====== ============ ============ ============
+
+in_clav met its window by 0.98 ns at slow. The own checks passed on the final netlist and
+database: no control output is unknown after reset, all six scan chains shift
+through (1,299 to 1,300 stages), no signal wire lies above Metal5, and the
+functional supply current stays within every DC limit (worst a Metal1 rail on
+VSS at 93%). ``make reports`` then failed, as it should, on the BIST
+estimate's current density: Metal1 rail segments at 126% (VSS) and 118% (VDD)
+of their limit, with a static drop of 1.39% and 1.28% at 134.4 mW. Functional
+power is 68.7 mW, 40.4 mW of it in the pads, and sign-off's static drop 0.37%
+on VDD and 0.33% on VSS. The ECO database has 59.5% of the core in cells and
+macros (report_design_area), against 52.1% at the floorplan.
+
+Trial eco-7
+-----------
+
+eco-7 took the same routed database through an ECO with a hold margin of
+0.02 ns in place of 0.05, a setup repair aiming 0.15 ns above zero, and macro
+clocks made later, by sg13g2_dlygate4sd2_1 steps, where a macro's inputs miss
+setup and its read path has 0.3 ns to spare (commit 1e11c44). Its first pass
+gave payload 0's clock one later step and ended at -0.273 ns once routed,
+against -0.542 ns in route-6 ECO. Its second pass gave payloads 0 and 1 eight
+more steps (payload 0's inputs -0.273 to -0.045 ns, its read path 0.657 to
+0.405 ns on the estimate), and routed clean, but its filler placement then
+overlapped 6,795 fillers with decap cells and the placement check stopped the
+stage (DPL-0033), so it has no result. Its script was reverted for the
+release, whose database comes from the script before it; the overlap, which
+route-6 ECO's passes did not show, is a weakness of the ECO's decap and filler
+handling that is still to be found.
