@@ -464,6 +464,23 @@ if {$violations || !$routed} {
     error "ECO: routing is not clean, see $drc_report"
 }
 
+# The filler placement works on the legalizer's site map as the last
+# detailed_placement left it, which lacks the decap cells inserted since. The
+# antenna repair's own legalization refreshed that map in the passes that
+# needed diodes, and in a pass without (trial eco-7's second, route-6's
+# third) 6,795 fillers landed on decap cells (DPL-0033). A legalization with
+# every cell locked refreshes the map and moves nothing.
+set unlocked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend unlocked $inst
+    }
+}
+detailed_placement
+foreach inst $unlocked {
+    $inst setPlacementStatus PLACED
+}
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
