@@ -1,4 +1,4 @@
-# Activ, GatPoly and Metal1 fill in tiles, for klayout -zz
+# Activ, GatPoly, Metal1 and Metal5 fill in tiles, for klayout -zz
 # usage: klayout -zz -r fill_tiles.py -rd input=in.gds -rd output=out.gds
 #
 # Each tile is a dummy transistor, an Activ square with a GatPoly bar across
@@ -74,8 +74,36 @@ metal1_free = free - region(METAL1).sized(um(CLEARANCE)) \
 top.fill_region(metal1_free, metal1.cell_index(), metal1.bbox(), pya.Vector(um(5.0), 0),
                 pya.Vector(0, um(5.0)), pya.Point(0, 0), None, pya.Vector(), None, pya.Box())
 
+# Metal5 bars
+# Over the macros the grid's Metal5 straps (2 um at a 7.5 um pitch) leave
+# 5.5 um gaps in which the kit's 1 um squares on their 3 um raster seldom
+# land, and route-6 ECO's window from (800, 1,600) um over the payload and
+# link macros read 24.6% of Metal5 and fill against the 25% of rule 5.18
+# M5Fil.h. Bars of 4 x 2 um, 1 um clear of every Metal5 shape and fill
+# square and 1.2 um from one another, go into what the kit's fill left,
+# on rasters shifted by a quarter pitch in y so that each gap gets a row.
+# The pad ring keeps its own metal and gets none.
+METAL5 = (67, 0)
+METAL5_PIN = (67, 2)
+METAL5_FILL = (67, 22)
+METAL5_NOFILL = (67, 23)
+pads = pya.Region()
+for instance in top.each_inst():
+    name = instance.cell.name
+    if name.startswith(("sg13g2_IOPad", "sg13g2_Filler", "bondpad")):
+        pads.insert(instance.bbox())
+metal5 = layout.create_cell("zamora_metal5_fill")
+metal5.shapes(layout.layer(*METAL5_FILL)).insert(pya.Box(0, 0, um(4.0), um(2.0)))
+metal5_free = inside - pads.sized(um(CLEARANCE)) - region(METAL5, nested=True).sized(um(1.0)) \
+    - region(METAL5_PIN, nested=True).sized(um(1.0)) - region(METAL5_NOFILL, nested=True)
+for origin in ((0.0, 0.0), (2.6, 0.8), (0.0, 1.6), (2.6, 2.4)):
+    placed = region(METAL5_FILL, nested=True).sized(um(1.0))
+    top.fill_region(metal5_free - placed, metal5.cell_index(), metal5.bbox(), pya.Vector(um(5.2), 0),
+                    pya.Vector(0, um(3.2)), pya.Point(um(origin[0]), um(origin[1])),
+                    None, pya.Vector(), None, pya.Box())
+
 # A fill cell that found no room would be left as a second top cell.
-for cell in (tile, metal1):
+for cell in (tile, metal1, metal5):
     if cell.parent_cells() == 0:
         layout.delete_cell(cell.cell_index())
 
