@@ -72,7 +72,7 @@ after it (commit b8639e3), with no gain (doc/pinout.rst, Outputs).
   every mode; in_clav's window (+0.98 ns); no pin over its slew or load limit
   (route-4: 145 and 55); no clock pin over 150 ps of slew. All on route-6 ECO.
 - Equivalence, RTL, structure, crossings, constraints, corners, parasitics,
-  placement, macros, grid, antenna, power, IR dropone Metal5 density window (M5Fil.h) under 25%, otherwise cleanCLOSED and LVS on route-6
+  placement, macros, grid, antenna, power, IR drop and LVS on route-6
   ECO, and the hand-off views built from its database. `make reports` wrote
   the timing and IR reports and then failed, as it should, on the BIST
   current estimate (see Open).
