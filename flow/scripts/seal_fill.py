@@ -5,6 +5,7 @@ The kit's own scripts draw the seal ring and the metal fill. Its Activ and
 GatPoly fill had not finished after half an hour on a die this size, so those
 two layers, and Metal1, which the kit's fill leaves under its density limit,
 get a tiled fill here that treats every instance outline as a keep-out.
+Metal5 gets bars where the kit's squares miss the gaps of the macro grid.
 """
 import os
 import subprocess
