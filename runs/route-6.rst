@@ -223,6 +223,61 @@ more steps (payload 0's inputs -0.273 to -0.045 ns, its read path 0.657 to
 0.405 ns on the estimate), and routed clean, but its filler placement then
 overlapped 6,795 fillers with decap cells and the placement check stopped the
 stage (DPL-0033), so it has no result. Its script was reverted for the
-release, whose database comes from the script before it; the overlap, which
-route-6 ECO's passes did not show, is a weakness of the ECO's decap and filler
-handling that is still to be found.
+release, whose database comes from the script before it. The overlap came
+from the filler placement, which works on the legalizer's site map as the
+last legalization left it. Where a pass needed antenna diodes, their
+legalization refreshed that map after the decap insertion, as in both of
+route-6 ECO's passes. eco-7's second pass needed none, so the map lacked the
+decap cells. The ECO now legalizes once with every cell locked ahead of the
+fill (commit b2df1f2).
+
+Hold buffers at the tree
+------------------------
+
+The tree stage of route-6 inserted 2,270 hold buffers in the functional mode
+and 2,072 in the shift mode. We looked for their cause on 4_cts.odb, which
+is written after all of the stage's repairs (4_1_cts.odb is the same
+database). The buffers were bypassed in a scratch session, one corner at a
+time on placement estimates, and every endpoint under the repair's 0.08 ns
+margin was traced to the clock branches of its launch and capture
+registers. The sessions found 3,345 functional and 623 shift-mode endpoints
+against the 3,261 and 591 that the stage's log reports. With every buffer
+kept, 4 endpoints stay under the margin.
+
+Three parts of the tree account for most of the buffers.
+
+- Each of the eight egress FIFO slot gates drives 424 registers spread over
+  about 1,280 x 1,400 um, through about 11 levels and 1.0 ns below the gate,
+  with 0.94 ns between its earliest and latest register at fast. The other
+  32 gates of clk_core have 0.12 to 0.27 ns below them. In the functional
+  mode 1,271 buffers protect endpoints on these trees: the payload capture
+  registers into the slots (1,632 endpoints, 637 buffers) and the scan
+  shift between slot registers (505 endpoints, 553 buffers), whose chain
+  hops of about 56 um still cross leaves of one deep tree.
+- The payload macros' clock pins come late through their delay steps (95
+  sg13g2_dlygate4sd1_1 on A_CLK and A_BIST_CLK, 18 of them on payload 4). In
+  the shift mode, where capture from the ingress FIFO into A_DIN is timed,
+  1,907 of the 2,072 buffers protect A_DIN endpoints, about 4.4 for each,
+  because the repair put them on each of the four slot legs ahead of the
+  read multiplexer.
+- The scan chains take 715 functional-mode buffers for a median shortfall of
+  0.03 ns.
+
+Scaling delays in the same session (set_timing_derate on the named cells)
+gave a what-if, not a buffer count:
+
+================================================ ================ ================
+Change (endpoints under the margin, shortfall)   fast             slow
+================================================ ================ ================
+none, functional mode                            3,235 (796 ns)   1,459 (574 ns)
+egress slot trees at half their delay            1,609 (289 ns)   657 (342 ns)
+none, shift mode                                 477 (170 ns)     529 (267 ns)
+macro clock steps removed                        232 (38 ns)      59 (12 ns)
+both, functional mode                            1,206 (206 ns)   173 (83 ns)
+================================================ ================ ================
+
+The next tree should therefore give each egress FIFO slot a gate for every
+region of about 64 registers, as the ingress FIFO has one for every 16, and
+step the macro clocks only as far as setup on the macros' read paths needs.
+The second must be checked against setup on A_DIN and A_ADDR, which still
+binds in route-6 ECO. route-4's tree had no database left to compare.
