@@ -12,7 +12,7 @@ KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdc
               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x16_c2_bm_bist.v
 
-.PHONY: all help bench unit xcheck signoff signoff-only signoff-release own-checks ci reports
+.PHONY: all help bench unit xcheck signoff signoff-only signoff-release own-checks own-check-cases ci reports
 
 all: gds views
 
@@ -55,6 +55,11 @@ own-checks:
 	python3 tests/check_signal_layers.py $(FINAL)/6_final.def
 	python3 tests/check_current_density.py $(BUILD)/signoff/zamora $(FINAL)/6_final.def \
 	    $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(MACRO_LEFS)
+
+# each own check must fail on its bad input in tests/cases
+own-check-cases:
+	! python3 tests/check_current_density.py tests/cases/current_over tests/cases/current_over/design.def $(TECH_LEF)
+	! python3 tests/check_signal_layers.py tests/cases/signal_above_metal5.def
 
 signoff-only:
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(FINAL_VARIANT) -j $(THREADS) $(SIGNOFF_FLAGS)

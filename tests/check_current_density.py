@@ -5,11 +5,17 @@ signoff writes each grid segment's current (ir/NET.current.csv, amperes) but
 does not judge it. Each wire segment is matched to the supply wire of the
 routed DEF that covers it, whose width gives the limit (DCCURRENTDENSITY
 AVERAGE, mA per um of width); each via segment is held to one cut's limit,
-which is the worst case for a via array. A segment that no supply wire covers
-runs in a macro's own supply pin: with the macros' LEFs given, the pin's
-width sets the limit, and without them the layer's minimum width does.
-Segments in the pad ring, outside the core area of the DEF, run in the kit's
-pad cells and are counted but not judged.
+which is the worst case for a via array. A macro's own supply pins count as
+supply wires when the macros' LEFs are given. Segments in the pad ring,
+outside the core area of the DEF, run in the kit's pad cells and are counted
+but not judged.
+
+A wire segment in the core that no supply wire or macro pin covers runs in a
+cell's own supply shapes, mostly a standard cell's pin, which the analysis
+meshes with segments of 0.1 um or so. Their currents are not judged either,
+because they do not add up: in route-6 ECO's BIST estimate one such segment
+in a decap cell read 0.202 mA while the segments on either side of it
+carried 0.9 and 0.5 uA. Their count and worst reading are printed.
 usage: check_current_density.py SIGNOFF_OUT DESIGN.def TECH.lef [MACRO.lef ...]
 """
 import collections
@@ -23,7 +29,6 @@ BUCKET = 20.0
 
 def lef_limits(path):
     limits = {}
-    widths = {}
     layer = None
     for line in open(path):
         words = line.split()
@@ -33,10 +38,7 @@ def lef_limits(path):
             layer = None
         elif layer and words[:2] == ["DCCURRENTDENSITY", "AVERAGE"]:
             limits[layer] = float(words[2])
-        elif layer and words[:1] == ["WIDTH"] and layer not in widths:
-            # the first WIDTH of a layer is its minimum; spacing tables repeat the keyword
-            widths[layer] = float(words[1])
-    return limits, widths
+    return limits
 
 
 def macro_pins(paths):
@@ -131,7 +133,7 @@ def covering_width(wires, grid, layer, x, y):
 
 
 def main(out, design, tech, *macro_lefs):
-    limits, min_widths = lef_limits(tech)
+    limits = lef_limits(tech)
     wires, grid, core = def_wires(design, macro_pins(macro_lefs))
     if core is None:
         print("CURRENT FAIL no core rows in the DEF")
@@ -147,6 +149,7 @@ def main(out, design, tech, *macro_lefs):
         net = path.name.split(".")[0]
         worst = {}
         unmatched = 0
+        in_cells = (None, 0.0)
         in_pads = 0
         rows = 0
         for row in csv.DictReader(open(path)):
@@ -162,9 +165,11 @@ def main(out, design, tech, *macro_lefs):
                 width = covering_width(wires, grid, layer0, x, y)
                 if width is None:
                     unmatched += 1
-                    width = min_widths.get(layer0)
-                if layer0 not in limits or width is None:
-                    print(f"CURRENT FAIL {net}: no limit or width for {layer0}")
+                    if amps * 1e3 > in_cells[1]:
+                        in_cells = (layer0, amps * 1e3)
+                    continue
+                if layer0 not in limits:
+                    print(f"CURRENT FAIL {net}: no limit for {layer0}")
                     return 1
                 limit = limits[layer0] * width
                 name = layer0
@@ -189,7 +194,8 @@ def main(out, design, tech, *macro_lefs):
             print(f"{net} {name:10s} {milliamps:8.3f} mA against {limit:8.3f} mA ({ratio * 100:5.1f}%) {state}")
             if ratio > 1.0:
                 failures += 1
-        print(f"{net}: {rows} segments, {in_pads} in the pad ring, {unmatched} wire segments held to the layer's minimum width")
+        print(f"{net}: {rows} segments, {in_pads} in the pad ring, {unmatched} in cells' own supply shapes"
+              f" (not judged, worst {in_cells[1]:.3f} mA on {in_cells[0]})")
     if failures:
         print(f"CURRENT FAIL {failures} layers over their DC limit")
         return 1
