@@ -15,7 +15,7 @@ FLOW_RESULTS := $(FLOW_BUILD)/results/ihp-sg13g2/zamora/base
 # result (route-6 ECO, the release). FINAL_VARIANT=base finishes the routed
 # database without it.
 FINAL_VARIANT ?= eco
-ECO_PASSES ?= 2
+ECO_PASSES ?= 3
 ECO_SETUP ?= 1
 FLOW_ECO := $(FLOW_BUILD)/results/ihp-sg13g2/zamora/eco
 FLOW_FINAL := $(FLOW_BUILD)/results/ihp-sg13g2/zamora/$(FINAL_VARIANT)
