@@ -1,23 +1,40 @@
-Zamora-TM release 1.1
+Zamora-TM release 1.2
 =====================
 
 Zamora-TM is a dual OC-12c ATM traffic shaper on one flat IHP SG13G2 die,
 with twelve SRAM macros, memory BIST, full scan and a 72-pad ring in the
-pinout of the part that it replaces. Release 1.1 hands the chip to
-integration. It is not signed off: its sign-off run misses setup at the slow
-corner by 0.058 ns on five endpoints, and the other open items are listed
-below. Every figure names the run that made it.
+pinout of the part that it replaces. Release 1.2 hands the chip to
+integration. It is not signed off: its sign-off run passed 29 checks and
+left one open, the routing top-layer check, which counts the bond pads' own
+pins as signal routing and is a fault of the sign-off command. Every figure
+names the run that made it.
 
 ============ ===================================================================
-Final run    route-6 ECO: route-6 through the ECO stage, ``make signoff`` with
-             FINAL_VARIANT=eco, built this session from an empty build folder
-Commit       the commit of this document (flow, RTL and configuration of the run: d7c03c3)
+Final run    route-6 ECO3: route-6 through three ECO passes, ``make signoff``
+             with FINAL_VARIANT=eco; the synthesis to routing stages came from
+             route-6's build folder, whose stage hashes match the commit's files
+Commit       2d1194b (flow, RTL, configuration and pending list of the run)
 RTL          b8639e3 (release 1.0's RTL with a 30 mA cell on in_clav)
-Verdict      SIGNOFF FAIL: DRC failed on one Metal5 density window (M5Fil.h), setup at slow and the routing top layer open, every other finished check passed, and the fault check still running when this release landed
+Verdict      SIGNOFF OPEN: 29 checks passed, routing open (a fault of the
+             command); the own checks and the reports passed
 ============ ===================================================================
 
-Changes since release 1.0
+Changes since release 1.1
 -------------------------
+
+- The ECO stage runs three passes. The third took the last five A_DIN paths
+  from -0.058 ns to +0.090 ns, and setup at slow now passes (+0.081 ns).
+- The ECO legalizes once with every cell locked ahead of its filler
+  placement, so fillers no longer land on decap cells in a pass that needs no
+  antenna diodes.
+- The fill puts Metal5 bars between the macro grid's straps, which clears
+  the Metal5 density window that release 1.1 missed.
+- Our current density check no longer judges segments inside cells' own
+  supply shapes, whose currents in the analysis do not add up, and each own
+  check is shown failing on its bad input in CI.
+
+Changes in release 1.1
+----------------------
 
 - The clock tree is built without its wide spacing rule, and each gated tree's
   root buffer stands beside its clock gate; the global route repairs setup,
@@ -57,45 +74,46 @@ are not part of the repository.
 Sign-off state
 --------------
 
-The route-6 ECO column is the release's sign-off run, and route-4 that of
-release 1.0 (records in runs/). The BIST rows come from ``make reports`` on
-each run's database and sign-off output.
+The route-6 ECO3 column is the release's sign-off run, and route-6 ECO that
+of release 1.1 (records in runs/). The BIST rows come from ``make reports``
+on each run's database and sign-off output; the 1.1 column's current
+density figures come from the check as it stood then.
 
-============================ ==================== =========================================================== ==================================================================
-Check                        Limit                route-6 ECO (release 1.1)                                   route-4 (release 1.0)
-============================ ==================== =========================================================== ==================================================================
-sign-off verdict             SIGNOFF PASS         FAIL: drc failed, slack and routing open, faults unfinished FAIL: slack, clocks and faults failed, routing and electrical open
-setup, slow corner           0 ns                 -0.058 ns, 5 endpoints                                      -3.27 ns, 92 endpoints
-setup, typical and fast      0 ns                 +2.19 ns and +2.64 ns                                       +1.33 ns and +1.29 ns
-in_clav output               1.0 ns budget        +0.98 ns                                                    -0.13 ns
-hold, every mode             0 ns                 +0.002 ns (fast)                                            -1.04 ns (slow), -0.47 ns (fast), no ECO
-port skew                    0.5 ns, 1.5 in shift met in every mode                                           0.63 ns (clk_in), 2.19 ns (shift)
-clock slew at typical        150 ps               met                                                         met
-slew and capacitance         Liberty limits       no pin over                                                 145 and 55 pins over at slow, no ECO
-power, functional workload                        68.7 mW, 40.4 mW of it in the pads                          69.2 mW, 40.3 mW of it in the pads
-static drop, functional      3%                   0.37% (4.5 mV)                                              0.47% (5.7 mV)
-static drop, BIST (estimate) 3%                   1.39% on VDD, 1.28% on VSS at 134.4 mW                      1.40% on VDD, 1.36% on VSS at 134.7 mW
-current density, functional  LEF DC limits        at most 93% of a limit (Metal1, VSS)                        at most 59% of a limit (Metal1, VSS)
-current density, BIST        LEF DC limits        126% (Metal1, VSS), an estimate                             104% (Metal1, VSS), an estimate
-DRC with density             clean                one Metal5 density window under 25%                         clean
-LVS                          clean                clean, 27 of 27 items                                       clean, 28 of 28 items
-equivalence                  proved               proved                                                      proved
-bench and gatesim            every run passes     every run passes                                            every run passes
-coverage                     90% lines, branches  above both (3 of 3 items)                                   99.82% and 99.79%
-mutants                      85% and 70%          27 of 30, 18 of 20                                          27 of 30, 18 of 20
-planted read-bit faults      each caught          unfinished at landing                                       12 of 12 RTL, 3 of 3 netlist
-scan chains                  6, within 10%        1,299 to 1,300 stages, shift simulated                      1,299 to 1,300 stages, shift simulated
-no unknown control output    after reset          pass on the final netlist                                   pass on the final netlist
-BIST cycles                  under 15,000         5,126                                                       5,126
-size                         62,000 cells         24,980 cells                                                24,980 cells
-die area                     7,500,000 um2        7,496,762 um2                                               7,496,762 um2
-============================ ==================== =========================================================== ==================================================================
+============================ ==================== ================================================ ===========================================================
+Check                        Limit                route-6 ECO3 (release 1.2)                       route-6 ECO (release 1.1)
+============================ ==================== ================================================ ===========================================================
+sign-off verdict             SIGNOFF PASS         OPEN: 29 passed, routing open (tool fault)       FAIL: drc failed, slack and routing open, faults unfinished
+setup, slow corner           0 ns                 +0.081 ns                                        -0.058 ns, 5 endpoints
+setup, typical and fast      0 ns                 +1.53 ns and +1.28 ns                            +2.19 ns and +2.64 ns (ECO session)
+in_clav output               1.0 ns budget        +0.98 ns                                         +0.98 ns
+hold, every mode             0 ns                 +0.002 ns (fast)                                 +0.002 ns (fast)
+port skew                    0.5 ns, 1.5 in shift met in every mode                                met in every mode
+clock slew at typical        150 ps               met                                              met
+slew and capacitance         Liberty limits       no pin over                                      no pin over
+power, functional workload                        68.6 mW, 40.3 mW of it in the pads               68.7 mW, 40.4 mW of it in the pads
+static drop, functional      3%                   0.37% (4.5 mV)                                   0.37% (4.5 mV)
+static drop, BIST (estimate) 3%                   1.39% on VDD, 1.28% on VSS at 134.4 mW           1.39% on VDD, 1.28% on VSS at 134.4 mW
+current density, functional  LEF DC limits        at most 26% (Metal1 rail, VSS)                   93% (inside a cell's pin)
+current density, BIST        LEF DC limits        at most 84% (Metal1 rail, VSS), an estimate      126% (inside a decap cell's pin), an estimate
+DRC with density             clean                clean                                            one Metal5 density window under 25%
+LVS                          clean                clean, 27 of 27 items                            clean, 27 of 27 items
+equivalence                  proved               proved                                           proved
+bench and gatesim            every run passes     every run passes                                 every run passes
+coverage                     90% lines, branches  above both (3 of 3 items)                        above both (3 of 3 items)
+mutants                      85% and 70%          27 of 30, 18 of 20                               27 of 30, 18 of 20
+planted read-bit faults      each caught          15 of 15 items (12 RTL, 3 netlist)               unfinished at landing
+scan chains                  6, within 10%        1,299 to 1,300 stages, shift simulated           1,299 to 1,300 stages, shift simulated
+no unknown control output    after reset          pass on the final netlist                        pass on the final netlist
+BIST cycles                  under 15,000         5,126                                            5,126
+size                         62,000 cells         24,980 cells                                     24,980 cells
+die area                     7,500,000 um2        7,496,762 um2                                    7,496,762 um2
+============================ ==================== ================================================ ===========================================================
 
 Exit criteria
 -------------
 
 Each criterion is shown by a named run of the bench, on the RTL and, through
-sign-off's gatesim, on the synthesized and final netlists of route-6 ECO.
+sign-off's gatesim, on the synthesized and final netlists of route-6 ECO3.
 
 ============================= ========================================================= ==================
 Criterion                     Shown by                                                  Figure
@@ -128,51 +146,43 @@ final grid by ``make reports``, which feeds each rail at its four supply bond
 pads with the technology LEF's resistances and leaves the pads' own current
 out, as sign-off does. On sign-off's functional power table the same estimate
 reproduces sign-off's figures (4.38 mV on VDD and 3.87 mV on VSS in route-3,
-4.35 mV and 5.66 mV in route-4, 4.47 mV and 3.94 mV in route-6 ECO).
+4.35 mV and 5.66 mV in route-4, 4.47 mV and 3.94 mV in route-6 ECO and route-6 ECO3).
 
 The BIST powers rest on three assumptions. Every macro does one BIST operation
 a cycle at 118 MHz, half writes and half reads as in March C-, at its Liberty
 energy (80.0 pJ a write and 68.9 pJ a read for a 512x64 macro), which gives
 84.6 mW for the twelve. The BIST controller, the collars, the capture
 registers and the logic between them take the power of every net toggling
-once a cycle, 25.0 mW above their functional power in route-6 ECO, although March C- changes
+once a cycle, 25.0 mW above their functional power in route-6 ECO3, although March C- changes
 its data only once per element. Every other instance keeps its power in the
 functional workload, although the engine is held in reset during BIST. The
 estimate is therefore high, and it rests on the typical corner's Liberty and
 the typical extraction.
 
-In route-6 ECO the estimate gives 134.4 mW (84.6 mW of it in the macros, and
+In route-6 ECO3 the estimate gives 134.4 mW (84.6 mW of it in the macros, and
 25.0 mW for the BIST logic of 4,022 cells) and a worst static drop of 16.7 mV
-(1.39%) on VDD and 15.3 mV (1.28%) on VSS, against 36 mV. One Metal1 rail
-segment on VSS carries 0.202 mA against its DC limit of 0.160 mA (126%), one on
-VDD 0.190 mA (118%), and the next worst are Via4 cuts at 68%. In the functional
-workload the worst Metal1 rail is at 93% of its limit (route-4: 59%). In route-4
-the BIST estimate gave 134.7 mW, 1.40% and 1.36%, and one Metal1 rail at 104%.
-Because the estimate is high by construction, the rails may well be within
-their limits in BIST, but the estimate does not show it, so it stays an open
-item; Metal1 rails tied to the straps at a shorter pitch would lower it.
+(1.39%) on VDD and 15.3 mV (1.28%) on VSS, against 36 mV. The most loaded
+grid segment is a Metal1 rail on VSS beside the state and descriptor macros,
+at 0.369 mA against its DC limit of 0.440 mA (84%), and the next are Via4
+cuts at 68% and a Metal1 rail on VDD at 67%.
+
+The analysis also meshes the cells' own supply pins, with segments of 0.1 um
+or so that no supply wire covers. Their currents do not add up: in a decap
+cell beside the east edge one such segment reads 0.202 mA while the segments
+on either side of it carry 0.9 and 0.5 uA. Release 1.1 judged them at the
+layer's minimum width and reported 126% and 118%. The check now counts them
+and prints their worst reading (0.202 mA with all macros in BIST, 0.149 mA
+in the functional workload) without judging it. Even at that reading they
+would stay under a rail's 0.440 mA.
 
 Open items
 ----------
 
-Each stands in the pending list of the sign-off configuration with its figure,
-its cause and the attempts that missed it.
+The pending list of the sign-off configuration holds one item.
 
 ======================= ======================================================================
 Item                    Cause
 ======================= ======================================================================
-setup at slow           Five A_DIN paths of payloads 0 and 1 miss by up to 0.058 ns. The
-                        ingress FIFO's head-slot select reaches them through a ten-buffer
-                        fan-out, and the ECO's first pass put hold delay cells on them that
-                        cost more once routed than its estimate said. A smaller hold margin,
-                        a larger setup margin and later macro clocks halved the first
-                        pass's miss in trial eco-7, which then stopped on fillers that
-                        overlapped decap cells. A registered one-hot head-slot select is
-                        the RTL change that removes the fan-out.
-BIST current density    Under the BIST estimate one Metal1 rail segment on VSS carries 126%
-                        of its DC limit and one on VDD 118% (see The BIST estimate).
-Metal5 density          One 800 x 800 um window has under 25% Metal5 with its fill (M5Fil.h),
-                        where route-4's GDS was clean. The cause is not yet analysed.
 routing top layer       A fault of the sign-off command, which counts the kit's bond-pad
                         pins on TopMetal2 as signal routing. Our own check finds no signal
                         wire above Metal5.
@@ -181,9 +191,19 @@ routing top layer       A fault of the sign-off command, which counts the kit's 
 Known weaknesses that are not sign-off items:
 
 - Hold repair still takes thousands of buffers (2,270 functional and 2,072 for
-  the shift mode after the tree in route-6, 51 more in the ECO).
+  the shift mode after the tree in route-6, 51 more in the ECO). The eight
+  egress FIFO slot gates drive trees of 1.0 ns spread over most of the die,
+  and the payload macros' delayed clocks make the shift mode's capture into
+  A_DIN need most of the shift-mode buffers (runs/route-6.rst, Hold buffers
+  at the tree).
 - in_clav's 30 mA cell gains nothing over the 16 mA cell of release 1.0 in
   the kit's tables and switches more current (doc/pinout.rst, Outputs).
+- Setup at slow passes by 0.081 ns, so the margin is thin. A registered
+  one-hot head-slot select in the ingress FIFO would remove the ten-buffer
+  fan-out on the A_DIN paths.
+- The release run took its synthesis to routing stages from route-6's build
+  folder. A ``make signoff`` from a clean checkout has not been run on this
+  commit.
 
 What was checked
 ----------------
@@ -202,7 +222,7 @@ technology LEF's DC limits.
 The sign-off run leaves these out:
 
 - The SRAM macros, the pads, the bond pads, the corners and the I/O fillers
-  are black boxes to DRC, and the kit's 949 Pad.fR markers inside its own pads
+  are black boxes to DRC, and the kit's 952 Pad.fR markers inside its own pads
   are not counted.
 - The static drop leaves the pads' own current out, and IOVDD and IOVSS are
   not analysed. Current density is judged by our own check only.

@@ -216,6 +216,24 @@ figures come from its multi-corner session, and the sign-off figures from
      - 0
      - 1 (Metal5 density)
      - 59.5%
+   * - eco-7
+     - ECO on route-6 (stopped in its second pass)
+     - -0.273 (ECO session, after pass 1)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+   * - route-6 ECO3
+     - sign-off with three ECO passes (release 1.2)
+     - +0.081 (signoff)
+     - 0.0
+     - +0.002 (fast)
+     - 0
+     - 0
+     - 0
+     - 59.5%
 
 grt-6 and grt-7 are the flow's first global routes of the whole design, and
 route-1 took grt-7 through detailed routing. grt-10 to grt-12 and route-2 carry
@@ -233,7 +251,9 @@ eco-r4, grt-16, cts-c, route-5 and route-6 are the trials that followed
 route-4's sign-off, with the tree built without its spacing rule and the
 global route repairing again (records in ``route-6.rst``), and route-7 a
 trial beside route-6's rebuild (``route-7.rst``). route-6 ECO is route-6's
-routed database through the ECO stage, the release's sign-off run.
+routed database through the ECO stage, release 1.1's sign-off run. eco-7 was
+a trial of other ECO margins on the same database, and route-6 ECO3 is the
+same database through three ECO passes, release 1.2's sign-off run.
 
 Records: ``route-1.rst`` (route-1, the failed ECO runs and signoff-1),
 ``route-2.rst`` (grt-10 to grt-12, route-2 and its ECO), ``route-3.rst``
