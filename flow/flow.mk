@@ -12,7 +12,7 @@ FLOW_BUILD := build/flow
 FLOW_RESULTS := $(FLOW_BUILD)/results/ihp-sg13g2/zamora/base
 # The finishing stage takes the routed database (base), as release 1.0 did.
 # The ECO stage runs on the routed database and the final stage finishes its
-# result (route-6 ECO, the release). FINAL_VARIANT=base finishes the routed
+# result (route-6 ECO3, release 1.2). FINAL_VARIANT=base finishes the routed
 # database without it.
 FINAL_VARIANT ?= eco
 ECO_PASSES ?= 3
@@ -66,8 +66,9 @@ cts_RUN = $(ORFS) do-cts
 # as grt-15's did.
 grt_RUN = $(ORFS) do-grt
 route_RUN = $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-# Two passes, each on the extraction of the pass before: the first repairs on
-# estimates for the nets that it changes, the second on their routed loads.
+# Three passes, each on the extraction of the pass before: the first repairs
+# on estimates for the nets that it changes, the later ones on their routed
+# loads (route-6 ECO3: -0.345, -0.542, -0.058 and +0.081 ns at slow).
 eco_RUN = mkdir -p $(FLOW_ECO) && FLOW_RESULTS=$(FLOW_RESULTS) FLOW_FINAL=$(FLOW_ECO) \
     ECO_PASSES=$(ECO_PASSES) ECO_SETUP=$(ECO_SETUP) \
     $(OPENROAD_FLOW) $(FLOW_SCRIPTS)/eco.tcl

@@ -48,8 +48,8 @@ proc extract {database spef} {
 # Each pass of repair and routing runs in a session of its own, on the
 # database and extraction of the pass before, because a scene's parasitics
 # are not replaced by a second read_spef. The first session only drives the
-# passes and the extractions. ECO_PASSES sets their number (the flow gives 2),
-# and each pass routes again (about 25 minutes on 4 threads for route-6).
+# passes and the extractions. ECO_PASSES sets their number (the flow gives 3),
+# and each pass routes again (about 25 minutes on 8 threads for route-6).
 if {![info exists ::env(ECO_PASS)]} {
     set passes [expr {[info exists ::env(ECO_PASSES)] ? $::env(ECO_PASSES) : 1}]
     file mkdir $final/eco
