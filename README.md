@@ -22,8 +22,10 @@ GDS, the views, sign-off, the own checks and the reports ran in this run. Its
 sign-off verdict is SIGNOFF OPEN: 29 checks passed, and the only open item is
 the routing top-layer check, a fault of the command that counts the bond
 pads' pins as signal routing (pending row with reason `tool:`). The own checks
-and the hand-off reports passed. CI passed at commit 2d1194b (876 s, with an
-empty HOME). The picture is route-6 ECO3 after the ECO's detailed routing.
+and the hand-off reports passed. CI passed at commit 2d1194b (876 s) and at
+commit 4675d10 (875 s), both with an empty HOME. The picture is route-6 ECO3
+after the ECO's detailed routing; at its resolution it is the same image as
+route-6 ECO's.
 
 **RTL freeze.** The RTL was frozen at commit 60e7d6b. The calendar change after
 it (commits dcb173e to f3f2388) has its reason in the failing review case 2 and
