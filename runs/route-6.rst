@@ -300,6 +300,19 @@ all twelve macros in BIST the estimate gives 134.4 mW, a static drop of 1.39%
 on VDD and 1.28% on VSS, and a Metal1 rail on VSS at 84% of its limit. The
 ECO3 database has 59.5% of the core in cells and macros (report_design_area).
 
+Clean-checkout rebuild through global route
+-------------------------------------------
+
+A clean checkout of commit 8785dd8, with an empty build folder, was built
+through the global route on 8 threads (``make grt``). Synthesis, floorplan,
+global placement, placement and the clock tree gave databases identical byte
+for byte to route-6's, whose stage hashes match the same files. The global
+route's database differed in 1,037 of 49,429,407 bytes, while its log read
+the same line for line (172 buffers and 16 resized cells for slew and load,
+4 buffers and 49 resized cells for setup, wire length 4,750,660 um). Routing
+was not rebuilt, so whether the difference reaches the routed result is not
+known.
+
 Hold buffers at the tree
 ------------------------
 

@@ -125,7 +125,13 @@ figure and cause.
 - The release run did not start from an empty build folder: its synthesis to
   routing stages came from route-6's build, whose stage hashes match the
   committed files. A `make signoff` from a clean checkout, which takes about
-  6 hours, has not been run on this commit.
+  5 hours, has not been run on this commit. A clean checkout of commit
+  8785dd8 built through global routing on 8 threads gave byte-identical
+  databases from synthesis to the clock tree, but its global-route database
+  differed from route-6's in 1,037 of its 49.4 million bytes, with an
+  identical log (same repairs, wire length and slack). The routing, ECO and
+  final stages of a clean build therefore start from a slightly different
+  database, and their results have not been reproduced.
 
 ## Layout of the repository
 
