@@ -203,7 +203,10 @@ Known weaknesses that are not sign-off items:
   fan-out on the A_DIN paths.
 - The release run took its synthesis to routing stages from route-6's build
   folder. A ``make signoff`` from a clean checkout has not been run on this
-  commit.
+  commit. A clean build through the global route matched route-6's databases
+  byte for byte up to the clock tree, and its global-route database differed
+  in 1,037 bytes with an identical log (runs/route-6.rst), so a clean build's
+  routed result is not known to equal this release's.
 
 What was checked
 ----------------
