@@ -234,6 +234,33 @@ figures come from its multi-corner session, and the sign-off figures from
      - 0
      - 0
      - 59.5%
+   * - route-6 ECO3, clean checkout
+     - make signoff from a clean checkout of release 1.2
+     - +0.081 (signoff)
+     - 0.0
+     - +0.002 (fast)
+     - 0
+     - 0
+     - 0
+     - 59.5%
+   * - route-8
+     - ECO (sign-off run in progress)
+     - -0.304 (ECO session, after pass 3)
+     - -0.55
+     - +0.073 (slow), -0.003 (fast)
+     - 0
+     - 0
+     - n/a
+     - n/a
+   * - cts-9
+     - global route (trial on route-8's placement)
+     - -0.021 (flow estimate)
+     - -0.1
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - n/a
 
 grt-6 and grt-7 are the flow's first global routes of the whole design, and
 route-1 took grt-7 through detailed routing. grt-10 to grt-12 and route-2 carry
@@ -253,7 +280,11 @@ global route repairing again (records in ``route-6.rst``), and route-7 a
 trial beside route-6's rebuild (``route-7.rst``). route-6 ECO is route-6's
 routed database through the ECO stage, release 1.1's sign-off run. eco-7 was
 a trial of other ECO margins on the same database, and route-6 ECO3 is the
-same database through three ECO passes, release 1.2's sign-off run.
+same database through three ECO passes, release 1.2's sign-off run. Its
+clean-checkout row is the same files rebuilt from an empty build folder
+(record in ``route-6.rst``). route-8 is branch route-8's RTL, with a clock
+gate for every four words of an egress FIFO slot and the 16 mA in_clav cell,
+and cts-9 a trial of its tree stage (``route-8.rst``).
 
 Records: ``route-1.rst`` (route-1, the failed ECO runs and signoff-1),
 ``route-2.rst`` (grt-10 to grt-12, route-2 and its ECO), ``route-3.rst``

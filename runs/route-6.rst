@@ -313,6 +313,33 @@ the same line for line (172 buffers and 16 resized cells for slew and load,
 was not rebuilt, so whether the difference reaches the routed result is not
 known.
 
+Clean-checkout make signoff
+---------------------------
+
+The clean checkout of the rebuild above was updated to commit 72c3906, which
+changes only records, and taken on through ``make signoff`` in the same build
+folder on 8 flow threads (2026-12-22, beside another 8-thread run), so every
+stage of this run comes from committed files and an empty build folder. The
+routed database (5_route.odb) came out identical byte for byte to route-6's, so the global
+route's 1,037 differing bytes did not reach the routing. The ECO's three
+passes read the same slacks (-0.345, -0.542, -0.058 and +0.081 ns at slow),
+the final DEF is identical to route-6 ECO3's, and the GDS has the same
+10,538,847 records, equal apart from the library's and structures' dates. Stage times: synthesis to the tree 27 minutes
+and the global route 14 in the rebuild, then detailed route with its antenna
+rounds 67, the ECO 69 and the finished GDS 16.
+
+The sign-off verdict was SIGNOFF OPEN, 30 checks passed and the routing
+top-layer check open (the ``tool:`` row), the same as route-6 ECO3's. Of the
+report's 122 figures, all but the RTL simulation's run time (95.3 s against
+99.3 s) are equal to route-6 ECO3's, and the record check passed 20 of 20
+items against runs/signoff.csv. The own checks passed (four-state reset
+check on the final netlist, scan shift through all six chains of 1,299 to
+1,300 stages, no signal wire above Metal5, supply current density at most
+26% of a limit), and the summary of ``make reports`` (static drop and current
+density in the functional workload and, as an estimate, with all twelve
+macros in BIST at 134.4 mW) is the same file as route-6 ECO3's. The run
+took from 01:01 to 05:35 UTC, and ``make signoff`` ended without an error.
+
 Hold buffers at the tree
 ------------------------
 

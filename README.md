@@ -27,6 +27,14 @@ commit 4675d10 (875 s), both with an empty HOME. The picture is route-6 ECO3
 after the ECO's detailed routing; at its resolution it is the same image as
 route-6 ECO's.
 
+**Clean checkout.** A `make signoff` from a clean checkout of release 1.2's
+files (commit 72c3906, empty build folder, 8 flow threads) reproduced route-6
+ECO3: the same routed database byte for byte, the same final DEF, all of the
+sign-off report's figures but one run time, the same verdict (SIGNOFF OPEN,
+30 checks passed, the record check included, and routing top-layer open),
+and the own checks and reports passed again (runs/route-6.rst, Clean-checkout
+make signoff).
+
 **RTL freeze.** The RTL was frozen at commit 60e7d6b. The calendar change after
 it (commits dcb173e to f3f2388) has its reason in the failing review case 2 and
 in the calendar review of doc/design_review.rst. The pad cell of in_clav changed
@@ -60,6 +68,9 @@ after it (commit b8639e3), with no gain (doc/pinout.rst, Outputs).
 
 ### Closed
 
+- A `make signoff` from a clean checkout reproduces release 1.2 (see above):
+  the global route's database differs from route-6's in 1,037 bytes, but
+  the routed database is the same byte for byte.
 - The calendar: due lists and half-turn lists per port replace the wrap-count
   visits, after a review of the changed plan (doc/design_review.rst, Calendar
   review). Review case 2, the review's cases (bench runs `review` and
@@ -104,34 +115,33 @@ Each open item of the sign-off command stands in `signoff/pending` with its
 figure and cause.
 
 - routing top_layer: `signoff` counts the kit's bond-pad pins on TopMetal2 as
-  signal routing, again with 1.6d on route-6 ECO3. Our own check finds no
+  signal routing, again with 1.6d on route-6 ECO3 and on its clean-checkout
+  rebuild (2026-12-22). Our own check finds no
   signal wire above Metal5. This is the only item that keeps route-6 ECO3
   from SIGNOFF PASS.
-- Hold repair still takes thousands of buffers: 2,270 functional and 2,072
-  for the shift mode after the tree in route-6 (route-4: 480 and 1,836;
-  route-3: 4,757 in all), and 51 more in the ECO. The cause is traced in
-  runs/route-6.rst (Hold buffers at the tree): the eight egress FIFO slot
-  gates drive trees of 1.0 ns over most of the die, behind 1,271 of the
-  functional buffers, and the payload macros' late clocks make the shift
-  mode's capture into A_DIN need 1,907. The fix, a gate for each region of
-  an egress slot and macro clock steps held to what the read paths need,
-  takes a new tree and routing.
+- Hold repair still takes thousands of buffers. Counted as hold cells in the
+  databases, route-6 had 4,344 after the tree (2,270 functional, 2,072 for
+  the shift mode, 2 after it) and 4,987 after the global route, whose log
+  reports only its repair's last pass (16). The cause is traced in
+  runs/route-6.rst (Hold buffers at the tree). Two attempts followed, on
+  branch route-8 and not in this release (runs/route-8.rst):
+  - route-8 (commit 35e7dd7) gives each egress FIFO slot a clock gate for
+    every four words. The tree's functional repair fell to 1,468 buffers,
+    but the shift mode took 2,239, the global route found more misses on
+    two word groups whose registers spread over about 1 mm, and the count
+    after the global route was 4,268. Its ECO left setup at -0.304 ns at
+    slow on the egress port's word fetch, so route-8 does not close.
+  - Trial cts-9, the tree stage again on route-8's placement, delays the
+    ingress FIFO's registers below their word gates towards the payload
+    macros' clocks: 749 shift-mode buffers instead of 2,239, and 2,955 hold
+    cells after the global route plus 209 delay cells. Its crossing
+    argument is not checked yet and it was not routed.
 - in_clav has a 30 mA cell since route-6, which the kit's tables show to be no
-  faster than the 16 mA cell into 7 pF; it should go back at the next netlist
-  change (doc/pinout.rst).
+  faster than the 16 mA cell into 7 pF. Branch route-8 has the 16 mA cell
+  again; this release keeps the 30 mA one (doc/pinout.rst).
 - A two-stage BIST compare (route-7, an RTL change with 5,127 BIST cycles)
   routed worse with density 0.48 and is not in this release; the ECO closed
   the compare's path on route-6.
-- The release run did not start from an empty build folder: its synthesis to
-  routing stages came from route-6's build, whose stage hashes match the
-  committed files. A `make signoff` from a clean checkout, which takes about
-  5 hours, has not been run on this commit. A clean checkout of commit
-  8785dd8 built through global routing on 8 threads gave byte-identical
-  databases from synthesis to the clock tree, but its global-route database
-  differed from route-6's in 1,037 of its 49.4 million bytes, with an
-  identical log (same repairs, wire length and slack). The routing, ECO and
-  final stages of a clean build therefore start from a slightly different
-  database, and their results have not been reproduced.
 
 ## Layout of the repository
 
