@@ -190,23 +190,23 @@ routing top layer       A fault of the sign-off command, which counts the kit's 
 
 Known weaknesses that are not sign-off items:
 
-- Hold repair still takes thousands of buffers (2,270 functional and 2,072 for
-  the shift mode after the tree in route-6, 51 more in the ECO). The eight
-  egress FIFO slot gates drive trees of 1.0 ns spread over most of the die,
-  and the payload macros' delayed clocks make the shift mode's capture into
-  A_DIN need most of the shift-mode buffers (runs/route-6.rst, Hold buffers
-  at the tree).
+- Hold repair still takes thousands of buffers: 4,344 hold cells after the
+  tree in route-6 (2,270 functional, 2,072 for the shift mode) and 4,987
+  after the global route. The eight egress FIFO slot gates drive trees of
+  1.0 ns spread over most of the die, and the payload macros' delayed clocks
+  make the shift mode's capture into A_DIN need most of the shift-mode
+  buffers (runs/route-6.rst, Hold buffers at the tree). The attempts after
+  this release, route-8 and trial cts-9, are recorded in runs/route-8.rst.
 - in_clav's 30 mA cell gains nothing over the 16 mA cell of release 1.0 in
   the kit's tables and switches more current (doc/pinout.rst, Outputs).
 - Setup at slow passes by 0.081 ns, so the margin is thin. A registered
   one-hot head-slot select in the ingress FIFO would remove the ten-buffer
   fan-out on the A_DIN paths.
 - The release run took its synthesis to routing stages from route-6's build
-  folder. A ``make signoff`` from a clean checkout has not been run on this
-  commit. A clean build through the global route matched route-6's databases
-  byte for byte up to the clock tree, and its global-route database differed
-  in 1,037 bytes with an identical log (runs/route-6.rst), so a clean build's
-  routed result is not known to equal this release's.
+  folder. A later ``make signoff`` from a clean checkout of the same files
+  (commit 72c3906) gave the same routed database byte for byte and the same
+  sign-off figures and verdict (runs/route-6.rst, Clean-checkout make
+  signoff).
 
 What was checked
 ----------------
