@@ -22,8 +22,9 @@ GDS, the views, sign-off, the own checks and the reports ran in this run. Its
 sign-off verdict is SIGNOFF OPEN: 29 checks passed, and the only open item is
 the routing top-layer check, a fault of the command that counts the bond
 pads' pins as signal routing (pending row with reason `tool:`). The own checks
-and the hand-off reports passed. CI passed at commit 2d1194b (876 s) and at
-commit 4675d10 (875 s), both with an empty HOME. The picture is route-6 ECO3
+and the hand-off reports passed. CI passed at commit 2d1194b (876 s), at
+commit 4675d10 (875 s) and at commit d6648f3 (1,093 s, beside a sign-off
+run), each with an empty HOME. The picture is route-6 ECO3
 after the ECO's detailed routing; at its resolution it is the same image as
 route-6 ECO's.
 
