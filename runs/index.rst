@@ -244,10 +244,10 @@ figures come from its multi-corner session, and the sign-off figures from
      - 0
      - 59.5%
    * - route-8
-     - ECO (sign-off run in progress)
-     - -0.304 (ECO session, after pass 3)
+     - sign-off, clean checkout of branch route-8 (fails)
+     - -0.304 (signoff)
      - -0.55
-     - +0.073 (slow), -0.003 (fast)
+     - -0.003 (fast)
      - 0
      - 0
      - n/a

@@ -113,13 +113,38 @@ extracted after routing             -0.838     -1.591     -0.407     -0.304
 
 The first pass routed 1,257 nets again (route-6's first pass: 585) and put in
 247 hold buffers against the shift mode's -0.709 ns at slow. Its extraction
-then read -1.591 ns with a TNS of -127 ns, and the later passes stopped at
-the egress port's prefetch registers, the egress word fetch from the slot
-registers through the word select. route-6's ECO passes read -0.345, -0.542,
+then read -1.591 ns with a TNS of -127 ns. The repair sessions of the later
+passes named the egress port's prefetch registers (clk_eg) as their worst
+endpoints, which sign-off, one corner at a time, reads at +1.46 ns; the
+-0.304 ns that the ECO's last extraction and sign-off both read is payload
+3's BIST compare (below). route-6's ECO passes read -0.345, -0.542,
 -0.058 and +0.081 ns in the same row.
 
-runs/route-8.png is route-8 after the ECO's detailed routing. Its sign-off
-run had not ended when this record was written.
+runs/route-8.png is route-8 after the ECO's detailed routing.
+
+Sign-off of route-8
+-------------------
+
+The sign-off command ran on route-8's ECO database as the last step of the
+clean-checkout ``make signoff`` (8 threads). The RTL change passed every
+function check: bench (16 of 16), gate-level simulation (20 of 20),
+equivalence (6 of 6, the clock gates proved as enables), RTL match,
+crossings (14 of 14, with the renamed FIFO registers), coverage and mutants
+(the same five survivors as release 1.2), and LVS (28 of 28). Four checks
+failed:
+
+- slack: setup -0.304 ns at slow in the functional and BIST modes, on payload
+  3's BIST compare (rdata[62] to the collar's bist_fail), 4 endpoints, TNS
+  -0.554 ns; hold -0.003 ns at fast on one endpoint, payload 5's rdata[14]
+  into an egress FIFO register of word group 5.
+- electrical: payload 3's A_DIN[15] at 0.604 ns of slew at slow against
+  0.595 ns.
+- clocks: port skew in the shift mode at slow, an egress FIFO register of
+  word group 5 at a scan chain's end clocked 1.90 ns after clk_core's mean
+  against 1.5 ns (8 of 7,798 port registers over).
+- routing top layer, the ``tool:`` row, as on release 1.2.
+
+DRC and the fault check were still running when this record was written.
 
 Trial cts-9: delay below the ingress FIFO's word gates
 ------------------------------------------------------
