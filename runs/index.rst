@@ -244,14 +244,14 @@ figures come from its multi-corner session, and the sign-off figures from
      - 0
      - 59.5%
    * - route-8
-     - sign-off, clean checkout of branch route-8 (fails)
+     - sign-off, clean checkout of branch route-8 (FAIL)
      - -0.304 (signoff)
      - -0.55
      - -0.003 (fast)
      - 0
      - 0
-     - n/a
-     - n/a
+     - 0
+     - 59.0%
    * - cts-9
      - global route (trial on route-8's placement)
      - -0.021 (flow estimate)

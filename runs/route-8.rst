@@ -144,7 +144,16 @@ failed:
   against 1.5 ns (8 of 7,798 port registers over).
 - routing top layer, the ``tool:`` row, as on release 1.2.
 
-DRC and the fault check were still running when this record was written.
+DRC with density (3 of 3) and the fault check (15 of 15) passed. The record
+check failed on four figures against release 1.2's record: setup, wire
+length (4,060,312 um against 3,920,457 um), cell area (980,112 um2 against
+1,001,692 um2) and the count of excepted endpoints (43,260 against 43,124,
+not traced further). The verdict was SIGNOFF FAIL: 26
+checks passed; slack, clocks, electrical and record failed; routing open.
+The design has 25,093 cells (24,980 in release 1.2), 69.5 mW and a static
+drop of 0.38% on VDD. The own checks that finished (crossing, scan, placement
+and current density) passed; the reports step was cut off with the machine
+and did not finish.
 
 Trial cts-9: delay below the ingress FIFO's word gates
 ------------------------------------------------------

@@ -132,10 +132,11 @@ figure and cause.
     two word groups whose registers spread over about 1 mm, and the count
     after the global route was 4,268. Its bench, gate-level simulation,
     equivalence, crossings, coverage, mutants and LVS passed, but its
-    sign-off misses setup by 0.304 ns at slow on payload 3's BIST compare,
-    hold by 0.003 ns on one path, one A_DIN's slew and the shift mode's
-    port skew (1.90 ns against 1.5 ns on an egress FIFO register at a scan
-    chain's end), so route-8 does not close.
+    sign-off (SIGNOFF FAIL, DRC clean, 15 of 15 planted faults caught)
+    misses setup by 0.304 ns at slow on payload 3's BIST compare, hold by
+    0.003 ns on one path, one A_DIN's slew and the shift mode's port skew
+    (1.90 ns against 1.5 ns on an egress FIFO register at a scan chain's
+    end), so route-8 does not close.
   - Trial cts-9, the tree stage again on route-8's placement, delays the
     ingress FIFO's registers below their word gates towards the payload
     macros' clocks: 749 shift-mode buffers instead of 2,239, and 2,955 hold
