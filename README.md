@@ -142,6 +142,13 @@ figure and cause.
     macros' clocks: 749 shift-mode buffers instead of 2,239, and 2,955 hold
     cells after the global route plus 209 delay cells. Its crossing
     argument is not checked yet and it was not routed.
+  - Trial cts-10 (branch cts-10, on route-8's RTL) puts cts-9's delay into
+    the tree stage's script and adds `make storage-check`, which fails when
+    an ingress storage register's clock trails the write pointer's by more
+    than the slack that the crossing's bound leaves on its path, and must
+    fail on a bad input whose bound is cut to 2.0 ns
+    (tests/cases/storage_tight.sdc). Its tree stage was still running when
+    this was written, so it has no figures yet.
 - in_clav has a 30 mA cell since route-6, which the kit's tables show to be no
   faster than the 16 mA cell into 7 pF. Branch route-8 has the 16 mA cell
   again; this release keeps the 30 mA one (doc/pinout.rst).
