@@ -147,8 +147,14 @@ figure and cause.
     an ingress storage register's clock trails the write pointer's by more
     than the slack that the crossing's bound leaves on its path, and must
     fail on a bad input whose bound is cut to 2.0 ns
-    (tests/cases/storage_tight.sdc). Its tree stage was still running when
-    this was written, so it has no figures yet.
+    (tests/cases/storage_tight.sdc). Its tree stage (commit 340fe85 of
+    branch cts-10, clean checkout, 8 threads) put 211 delay cells below 90
+    of the 104 word gates and then took 1,468 functional, 721 shift-mode and
+    4 final hold buffers: 2,193 hold buffers and 211 delay cells after the
+    tree, against route-8's 3,711 and route-6's 4,344 hold buffers (figures
+    from the stage's log). Its global route and the storage check had not
+    finished when this was written, so the crossing argument is still not
+    checked and the count after the global route is not known.
 - in_clav has a 30 mA cell since route-6, which the kit's tables show to be no
   faster than the 16 mA cell into 7 pF. Branch route-8 has the 16 mA cell
   again; this release keeps the 30 mA one (doc/pinout.rst).
