@@ -152,9 +152,13 @@ figure and cause.
     of the 104 word gates and then took 1,468 functional, 721 shift-mode and
     4 final hold buffers: 2,193 hold buffers and 211 delay cells after the
     tree, against route-8's 3,711 and route-6's 4,344 hold buffers (figures
-    from the stage's log). Its global route and the storage check had not
-    finished when this was written, so the crossing argument is still not
-    checked and the count after the global route is not known.
+    from the stage's log). `make storage-check TIMING_STAGE=cts` on its tree
+    database (slow corner, placement estimates, not sign-off parasitics)
+    passed: the storage clocks trail the write pointer's by up to 3.124 ns,
+    and the worst slack less that difference is +2.226 ns; its bad input
+    failed as it must (1,587 misses). Its global route had not finished when
+    this was written, so the count after the global route is not known,
+    and the crossing argument is not yet in func.sdc's reason.
 - in_clav has a 30 mA cell since route-6, which the kit's tables show to be no
   faster than the 16 mA cell into 7 pF. Branch route-8 has the 16 mA cell
   again; this release keeps the 30 mA one (doc/pinout.rst).
