@@ -156,9 +156,12 @@ figure and cause.
     database (slow corner, placement estimates, not sign-off parasitics)
     passed: the storage clocks trail the write pointer's by up to 3.124 ns,
     and the worst slack less that difference is +2.226 ns; its bad input
-    failed as it must (1,587 misses). Its global route had not finished when
-    this was written, so the count after the global route is not known,
-    and the crossing argument is not yet in func.sdc's reason.
+    failed as it must (1,587 misses). Its global route (no overflow) added
+    744 hold buffers: 3,045 hold cells and 211 delay cells in its database,
+    against route-8's 4,268 and cts-9's 2,955 hold cells, so hold repair
+    still takes thousands of cells. Its setup after the global route was
+    not read, it was not routed, and the crossing argument is not yet in
+    func.sdc's reason.
 - in_clav has a 30 mA cell since route-6, which the kit's tables show to be no
   faster than the 16 mA cell into 7 pF. Branch route-8 has the 16 mA cell
   again; this release keeps the 30 mA one (doc/pinout.rst).
