@@ -180,14 +180,16 @@ module register_file
     assign traffic_enable = control[0];
     assign soft_reset_ingress = control[1];
     assign soft_reset_egress = control[2];
-    assign soft_reset_engine = control[3];
+    // BIST drives the engine's memories, so it holds the engine in reset
+    // whatever CONTROL holds, and the engine initializes after it.
+    assign soft_reset_engine = control[3] | bist_busy;
 
     // registered, because the ingress domain synchronizes it
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             accept_enable <= 1'b0;
         end else begin
-            accept_enable <= control[0] & engine_ready & ~control[3];
+            accept_enable <= control[0] & engine_ready & ~soft_reset_engine;
         end
     end
 

@@ -70,7 +70,7 @@ module zamora_chip (
     );
 
     // west side
-    sg13g2_IOPadOut30mA pad_in_clav (
+    sg13g2_IOPadOut16mA pad_in_clav (
         .pad(in_clav),
         .c2p(core_in_clav)
     );

@@ -46,7 +46,7 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 [[timing.port]]
 name = ["in_clav"]
 modes = ["func", "bist"]
-output_ns = [-1.0, 1.0]
+output_ns = [-1.0, 4.0]
 
 [[timing.port]]
 name = ["in_clav", "irq_n", "spi_miso"]

@@ -54,11 +54,11 @@ set ingress_inputs [get_ports {in_data[*] in_soc in_enb_n}]
 set_input_delay -clock clk_in -max 5.0 $ingress_inputs
 set_input_delay -clock clk_in -min 0.5 $ingress_inputs
 
-# The SAR samples in_clav on its next rising edge. Its register sits on the
-# clk_in tree at the mean arrival, where port skew wants it, and the pad takes
-# 3.9 ns into 7 pF at the slow corner, so in_clav is due 9.0 ns after the edge
-# at the pins and the SAR keeps 1.0 ns for flight and setup.
-set_output_delay -clock clk_in -max 1.0 [get_ports in_clav]
+# The SAR samples in_clav on its next rising edge. The boards give no figure
+# for the SAR's own input, so in_clav takes the 4.0 ns that the framers ask of
+# a UTOPIA output on these boards. The pad alone takes about 3.9 ns into 7 pF
+# at the slow corner, so this budget is missed (signoff/pending).
+set_output_delay -clock clk_in -max 4.0 [get_ports in_clav]
 set_output_delay -clock clk_in -min -1.0 [get_ports in_clav]
 
 #-------------------------------------------------------------------------
