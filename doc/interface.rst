@@ -74,17 +74,21 @@ discards the cell in these cases:
 
 - in_soc is high on any of words 1 to 26 of a cell. The partial cell is
   discarded, and the word starts a new cell if in_clav was high on the edge
-  before it.
+  before it, and otherwise it starts a cell that is discarded and counted as
+  well.
 - a cell starts while in_clav was low on the edge before word 0.
 
 Words with in_enb_n low outside a cell and without in_soc are ignored. A cell
-lost to an ingress reset is not counted. INGRESS_ERRORS counts every discarded
-cell as long as no more than three discards wait to be counted at once.
+lost to an ingress reset is not counted. INGRESS_ERRORS counts the discarded
+cells at one every two in_clk cycles, and a discard that would make more than
+three wait is not counted.
 
 in_clav is low while the ingress, the engine or the chip is in reset, while the
 memories are initialized or tested, while a cell FIFO is being flushed after a
 reset, and while CONTROL.TRAFFIC_ENABLE is 0. Because these conditions cross into
-the in_clk domain, in_clav falls within four in_clk cycles of them.
+the in_clk domain, in_clav falls within four in_clk cycles of them. A cell that
+started while in_clav was high is taken even if TRAFFIC_ENABLE is cleared during
+its transfer.
 
 Cell acceptance
 ---------------
@@ -144,11 +148,14 @@ Edges     MOSI              MISO
 MISO changes just after each rising edge, so the host samples read data bit
 31 - j on edge 24 + j, and the chip drives it from edge 23 + j. MISO is low
 outside the read data. A write takes effect only when all 48 bits were received
-before spi_cs_n rises, and a shorter write is ignored. spi_cs_n may rise as soon
-as SCLK has fallen after edge 47, because the received write is kept until the
-core has taken it, and it is done exactly once. A read of any length is
-harmless. spi_cs_n must stay high for at least 80 ns between transfers. The SPI
-logic is held in reset while spi_cs_n is high, so every transfer starts afresh.
+before spi_cs_n rises, and a shorter write is ignored. Edges after 47 of a write
+are ignored. spi_cs_n may rise as soon as SCLK has fallen after edge 47, because
+the received write is kept until the core has taken it, and it is done exactly
+once. A read is taken at edge 15, so a table read cut short after its address
+still sets MEMORY_BUSY while the memories are busy. A read changes nothing else,
+whatever its length. spi_cs_n must stay high for at least 80 ns between
+transfers. The SPI logic is held in reset while spi_cs_n is high, so every
+transfer starts afresh.
 
 Registers
 ---------
@@ -212,6 +219,9 @@ Bit Name          Meaning
 5   WRITE_HELD    a table write waits until the memories are free
 === ============= ==============================================================
 
+BIST_DONE and BIST_PASS clear when BIST starts, and BIST_CYCLES counts from 0
+while it runs.
+
 IRQ_STATUS and IRQ_ENABLE
 
 === ================ ===========================================================
@@ -225,7 +235,8 @@ Bit Name             Set when
 5   MEMORY_BUSY      a table access meets the memories in reset, initialization
                      or BIST
 6   BIST_DONE        BIST finishes
-7   BIST_REFUSED     BIST_CONTROL is written while BIST may not start
+7   BIST_REFUSED     a 1 is written to BIST_CONTROL bit 0 while BIST may not
+                     start
 === ================ ===========================================================
 
 A bit that is set and cleared in the same cycle stays set. irq_n follows
@@ -242,19 +253,19 @@ Bits    Name           Worst case since the last clear
                        write of its cell
 23:16   LAUNCH_MAX     egress cycles from a cell's arrival in an empty egress FIFO,
                        as seen after the two-stage synchronizer, to its first word,
-                       counted only when the bus was idle
+                       counted only for a cell that arrives while no cell is on
+                       the bus and starts before any other cell
 ======= ============== ==========================================================
 
 The engine's schedule is fixed, so a departure that reinserts its VC reads
 REINSERT_MAX 10 and every departure reads WRITE_MAX 3.
 REINSERT_MAX ends at the last calendar, slot-list or UBR queue update that the
 departure causes, and the decision is the cycle in which the slot's choice of VC,
-UBR or idle cell is known. LAUNCH_MAX counts only cells that start with no other
-cell on the bus, and it includes any wait for eg_clav, so it is read for the
-first-word latency with both framers ready. Each field stops at 255. LAUNCH_MAX is kept in the egress domain and is read
-without a handshake, so it must be read while no traffic flows. The first-word
-latency is WRITE_MAX core cycles plus LAUNCH_MAX plus two egress cycles for the
-synchronizer.
+UBR or idle cell is known. LAUNCH_MAX includes any wait for eg_clav, so it is
+read for the first-word latency with both framers ready. Each field stops at 255.
+LAUNCH_MAX is kept in the egress domain and is read without a handshake, so it
+must be read while no traffic flows. The first-word latency is WRITE_MAX core
+cycles plus LAUNCH_MAX plus two egress cycles for the synchronizer.
 
 Tables
 ------
@@ -272,11 +283,14 @@ Address         Access   Content
 =============== ======== ==================================================
 
 A write to the low word of a descriptor only loads a holding register, and it is
-never held or dropped. A write
-to the high word writes the whole entry, the high word with the held low word,
-once the checks below pass. A read of either word reads the memory. VC state is
-a snapshot taken in the SPI slot of the frame, so its two words can come from
-different frames while traffic flows.
+never held or dropped. A write to the high word writes the whole entry, the high
+word with the held low word, once the checks below pass. One holding register
+serves every descriptor, so a high-word write takes the last low word written,
+whatever its VC. A held high-word write keeps the low word that was held when it
+was written. A read of either word reads the memory. Writes to VC state are
+ignored, and they are never held. VC state is a snapshot taken in the SPI slot
+of the frame, so its two words can come from different frames while traffic
+flows.
 
 Descriptor
 
@@ -370,6 +384,8 @@ Serving slot s of port p:
    departs, and goes to the back of the queue if it still holds cells.
 4. If no VC departed, an idle cell is sent.
 
+The merge of step 2 comes before the departing VC is put back on the calendar.
+
 The departing VC sends its oldest cell. A departing CBR or VBR VC at slot t then
 updates its theoretical arrival times, in units:
 
@@ -458,6 +474,7 @@ builds the free list. STATUS.ENGINE_READY then
 rises, and the ingress opens once TRAFFIC_ENABLE is set.
 
 The three bits of CONTROL reset one domain each, for as long as the bit is 1.
+The engine is also held in reset while BIST runs (STATUS.BIST_BUSY).
 
 ============= ==================================================================
 Bit           Effect
@@ -475,12 +492,15 @@ ENGINE_RESET  Every queued cell is lost, and descriptors and headers are kept.
               ingress that cell is then dropped without an error, and on the
               egress it is sent whole. The egress
               FIFOs and the ingress FIFO are emptied, and the memories are
-              initialized again when the bit is cleared, with the slot counters
-              and times set to 0.
+              initialized again when the engine's reset ends, with the slot
+              counters and times set to 0.
 ============= ==================================================================
 
-The registers are reset only by rst_n. A register access may come in any cycle
-after a reset ends.
+The registers are reset only by rst_n, except that EGRESS_RESET clears
+LAUNCH_MAX, and the engine's reset clears REINSERT_MAX, WRITE_MAX and SLOT.
+WRITE_MAX reads 3 again once the engine has served a slot after the
+initialization, since an idle cell counts as a departure. A register access may
+come in any cycle after a reset ends.
 
 While the engine is in reset, initializing or under BIST, a table read returns
 0xFFFFFFFF and sets MEMORY_BUSY. A table write is then held, STATUS.WRITE_HELD is
@@ -507,6 +527,10 @@ ports. The procedure is:
 4. Clear ENGINE_RESET. The memories are initialized, and because BIST has
    overwritten them, descriptors and headers are cleared too and must be written
    again.
+
+BIST runs to its end whatever is written to CONTROL meanwhile, and the engine
+stays in reset until it has ended. BIST therefore clears REINSERT_MAX, WRITE_MAX
+and SLOT as ENGINE_RESET does.
 
 BIST_FAIL bits 0 to 5 are the payload banks, then VC state (6), VC descriptor
 (7), calendar (8), header (9), slot-list links (10) and buffer links (11).

@@ -78,9 +78,10 @@ Cycles     Work
 ========== =========================================================================
 0 to 4     TAT ageing in every fourth frame (VC state read in cycle 0, write in
            cycle 4, between the departure's accesses)
-0 to 15    departure for the due port: slot read, due list head, state,
-           descriptor and link reads, GCRA, dequeue, header and payload reads,
-           reinsert, merge into the next slot, state write, buffer release
+0 to 15    departure for the due port: slot reads, the due list head's link
+           and state reads, descriptor, header, buffer link and payload reads,
+           merge into the next slot, GCRA, buffer release, state write
+           (dequeue), reinsert
 16 to 29   arrival: state and descriptor read, allocation check, free-list pop,
            payload write to the six banks, queue append, first insertion
 27 to 39   calendar spreading: up to three VCs move from a half-turn list to
