@@ -56,10 +56,11 @@ its own setup before it samples in_clav on the next edge. Data on the egress
 bus leaves on the rising edge of clk_eg, and eg_clk is that clock inverted
 with a delay chain, so the framers sample near the middle of the data eye.
 
-In run route-3 the egress outputs met the framers' setup with at least 1.91 ns
-to spare at the slow corner and 1.30 ns at the fast corner, and their hold with
-0.42 ns and 2.15 ns. in_clav met its window with 1.00 ns at the slow corner.
-The timing reports of ``make reports`` give every port's path.
+In release 1.2 (run route-6 ECO3) the egress outputs meet the framers' setup
+and hold at the slow and fast corners, and in_clav meets its window with
+0.98 ns to spare at the slow corner. The egress outputs' own margins are not in
+that run's record, and the timing reports of ``make reports`` give every
+port's path.
 
 eg_clav[k] goes through a two-flop synchronizer on clk_eg. A framer that cannot
 take another cell after the one in transfer must lower eg_clav[k] at least 4

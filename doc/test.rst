@@ -55,7 +55,7 @@ BIST takes 5,126 core cycles from the start to BIST_DONE (43.4 us at
 118 MHz). They are the 5,120 operations of March C-, 10 on each of the 512
 addresses at one a cycle, and six cycles to start and drain the compare
 pipeline.
-BIST_CYCLES reads that count, and the testbench read 5,126 in run route-3.
+BIST_CYCLES reads that count, and the testbench read 5,126 in run route-6 ECO3.
 The count does not depend on the result, so a tester may simply wait 50 us
 after step 6.
 
@@ -99,25 +99,27 @@ Scan
 
 Every register is on one of six chains, and test_mode puts every clock domain
 on clk_core and every asynchronous reset on rst_n. The chains are stitched by
-the flow after synthesis, so their lengths come with each netlist. The figures
-below are those of run route-4 (the flow's scan report), whose final netlist
-the scan shift simulation of ``make own-checks`` takes through all six chains.
+the flow after synthesis, so their lengths come with each netlist. In release
+1.2 (run route-6 ECO3) they have 1,299 to 1,300 stages, and the scan shift
+simulation of ``make own-checks`` takes its final netlist through all six. The
+length of each chain is not in that run's record, so the Length column stays
+open until it is read from the flow's scan report of that netlist.
 
-===== ============ ============= ======
+===== ============ ============= ============
 Chain Scan in      Scan out      Length
-===== ============ ============= ======
-0     in_data[0]   eg_data[0]    1,299
-1     in_data[1]   eg_data[1]    1,300
-2     in_data[2]   eg_data[2]    1,300
-3     in_data[3]   eg_data[3]    1,299
-4     in_data[4]   eg_data[4]    1,300
-5     in_data[5]   eg_data[5]    1,300
-===== ============ ============= ======
+===== ============ ============= ============
+0     in_data[0]   eg_data[0]    not recorded
+1     in_data[1]   eg_data[1]    not recorded
+2     in_data[2]   eg_data[2]    not recorded
+3     in_data[3]   eg_data[3]    not recorded
+4     in_data[4]   eg_data[4]    not recorded
+5     in_data[5]   eg_data[5]    not recorded
+===== ============ ============= ============
 
-Three lockup latches join chain segments on different clock branches. They
-are transparent while clk_core is low and add no shift cycle. A load therefore
-takes 1,300 shift cycles (65.0 us at 20 MHz), and chains 0 and 3 take one
-leading filler bit.
+Lockup latches join chain segments on different clock branches. They are
+transparent while clk_core is low and add no shift cycle. A load therefore
+takes 1,300 shift cycles (65.0 us at 20 MHz), and a chain of 1,299 stages
+takes one leading filler bit.
 
 ================= ============ ============ =============================
 Pin               Shift        Capture      Note
@@ -150,22 +152,14 @@ capture.
 Shift and capture timing
 ------------------------
 
-Setup is met in shift mode with 11.69 ns to spare at the slow corner and
-18.27 ns at the fast corner. Hold is not. In run route-3, 41 data inputs miss
-hold at the slow corner by up to 2.24 ns, and 26 at the fast corner by up to
-1.26 ns. Eighteen of them are the first stages of synchronizers (the ingress
-FIFO's writer and the ingress port, both egress FIFOs' readers and the egress
-port). In operation those flops run on other clocks, and in test mode their
-clock comes through a deeper tree than that of the flops that feed them. The
-rest are data inputs of payload banks 1 and 4 (23 at the slow corner, 8 at the
-fast corner).
+Release 1.2 (run route-6 ECO3) meets setup and hold in the shift mode at both
+corners. Setup has 10.317 ns to spare at the slow corner and 17.549 ns at the
+fast corner, and hold 0.051 ns and 0.002 ns, so no bit needs a mask for
+timing.
 
-None of them is a scan input, so the shift is not disturbed. In a capture
-cycle, though, each of the eighteen synchronizer flops may take the wrong
-value, and its bit must be masked in the unload that follows. A macro written
-in a capture cycle may store the wrong data, and the macros are not on the
-chains, so bits that depend on a macro read are masked as well. The endpoints
-are listed in the shift-mode hold reports of ``make reports``.
+The macros are not on the chains, so a load does not set what they put out. A
+bit that a capture cycle takes from a macro's read data must therefore be
+masked in the unload that follows.
 
 No ATPG patterns come with this release, and the fault coverage of the chains
 has not been measured.
