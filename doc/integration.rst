@@ -39,7 +39,7 @@ Pins                                  Clock      Budget                         
 ===================================== ========== =============================================== ======
 in_data[15:0], in_soc, in_enb_n       in_clk     change 0.5 to 5.0 ns after the edge, sampled
                                                  on the next one
-in_clav                               in_clk     valid 1.0 to 9.0 ns after the edge              7 pF
+in_clav                               in_clk     4.0 ns setup and 1.0 ns hold at the SAR, missed 7 pF
 eg_data[15:0], eg_soc, eg_enb_n[1:0]  eg_clk     4.0 ns setup and 1.0 ns hold at the framer      8 pF
 eg_clk                                           the framers' sampling clock                     8 pF
 spi_mosi, spi_cs_n                    spi_sclk   change 0 to 15 ns after the edge
@@ -49,16 +49,16 @@ rst_n, eg_clav[1:0]                              asynchronous
 ===================================== ========== =============================================== ======
 
 in_clav leaves a register on the in_clk tree, and its pad alone takes 4.06 ns
-into 7 pF at the slow corner in route-6's sign-off (the kit's Liberty tables
-give 3.65 to 3.88 ns with 0.3 ns of slew at the pad's input, and 4.49 ns
-rising with 1.5 ns). The SAR therefore keeps 1.0 ns for the trace and
-its own setup before it samples in_clav on the next edge. Data on the egress
+into 7 pF at the slow corner in route-6's sign-off. In release 1.2 (run route-6
+ECO3) in_clav is valid 7.72 ns after the in_clk edge at the slow corner, so
+it misses the 4.0 ns setup budget by 2.02 ns, and a SAR on these boards sees it
+2.28 ns before its next edge. The interface specification gives the window
+that the chip keeps. Data on the egress
 bus leaves on the rising edge of clk_eg, and eg_clk is that clock inverted
 with a delay chain, so the framers sample near the middle of the data eye.
 
 In release 1.2 (run route-6 ECO3) the egress outputs meet the framers' setup
-and hold at the slow and fast corners, and in_clav meets its window with
-0.98 ns to spare at the slow corner. The egress outputs' own margins are not in
+and hold at the slow and fast corners. The egress outputs' own margins are not in
 that run's record, and the timing reports of ``make reports`` give every
 port's path.
 

@@ -62,7 +62,10 @@ Ingress port
 ------------
 
 Every ingress input is sampled on the rising edge of in_clk, and in_clav changes
-just after a rising edge. A word is taken on each rising edge at which in_enb_n
+after a rising edge. At the pins, in_clav changes no sooner than 1.0 ns after
+the edge, and it settles no later than 7.72 ns after it at the slow corner into
+7 pF (release 1.2), so the SAR gets 2.28 ns before its next edge and not the
+4.0 ns that the framers' figure asks. A word is taken on each rising edge at which in_enb_n
 is low. The SAR starts a cell with in_soc high on word 0, and it may start a cell
 only when it sampled in_clav high on the edge before word 0. The SAR may pause
 inside a cell by raising in_enb_n. in_clav high means that the chip has room for

@@ -28,6 +28,16 @@ run), each with an empty HOME. The picture is route-6 ECO3
 after the ECO's detailed routing; at its resolution it is the same image as
 route-6 ECO's.
 
+**After release 1.2.** This commit's RTL and constraints are not release
+1.2's. The engine is held in reset while BIST runs, whatever CONTROL holds
+(commit 7cfe185): before, clearing ENGINE_RESET during BIST started the engine
+on the memories under test. in_clav is timed against the framers' 4.0 ns
+before the next edge again, in func.sdc and in the sign-off port table, and it
+has the 16 mA cell again. Release 1.2 missed that budget (see the table), and
+the miss stands in `signoff/pending`. Run route-9 lays the chip out from these
+files and has not finished; until it has, every figure below is release
+1.2's.
+
 **Clean checkout.** A `make signoff` from a clean checkout of release 1.2's
 files (commit 72c3906, empty build folder, 8 flow threads) reproduced route-6
 ECO3: the same routed database byte for byte, the same final DEF, all of the
@@ -44,7 +54,7 @@ after it (commit b8639e3), with no gain (doc/pinout.rst, Outputs).
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | core clock, setup at slow | 8.474 ns (118 MHz) | +0.081 ns (an ingress FIFO clock gate's enable; payload 0's A_DIN +0.090); typ +1.53, fast +1.28 | route-6 ECO3 |
-| in_clav output budget | 1.0 ns before in_clk | +0.98 ns | route-6 ECO3 |
+| in_clav output budget | 4.0 ns before the next in_clk edge | -2.02 ns, missed: valid 7.72 ns after the edge at slow (+0.98 ns against the 1.0 ns that its constraints gave) | route-6 ECO3 |
 | hold, all modes and corners | 0 ns | +0.002 ns (fast), met in every mode at every corner | route-6 ECO3 |
 | cycles per cell in (capacity run) | 40 | 40.0 | route-6 ECO3 bench workload |
 | cycles per cell out (capacity run) | 40 | 40.0 | route-6 ECO3 bench workload |
@@ -92,7 +102,7 @@ after it (commit b8639e3), with no gain (doc/pinout.rst, Outputs).
   needs no antenna diodes (the DPL-0033 stop of trial eco-7): a legalization
   with every cell locked refreshes the placer's site map ahead of it.
 - Hold in every mode at every corner (worst +0.002 ns at fast), port skew in
-  every mode, in_clav's window (+0.98 ns), no pin over its slew or load limit
+  every mode, no pin over its slew or load limit
   and no clock pin over 150 ps of slew, on route-6 ECO3.
 - DRC with density: the Metal5 density window that route-6 ECO missed (24.6%
   against 25%, M5Fil.h) is filled by Metal5 bars between the macro grid's
@@ -162,9 +172,14 @@ figure and cause.
     still takes thousands of cells. Its setup after the global route was
     not read, it was not routed, and the crossing argument is not yet in
     func.sdc's reason.
-- in_clav has a 30 mA cell since route-6, which the kit's tables show to be no
-  faster than the 16 mA cell into 7 pF. Branch route-8 has the 16 mA cell
-  again; this release keeps the 30 mA one (doc/pinout.rst).
+- in_clav misses the framers' 4.0 ns output budget. In release 1.2 it is
+  valid 7.72 ns after the in_clk edge at the slow corner, against the 5.7 ns
+  that the budget and the 0.3 ns of setup uncertainty allow. Its pad alone
+  takes 4.06 ns into the SAR's 7 pF there (route-6's sign-off), and the
+  in_clk input pad, the clock mux, the ingress port's clock branch and the
+  register take the rest. Release 1.2 was constrained to 1.0 ns and met that with +0.98 ns,
+  which no board figure supports. Commit 7cfe185 restores 4.0 ns, and the miss
+  stands in `signoff/pending` with its figure.
 - A two-stage BIST compare (route-7, an RTL change with 5,127 BIST cycles)
   routed worse with density 0.48 and is not in this release; the ECO closed
   the compare's path on route-6.
