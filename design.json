@@ -86,7 +86,8 @@
       "+test=drops",
       "+test=vbr",
       "+test=review",
-      "+test=calendar"
+      "+test=calendar",
+      "+test=bist_release"
     ]
   },
   "spec": "doc/interface.rst",

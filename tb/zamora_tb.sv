@@ -736,6 +736,8 @@ module zamora_tb;
     real cut_until_ns = -1.0;
     int cut_cells = 0;
     bit egress_silent = 1'b0;
+    bit egress_idle_only = 1'b0;
+    string idle_only_what = "";
     longint egress_starts = 0;
     real last_soc_ns = 0.0;
     bit measure_out = 1'b0;
@@ -972,6 +974,9 @@ module zamora_tb;
         cell_words++;
         framer_word(cell_port, cell_words);
         if (cell_words == CELL_WORDS) begin
+            if (egress_idle_only && !is_idle_header(cell_data[0], cell_data[1]))
+                fail($sformatf("port %0d sent a cell with header %04h%04h and HEC word %04h %s, expected idle cells or none",
+                               cell_port, cell_data[0], cell_data[1], cell_data[2], idle_only_what));
             problem = model.egress_cell(cell_port, cell_data, cell_soc_ns);
             if (problem != "")
                 fail(problem);
@@ -3251,6 +3256,166 @@ module zamora_tb;
             calendar_cbr_behind_slow();
     endtask
 
+    // bist_release: ENGINE_RESET cleared at several points of a BIST run,
+    // with both framers open and the tables written. BIST holds the engine in
+    // reset whatever CONTROL holds, and the engine initializes after it.
+    // +case: 1 CONTROL 0 at 300 cycles, 2 CONTROL 0 at 1,000, 3 CONTROL 1 at
+    // 1,000, 4 CONTROL 1 at 4,000 of the 5,126-cycle run. Without +case all
+    // four rounds run in turn.
+    bit bist_end_watch = 1'b0;
+    real bist_end_ns = -1.0;
+    bit release_opens_ingress = 1'b0;
+
+    // With only BIST_DONE enabled, irq_n falls two core cycles after BIST
+    // ends, as the engine leaves reset. The slot counters restart here,
+    // because the first cell after the initialization is slot 0.
+    initial begin : bist_end
+        forever begin
+            wait (bist_end_watch && irq_n === 1'b0);
+            bist_end_ns = $realtime;
+            bist_end_watch = 1'b0;
+            model.restart_slots();
+            idle_only_what = "after BIST, before the tables are written again";
+            if (release_opens_ingress)
+                clav_must_be_low = 1'b0;
+        end
+    end
+
+    // One STATUS read while BIST may still run. Returns whether BIST has ended.
+    task automatic check_bist_status(input string what, output bit ended);
+        logic [31:0] status;
+        spi_read(REG_STATUS, status);
+        ended = status[BIST_DONE];
+        if (!ended && status != 32'h0000_0004)
+            fail($sformatf("%s: STATUS %08h while BIST runs, expected 00000004 (BIST_BUSY alone, ENGINE_READY and INIT_BUSY clear)",
+                           what, status));
+        if (ended && (status[31:2] != 30'h6 || status[1:0] == 2'b11))
+            fail($sformatf("%s: STATUS %08h as BIST ends, expected BIST_DONE and BIST_PASS, BIST_BUSY clear",
+                           what, status));
+    endtask
+
+    task automatic release_round(input int cycles, input logic [3:0] control);
+        string what;
+        real read_ns;
+        real bist_edge_ns;
+        real write_at_ns;
+        real written_cycles;
+        real limit;
+        bit ended;
+        int reads;
+        logic [31:0] value;
+        what = $sformatf("CONTROL %0h at %0d cycles of BIST", control, cycles);
+        read_ns = 112.0 * SPI_HALF_PERIOD + spi_release_ns + SPI_GAP;
+
+        // steps 1 and 2 of the procedure
+        clear_irq(8'hFF);
+        spi_write(REG_IRQ_ENABLE, 32'h0000_0040);
+        idle_only_what = "while BIST runs";
+        egress_idle_only = 1'b1;
+        write_control(4'b1000);
+        egress_flush_uncertainty(4);
+        #(400.0);
+        clav_must_be_low = 1'b1;
+        clav_rise_ns = -1.0;
+        release_opens_ingress = control[TRAFFIC_ENABLE];
+        bist_end_ns = -1.0;
+        bist_end_watch = 1'b1;
+        spi_write(REG_BIST_CONTROL, 32'h1);
+        model.clear_tables();
+
+        // A write is taken on its 48th rising SCLK edge, 95 half periods
+        // after it starts, so the CONTROL write starts that much earlier.
+        bist_edge_ns = $realtime - SPI_HALF_PERIOD - spi_release_ns - SPI_GAP;
+        write_at_ns = bist_edge_ns + real'(cycles) * core_period - 95.0 * SPI_HALF_PERIOD;
+        while ($realtime + read_ns < write_at_ns)
+            check_bist_status(what, ended);
+        if ($realtime > write_at_ns)
+            fail($sformatf("%s: stimulus error: the CONTROL write is %0.0f ns late", what, $realtime - write_at_ns));
+        else
+            #(write_at_ns - $realtime);
+        write_control(control);
+        written_cycles = ($realtime - SPI_HALF_PERIOD - spi_release_ns - SPI_GAP - bist_edge_ns) / core_period;
+
+        // the rest of the run, with the engine still in reset
+        limit = $realtime + 100000.0;
+        ended = 1'b0;
+        reads = 0;
+        while (!ended && !failed && $realtime < limit) begin
+            check_bist_status(what, ended);
+            reads++;
+        end
+        if (!ended)
+            fail($sformatf("%s: STATUS without BIST_DONE after 100 us, expected BIST to end", what));
+        if (bist_end_ns < 0.0)
+            fail($sformatf("%s: irq_n high with BIST_DONE in STATUS, expected the BIST_DONE interrupt", what));
+        model.raise_irq(IRQ_BIST_DONE);
+
+        // result and initialization
+        wait_ready(20000.0, {what, ", after BIST"});
+        expect_register(REG_STATUS, 32'h0000_0019, {what, ", STATUS after the initialization"});
+        expect_register(REG_BIST_FAIL, 32'h0, {what, ", BIST_FAIL"});
+        spi_read(REG_BIST_CYCLES, value);
+        if (value < 5120 || value >= 15000)
+            fail($sformatf("%s: BIST_CYCLES %0d, expected the 5,120 operations of March C- and under 15,000",
+                           what, value));
+        // ENGINE_READY rises 513 cycles after the engine's release, which
+        // is within a few cycles of the fall of irq_n, so 505 leaves a margin.
+        if (release_opens_ingress && in_clav !== 1'b1)
+            fail($sformatf("%s: in_clav low after the initialization, expected it high with TRAFFIC_ENABLE",
+                           what));
+        else if (release_opens_ingress && clav_rise_ns - bist_end_ns < 505.0 * core_period)
+            fail($sformatf("%s: in_clav rose %0.0f core cycles after irq_n fell for BIST_DONE, expected after the 512-cycle initialization",
+                           what, (clav_rise_ns - bist_end_ns) / core_period));
+        check_irq({what, ", after BIST"});
+        clear_irq(8'hFF);
+        spi_write(REG_IRQ_ENABLE, 32'h0);
+        note($sformatf("%s: written after %0.0f cycles, %0d STATUS reads to BIST_DONE, BIST_CYCLES %0d",
+                       what, written_cycles, reads, value));
+        if (release_opens_ingress)
+            note($sformatf("%s: in_clav rose %0.0f core cycles after irq_n fell", what,
+                           (clav_rise_ns - bist_end_ns) / core_period));
+
+        // step 4 of the procedure: descriptors and headers cleared, no VC holds cells
+        foreach (auto_list[i]) begin
+            check_descriptor(auto_list[i], {what, ", descriptor after BIST"});
+            expect_register(15'(TABLE_HEADER + auto_list[i]), 32'h0, {what, ", header after BIST"});
+            expect_masked(15'(TABLE_STATE + 2 * auto_list[i] + 1), 32'hFFFF_FFC0, 32'h0,
+                          {what, ", queue and count of the VC state after BIST"});
+        end
+
+        // tables written again, and traffic against the model
+        configure_reset_traffic();
+        egress_idle_only = 1'b0;
+        clav_must_be_low = 1'b0;
+        enable_traffic();
+        sar_auto = 1'b1;
+        #(20000.0);
+        finish_traffic(100000.0, {what, ", traffic after BIST"});
+        start_framers(FRAMER_OPEN, FRAMER_OPEN);
+    endtask
+
+    task automatic test_bist_release();
+        int moments[4];
+        logic [3:0] values[4];
+        watchdog_ns = 2000000.0;
+        moments = '{300, 1000, 1000, 4000};
+        values = '{4'b0000, 4'b0000, 4'b0001, 4'b0001};
+        void'($value$plusargs("case=%d", review_case));
+        apply_reset(211.0);
+        wait_ready(20000.0, "after rst_n");
+        settle_stopped();
+        configure_reset_traffic();
+        enable_traffic();
+        start_framers(FRAMER_OPEN, FRAMER_OPEN);
+        sar_auto = 1'b1;
+        #(20000.0);
+        finish_traffic(100000.0, "traffic before BIST");
+        start_framers(FRAMER_OPEN, FRAMER_OPEN);
+        for (int round = 0; round < 4; round++)
+            if (review_case == 0 || review_case == round + 1)
+                release_round(moments[round], values[round]);
+    endtask
+
     // main
     initial begin : main
         real period;
@@ -3280,7 +3445,8 @@ module zamora_tb;
             "vbr": test_vbr();
             "review": test_review();
             "calendar": test_calendar();
-            default: fail($sformatf("unknown test %s, expected one of workload, paced, latency, bist, resets, spi, drops, vbr, review, calendar",
+            "bist_release": test_bist_release();
+            default: fail($sformatf("unknown test %s, expected one of workload, paced, latency, bist, resets, spi, drops, vbr, review, calendar, bist_release",
                                     test_name));
         endcase
         #(1000.0);
