@@ -78,10 +78,12 @@ Findings
        A_BIST_EN, and after BIST every link word was 0, so every cell went into
        buffer 0.
      - medium
-     - BIST starts only with the engine in soft reset and the ingress closed, MEN
-       is low one cycle on each side of the change, and initialization runs
+     - BIST starts only with the engine in soft reset and the ingress closed,
+       and the engine stays in reset until BIST ends, whatever CONTROL holds.
+       MEN is low one cycle on each side of the change, and initialization runs
        after BIST and also clears descriptors and headers.
-     - bench ``bist`` (refused start, traffic after BIST)
+     - bench ``bist`` (refused start, traffic after BIST), bench
+       ``bist_release`` (ENGINE_RESET cleared during BIST)
    * - A descriptor read during initialization or BIST returned a stale value
        with no sign.
      - medium
