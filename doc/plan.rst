@@ -199,7 +199,9 @@ the compare, with the BIST enable held by case analysis.
 Pads
 ----
 
-The ring has 72 sg13g2_IOPad cells at an 80 um pitch with the bond pads outside.
+The ring has 72 sg13g2_IOPad cells, each 80 um wide, with the bond pads outside.
+The pads of a side are spread evenly along it, about 110 um apart on the west,
+93 um on the east and 143 um on the north and south (run route-9).
 The order is the old part's pinout, listed north to south on west and east and
 west to east on north and south.
 
