@@ -261,6 +261,24 @@ figures come from its multi-corner session, and the sign-off figures from
      - n/a
      - n/a
      - n/a
+   * - cts-10
+     - global route (trial on route-8's placement)
+     - not read
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - n/a
+   * - route-9
+     - global route (make signoff running)
+     - -2.740 (flow estimate, in_clav against 4.0 ns)
+     - -2.7
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - n/a
 
 grt-6 and grt-7 are the flow's first global routes of the whole design, and
 route-1 took grt-7 through detailed routing. grt-10 to grt-12 and route-2 carry
@@ -284,7 +302,10 @@ same database through three ECO passes, release 1.2's sign-off run. Its
 clean-checkout row is the same files rebuilt from an empty build folder
 (record in ``route-6.rst``). route-8 is branch route-8's RTL, with a clock
 gate for every four words of an egress FIFO slot and the 16 mA in_clav cell,
-and cts-9 a trial of its tree stage (``route-8.rst``).
+and cts-9 and cts-10 trials of its tree stage (``route-8.rst``; branches
+route-8 and cts-10 were not carried into this checkout). route-9 is the RTL
+of release 1.2 with the engine held in reset through BIST, in_clav timed
+against 4.0 ns and on its 16 mA cell, on release 1.2's flow (``route-9.rst``).
 
 Records: ``route-1.rst`` (route-1, the failed ECO runs and signoff-1),
 ``route-2.rst`` (grt-10 to grt-12, route-2 and its ECO), ``route-3.rst``
