@@ -201,3 +201,32 @@ out of the second core period's margin. That argument has not been checked
 against the crossing check or in simulation, and it has to stand in the
 crossing's written reason before the change goes into the flow. cts-9 was
 not taken through detailed routing.
+
+Trial cts-10: cts-9's delay in the tree stage's script
+------------------------------------------------------
+
+cts-10 (branch cts-10, commit 340fe85, on route-8's RTL) put cts-9's delay
+cells into the tree stage's script and added ``make storage-check``, which
+fails when an ingress storage register's clock trails the write pointer's by
+more than the slack that the crossing's bound leaves on its path. Its bad
+input cut the bound to 2.0 ns and had to fail. The branch was not carried
+into this checkout, so neither the script nor the check is in the
+repository, and the figures below come from the run's logs as they were read
+at the time.
+
+============================================ ============ ============
+Figure (flow's estimates)                    route-8      cts-10
+============================================ ============ ============
+delay cells below the word gates             0            211 (90 gates)
+hold buffers at the tree, functional         1,468        1,468
+hold buffers at the tree, shift mode         2,239        721
+hold buffers after the shift mode            4            4
+hold cells after the global route            4,268        3,045
+overflow                                     0            0
+============================================ ============ ============
+
+The tree stage took 3,005 s and the global route 1,590 s. The storage check
+on the tree database (slow corner, placement estimates) passed: the storage
+registers' clocks trailed the write pointer's by up to 3.124 ns, and the
+worst slack less that lag was +2.226 ns. Its bad input failed with 1,587
+misses. Setup after the global route was not read, and cts-10 was not routed.
