@@ -44,3 +44,30 @@ The functional hold repair at the tree took 3,021 buffers against route-6's
 2,270, on the same flow and almost the same netlist. We have not traced the
 difference. The hold-cell count was already an open weakness of release 1.2,
 and this run does not work on it.
+
+in_clav's path
+--------------
+
+The path on the global route's database, read with the slow corner alone and
+placement parasitics (openroad, report_checks to in_clav, before the ECO
+stage sizes up the clock mux)::
+
+    in_clk pin to pad_in_clk/p2c (sg13g2_IOPadIn)          0.433 ns
+    clk_in mux (mux2_1), slew 0.488 ns                     1.291 ns
+    5 delay steps clk_ingress_port_delay_0 to _4           2.669 ns
+    trunk buf_16, 0.49 ns of wire, leaf buf_8              3.713 ns  register clock
+    in_clav register CLK to Q (sdfrbpq_2)                  4.156 ns
+    buffer and wire, slew 0.608 ns at the pad              4.574 ns
+    pad_in_clav (sg13g2_IOPadOut16mA) into 7 pF            8.768 ns
+    required: 10 - 0.3 uncertainty - 4.0 output delay      5.700 ns
+    slack                                                 -3.068 ns
+
+The five delay steps are the flow's own. Sign-off's clock check holds every
+register on a port path within 0.5 ns of its clock's mean arrival (a design
+with macros), and the tree stage delays the ingress port's branch to clk_in's
+mean, 3.69 ns here, which the ingress FIFO's gated registers set. Without
+that rule the register could hang on the mux, and the path would be about
+0.95 + 0.44 + 0.3 + 3.85 = 5.5 ns (mux2_2, CLK to Q, buffer and wire, the
+pad with a fast edge), just inside 5.7 ns. With it, in_clav can leave no
+sooner than about 3.2 ns after the edge, and the pad alone then takes the
+rest of the window.
