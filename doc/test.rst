@@ -99,27 +99,26 @@ Scan
 
 Every register is on one of six chains, and test_mode puts every clock domain
 on clk_core and every asynchronous reset on rst_n. The chains are stitched by
-the flow after synthesis, so their lengths come with each netlist. In release
-1.2 (run route-6 ECO3) they have 1,299 to 1,300 stages, and the scan shift
-simulation of ``make own-checks`` takes its final netlist through all six. The
-length of each chain is not in that run's record, so the Length column stays
-open until it is read from the flow's scan report of that netlist.
+the flow after synthesis, so their lengths come with each netlist. The
+lengths below are run route-9's (the flow's scan report at global placement),
+and the scan shift simulation of ``make own-checks`` takes its final netlist
+through all six chains.
 
-===== ============ ============= ============
+===== ============ ============= ======
 Chain Scan in      Scan out      Length
-===== ============ ============= ============
-0     in_data[0]   eg_data[0]    not recorded
-1     in_data[1]   eg_data[1]    not recorded
-2     in_data[2]   eg_data[2]    not recorded
-3     in_data[3]   eg_data[3]    not recorded
-4     in_data[4]   eg_data[4]    not recorded
-5     in_data[5]   eg_data[5]    not recorded
-===== ============ ============= ============
+===== ============ ============= ======
+0     in_data[0]   eg_data[0]    1,299
+1     in_data[1]   eg_data[1]    1,300
+2     in_data[2]   eg_data[2]    1,300
+3     in_data[3]   eg_data[3]    1,299
+4     in_data[4]   eg_data[4]    1,300
+5     in_data[5]   eg_data[5]    1,300
+===== ============ ============= ======
 
-Lockup latches join chain segments on different clock branches. They are
-transparent while clk_core is low and add no shift cycle. A load therefore
-takes 1,300 shift cycles (65.0 us at 20 MHz), and a chain of 1,299 stages
-takes one leading filler bit.
+Three lockup latches join chain segments on different clock branches. They
+are transparent while clk_core is low and add no shift cycle. A load therefore
+takes 1,300 shift cycles (65.0 us at 20 MHz), and chains 0 and 3 take one
+leading filler bit.
 
 ================= ============ ============ =============================
 Pin               Shift        Capture      Note
