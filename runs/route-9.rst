@@ -71,3 +71,26 @@ that rule the register could hang on the mux, and the path would be about
 pad with a fast edge), just inside 5.7 ns. With it, in_clav can leave no
 sooner than about 3.2 ns after the edge, and the pad alone then takes the
 rest of the window.
+
+Detailed route and ECO
+----------------------
+
+The router cleared every marker and its antenna rounds routed clean. The
+stage took 6,176 s. The ECO stage's three passes took 5,737 s in all and
+routed 853, 65 and 20 nets again. The figures are the ECO sessions' own
+(both corners in one session, on each pass's extraction):
+
+================================= ============== ============== ============== ==============
+Scene, WNS / TNS (ns)             routed         after pass 1   after pass 2   after pass 3
+================================= ============== ============== ============== ==============
+func slow, setup                  -1.132 / -3.9  -0.575 / -2.9  -0.569 / -0.9  -0.569 / -0.8
+func slow, hold                   -0.193         +0.086         +0.086         +0.086
+func fast, hold                   -0.148         +0.041         +0.045         +0.044
+shift slow, hold                  -0.242         -0.050         +0.063         +0.063
+shift fast, hold                  -0.148         +0.041         +0.045         +0.044
+================================= ============== ============== ============== ==============
+
+in_clav is the worst setup endpoint in every column, and each pass's repair
+on the estimates left it alone among the failing endpoints (-0.516, -0.575
+and -0.569 ns). The extraction after each pass found other endpoints again,
+-0.2 ns in all after the third.
