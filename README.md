@@ -35,8 +35,12 @@ on the memories under test. in_clav is timed against the framers' 4.0 ns
 before the next edge again, in func.sdc and in the sign-off port table, and it
 has the 16 mA cell again. Release 1.2 missed that budget (see the table), and
 the miss stands in `signoff/pending`. Run route-9 lays the chip out from these
-files and has not finished; until it has, every figure below is release
-1.2's.
+files (`make signoff` from a clean checkout, 8 flow threads). Its detailed
+route is clean, and after the ECO stage's three passes the ECO session reads
+setup at slow -0.569 ns on in_clav, -0.781 ns TNS, and hold met in every
+scene (runs/route-9.rst). Its sign-off has not finished, so every figure
+below is still release 1.2's. CI passed at commit fa02886 (1,166 s, empty
+HOME, on 7 CPUs beside route-9).
 
 **Clean checkout.** A `make signoff` from a clean checkout of release 1.2's
 files (commit 72c3906, empty build folder, 8 flow threads) reproduced route-6
