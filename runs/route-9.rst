@@ -48,29 +48,33 @@ and this run does not work on it.
 in_clav's path
 --------------
 
-The path on the global route's database, read with the slow corner alone and
-placement parasitics (openroad, report_checks to in_clav, before the ECO
-stage sizes up the clock mux)::
+Sign-off reads the path on route-9 ECO3 at the slow corner with its own
+extraction (timing/func/slow_1p08V_125C/setup.rpt)::
 
     in_clk pin to pad_in_clk/p2c (sg13g2_IOPadIn)          0.433 ns
-    clk_in mux (mux2_1), slew 0.488 ns                     1.291 ns
-    5 delay steps clk_ingress_port_delay_0 to _4           2.669 ns
-    trunk buf_16, 0.49 ns of wire, leaf buf_8              3.713 ns  register clock
-    in_clav register CLK to Q (sdfrbpq_2)                  4.156 ns
-    buffer and wire, slew 0.608 ns at the pad              4.574 ns
-    pad_in_clav (sg13g2_IOPadOut16mA) into 7 pF            8.768 ns
+    clk_in mux (mux2_2)                                    1.064 ns
+    5 delay steps clk_ingress_port_delay_0 to _4           2.453 ns
+    trunk buf_16, leaf buf_8                               3.109 ns  register clock
+    in_clav register CLK to Q (sdfrbpq_2)                  3.534 ns
+    buffer place18435 (buf_16)                             3.703 ns
+    pad_in_clav (sg13g2_IOPadOut16mA) into 7 pF            7.718 ns
     required: 10 - 0.3 uncertainty - 4.0 output delay      5.700 ns
-    slack                                                 -3.068 ns
+    slack                                                 -2.018 ns
 
 The five delay steps are the flow's own. Sign-off's clock check holds every
 register on a port path within 0.5 ns of its clock's mean arrival (a design
 with macros), and the tree stage delays the ingress port's branch to clk_in's
-mean, 3.69 ns here, which the ingress FIFO's gated registers set. Without
-that rule the register could hang on the mux, and the path would be about
-0.95 + 0.44 + 0.3 + 3.85 = 5.5 ns (mux2_2, CLK to Q, buffer and wire, the
-pad with a fast edge), just inside 5.7 ns. With it, in_clav can leave no
-sooner than about 3.2 ns after the edge, and the pad alone then takes the
-rest of the window.
+mean, which the ingress FIFO's gated registers set. The budget cannot be met
+even without that rule: with the register hung on the mux, the same cells
+give 1.064 + 0.43 + 0.17 + 4.01 = 5.67 ns before any wire, against 5.70 ns.
+The pad takes 4.01 ns of it with the 5% late derate, although its input edge
+is only 0.07 ns.
+
+At the fast corner in_clav changes no sooner than 2.618 ns after the edge,
+1.568 ns after the SAR's 1.0 ns hold (our own openroad session on sign-off's
+fast extraction). The ECO sessions, with both corners loaded, read in_clav
+at -0.52 to -0.58 ns. Sign-off, one corner at a time, reads -2.018 ns, the
+same as release 1.2's -2.02 ns.
 
 Detailed route and ECO
 ----------------------
@@ -93,4 +97,5 @@ shift fast, hold                  -0.148         +0.041         +0.045         +
 in_clav is the worst setup endpoint in every column, and each pass's repair
 on the estimates left it alone among the failing endpoints (-0.516, -0.575
 and -0.569 ns). The extraction after each pass found other endpoints again,
--0.2 ns in all after the third.
+-0.2 ns in all after the third. These sessions' in_clav figures are not
+sign-off's (above).
