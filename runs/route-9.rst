@@ -64,9 +64,10 @@ extraction (timing/func/slow_1p08V_125C/setup.rpt)::
 The five delay steps are the flow's own. Sign-off's clock check holds every
 register on a port path within 0.5 ns of its clock's mean arrival (a design
 with macros), and the tree stage delays the ingress port's branch to clk_in's
-mean, which the ingress FIFO's gated registers set. The budget cannot be met
-even without that rule: with the register hung on the mux, the same cells
-give 1.064 + 0.43 + 0.17 + 4.01 = 5.67 ns before any wire, against 5.70 ns.
+mean, which the ingress FIFO's gated registers set. Even without that rule,
+with the register hung straight on the mux, the same cells take 1.064 + 0.43
++ 0.17 + 4.01 = 5.67 ns before any wire, which would leave 0.03 ns for the
+wires between the mux, the register and the pad.
 The pad takes 4.01 ns of it with the 5% late derate, although its input edge
 is only 0.07 ns.
 
