@@ -48,12 +48,12 @@ irq_n                                            asynchronous, one core cycle af
 rst_n, eg_clav[1:0]                              asynchronous
 ===================================== ========== =============================================== ======
 
-in_clav leaves a register on the in_clk tree, and its pad alone takes 4.06 ns
-into 7 pF at the slow corner in route-6's sign-off. In release 1.2 (run route-6
-ECO3) in_clav is valid 7.72 ns after the in_clk edge at the slow corner, so
-it misses the 4.0 ns setup budget by 2.02 ns, and a SAR on these boards sees it
-2.28 ns before its next edge. The interface specification gives the window
-that the chip keeps. Data on the egress
+in_clav leaves a register on the in_clk tree, and its pad alone takes 4.01 ns
+into 7 pF at the slow corner. In route-9 ECO3 in_clav is valid 7.72 ns after
+the in_clk edge at the slow corner, so it misses the 4.0 ns setup budget by
+2.02 ns, and a SAR on these boards sees it 2.28 ns before its next edge. It
+changes no sooner than 2.62 ns after the edge at the fast corner, well clear
+of the 1.0 ns hold. Data on the egress
 bus leaves on the rising edge of clk_eg, and eg_clk is that clock inverted
 with a delay chain, so the framers sample near the middle of the data eye.
 
