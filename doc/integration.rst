@@ -57,10 +57,13 @@ of the 1.0 ns hold. Data on the egress
 bus leaves on the rising edge of clk_eg, and eg_clk is that clock inverted
 with a delay chain, so the framers sample near the middle of the data eye.
 
-In release 1.2 (run route-6 ECO3) the egress outputs meet the framers' setup
-and hold at the slow and fast corners. The egress outputs' own margins are not in
-that run's record, and the timing reports of ``make reports`` give every
-port's path.
+In route-9 ECO3 the egress outputs meet the framers' setup with at least
+2.03 ns to spare at the slow corner and 1.33 ns at the fast corner, and their
+hold with 0.40 ns and 2.14 ns. The ingress inputs meet setup with 1.89 ns and
+hold with 0.27 ns (slow) and 0.36 ns (fast), and the SPI pins have more than
+13 ns of setup and 0.4 ns of hold everywhere. These margins come from one
+openroad session a corner on sign-off's extraction of route-9 ECO3, and the
+timing reports of ``make reports`` give every port's path.
 
 eg_clav[k] goes through a two-flop synchronizer on clk_eg. A framer that cannot
 take another cell after the one in transfer must lower eg_clav[k] at least 4
