@@ -35,12 +35,20 @@ on the memories under test. in_clav is timed against the framers' 4.0 ns
 before the next edge again, in func.sdc and in the sign-off port table, and it
 has the 16 mA cell again. Release 1.2 missed that budget (see the table), and
 the miss stands in `signoff/pending`. Run route-9 lays the chip out from these
-files (`make signoff` from a clean checkout, 8 flow threads). Its detailed
-route is clean, and after the ECO stage's three passes the ECO session reads
-setup at slow -0.569 ns on in_clav, -0.781 ns TNS, and hold met in every
-scene (runs/route-9.rst). Its sign-off has not finished, so every figure
-below is still release 1.2's. CI passed at commit fa02886 (1,166 s, empty
-HOME, on 7 CPUs beside route-9).
+files (`make signoff` from a clean checkout, 8 flow threads, sign-off with
+`--record`). Its detailed route is clean, and the ECO stage ran its three
+passes (runs/route-9.rst). Its sign-off has not finished at this commit. These
+checks have passed: lock, design, size, structure, bench (17 of 17, with
+`bist_release`), crossings, placement, antenna, coverage, equivalence, grid,
+parasitics, corners, constraints, exceptions, sdc, macros, gatesim (22 of
+22), power, IR drop, mutants, RTL and LVS (28 of 28). slack fails at slow in
+the functional and BIST modes: in_clav by 2.018 ns, and the BIST compares of
+payloads 3 and 4 by 0.150 and 0.062 ns. electrical fails on pad_test_mode's
+core-side slew (1.27 ns against 1.2 ns), one NOR2's load (301.7 fF against
+300 fF) and a clock buffer's fanout of 9. clocks fails on 5 of its 27 items.
+routing is open on its `tool:` row. DRC and the fault check are still
+running. Every figure in the table below is still release 1.2's. CI passed at
+commit fa02886 (1,166 s, empty HOME, on 7 CPUs beside route-9).
 
 **Clean checkout.** A `make signoff` from a clean checkout of release 1.2's
 files (commit 72c3906, empty build folder, 8 flow threads) reproduced route-6
