@@ -41,13 +41,14 @@ passes (runs/route-9.rst). Its sign-off has not finished at this commit. These
 checks have passed: lock, design, size, structure, bench (17 of 17, with
 `bist_release`), crossings, placement, antenna, coverage, equivalence, grid,
 parasitics, corners, constraints, exceptions, sdc, macros, gatesim (22 of
-22), power, IR drop, mutants, RTL and LVS (28 of 28). slack fails at slow in
+22), power, IR drop, mutants, RTL, LVS (28 of 28), DRC with density (3 of 3)
+and goals. slack fails at slow in
 the functional and BIST modes: in_clav by 2.018 ns, and the BIST compares of
 payloads 3 and 4 by 0.150 and 0.062 ns. electrical fails on pad_test_mode's
 core-side slew (1.27 ns against 1.2 ns), one NOR2's load (301.7 fF against
 300 fF) and a clock buffer's fanout of 9. clocks fails on 5 of its 27 items.
-routing is open on its `tool:` row. DRC and the fault check are still
-running. Every figure in the table below is still release 1.2's. CI passed at
+routing is open on its `tool:` row. The fault check and the record are
+still running. Every figure in the table below is still release 1.2's. CI passed at
 commit fa02886 (1,166 s, empty HOME, on 7 CPUs beside route-9).
 
 **Clean checkout.** A `make signoff` from a clean checkout of release 1.2's
