@@ -1,51 +1,39 @@
-Zamora-TM release 1.2
+Zamora-TM release 1.3
 =====================
 
 Zamora-TM is a dual OC-12c ATM traffic shaper on one flat IHP SG13G2 die,
 with twelve SRAM macros, memory BIST, full scan and a 72-pad ring in the
-pinout of the part that it replaces. Release 1.2 hands the chip to
-integration. It is not signed off: its sign-off run passed 29 checks and
-left one open, the routing top-layer check, which counts the bond pads' own
-pins as signal routing and is a fault of the sign-off command. Every figure
+pinout of the part that it replaces. Release 1.3 hands the chip to
+integration with the engine held in reset through BIST. It is not signed
+off. Its sign-off run failed on in_clav's 4.0 ns output budget, on two BIST
+compare paths, on one slew and one load, and on port skew, and left the
+routing top-layer check open as a fault of the sign-off command. Every figure
 names the run that made it.
 
 ============ ===================================================================
-Final run    route-6 ECO3: route-6 through three ECO passes, ``make signoff``
-             with FINAL_VARIANT=eco; the synthesis to routing stages came from
-             route-6's build folder, whose stage hashes match the commit's files
-Commit       2d1194b (flow, RTL, configuration and pending list of the run)
-RTL          b8639e3 (release 1.0's RTL with a 30 mA cell on in_clav)
-Verdict      SIGNOFF OPEN: 29 checks passed, routing open (a fault of the
-             command); the own checks and the reports passed
+Final run    route-9 ECO3: ``make signoff`` from a clean checkout with an empty
+             build folder, 8 flow threads, FINAL_VARIANT=eco, sign-off with
+             ``--record``
+Commit       @COMMIT@ (flow, RTL and configuration of the run; the flow and RTL
+             files are those of 7cfe185)
+RTL          7cfe185 (release 1.2's RTL with the engine held in reset through
+             BIST and a 16 mA cell on in_clav)
+Verdict      @VERDICT@
 ============ ===================================================================
 
-Changes since release 1.1
+Changes since release 1.2
 -------------------------
 
-- The ECO stage runs three passes. The third took the last five A_DIN paths
-  from -0.058 ns to +0.090 ns, and setup at slow now passes (+0.081 ns).
-- The ECO legalizes once with every cell locked ahead of its filler
-  placement, so fillers no longer land on decap cells in a pass that needs no
-  antenna diodes.
-- The fill puts Metal5 bars between the macro grid's straps, which clears
-  the Metal5 density window that release 1.1 missed.
-- Our current density check no longer judges segments inside cells' own
-  supply shapes, whose currents in the analysis do not add up, and each own
-  check is shown failing on its bad input in CI.
-
-Changes in release 1.1
-----------------------
-
-- The clock tree is built without its wide spacing rule, and each gated tree's
-  root buffer stands beside its clock gate; the global route repairs setup,
-  hold, slew and load again; repair aims 20% inside the slew and load limits;
-  placement density 0.55 in place of 0.62 (route-6).
-- The ECO stage runs through on this floorplan and is the default: two passes
-  of repair on the extracted parasitics, a size up for drivers still over a
-  limit, a macro clock a delay step earlier where its read path misses, and
-  every new cell legalized with the routed cells locked (route-6 ECO).
-- in_clav has a 30 mA output cell, which gains nothing over the 16 mA cell in
-  the kit's tables (doc/pinout.rst, Outputs).
+- The engine's soft reset is CONTROL.ENGINE_RESET or BIST_BUSY, and the
+  ingress enable follows it. Clearing ENGINE_RESET while BIST ran used to
+  start the engine on the memories under test. The bench run
+  ``bist_release`` covers it and fails on release 1.2's RTL.
+- in_clav is timed against the framers' 4.0 ns again, in func.sdc and in the
+  sign-off port table, and misses it (see Open items). Release 1.2 had been
+  constrained to 1.0 ns, which no board figure supports.
+- in_clav has the 16 mA cell again, which the kit's tables show to be as fast
+  as the 30 mA cell into 7 pF.
+- The chip was laid out again from these files with release 1.2's flow.
 
 Contents
 --------
