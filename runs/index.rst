@@ -270,15 +270,15 @@ figures come from its multi-corner session, and the sign-off figures from
      - n/a
      - n/a
      - n/a
-   * - route-9
-     - global route (make signoff running)
-     - -2.740 (flow estimate, in_clav against 4.0 ns)
-     - -2.7
-     - n/a
+   * - route-9 ECO3
+     - sign-off, clean checkout (FAIL, release 1.3)
+     - -2.018 on in_clav, -0.150 on core paths (signoff)
+     - -2.2
+     - +0.044 (fast)
      - 0
-     - n/a
-     - n/a
-     - n/a
+     - 0
+     - 0
+     - 59.9%
 
 grt-6 and grt-7 are the flow's first global routes of the whole design, and
 route-1 took grt-7 through detailed routing. grt-10 to grt-12 and route-2 carry

@@ -2,9 +2,11 @@ route-9: the engine held in reset through BIST, and in_clav against 4.0 ns
 =========================================================================
 
 route-9 lays the chip out again after two changes to the RTL and the
-constraints, so that the chip is laid out once for both. It is commit
-7cfe185 (flow files) built by ``make signoff`` from a clean checkout with an
-empty build folder on 8 flow threads. The flow is release 1.2's, unchanged.
+constraints, so that the chip is laid out once for both. Its flow and RTL
+files are commit 7cfe185's, built by ``make signoff`` from a clean checkout
+with an empty build folder on 8 flow threads, and its sign-off ran at commit
+fa02886, which adds the bench run ``bist_release`` and documents. The flow
+is release 1.2's, unchanged.
 
 - The engine's soft reset is CONTROL.ENGINE_RESET or BIST_BUSY, and the
   ingress enable follows that reset. Before, clearing ENGINE_RESET while BIST
@@ -100,3 +102,69 @@ on the estimates left it alone among the failing endpoints (-0.516, -0.575
 and -0.569 ns). The extraction after each pass found other endpoints again,
 -0.2 ns in all after the third. These sessions' in_clav figures are not
 sign-off's (above).
+
+Sign-off of route-9 ECO3
+------------------------
+
+The sign-off command ran with ``--record`` on the ECO database (8 threads,
+about 112 minutes: DRC was done 84 minutes in, and the fault check took 24
+minutes more). Its verdict was SIGNOFF FAIL: 26 checks
+passed, slack, clocks and electrical failed, and routing stayed open on its
+``tool:`` row. The record check wrote runs/signoff.csv and compared nothing.
+Two pending rows, written before the run as ``setup/func/slow`` and
+``setup/bist/slow``, named no item, and the check said so; the pending list
+now names each miss as sign-off does.
+
+======================================== ==================== ====================
+Check                                    route-6 ECO3         route-9 ECO3
+======================================== ==================== ====================
+setup at slow, core paths                +0.081 ns            -0.150 ns
+in_clav against 4.0 ns                   -2.02 ns (derived)   -2.018 ns
+setup at typical and fast                +1.53, +1.28 ns      +0.937, +1.339 ns
+hold, every mode and corner              +0.002 ns            +0.044 ns
+port skew                                met                  5 items over
+slew and load                            met                  2 pins over
+DRC with density                         clean                clean
+LVS                                      27 of 27             28 of 28
+planted faults                           15 of 15             15 of 15
+wire length                              3,920,457 um         3,997,350 um
+cell area                                1,001,692 um2        1,016,800 um2
+power, functional workload               68.6 mW              68.8 mW
+static drop, VDD and VSS                 0.37%, 0.33%         0.37%, 0.38%
+======================================== ==================== ====================
+
+The misses, from sign-off's report::
+
+    fail output_setup/func/slow_1p08V_125C: -2.0175 ns, in_clav$_DFF_PN0_/Q to in_clav
+    fail setup/func/slow_1p08V_125C: -0.15016 ns, u_payload_3.rdata[6] to
+         u_payload_3.u_collar.bist_fail; 2 of 25313 endpoints miss, by 0.212 ns in all
+    fail slew/func/slow_1p08V_125C: worst pad_test_mode/p2c 1.27 ns (at most 1.2)
+    fail capacitance/func/slow_1p08V_125C: worst _21480_/Y 301.7 fF (at most 300)
+    fail port_skew/func/slow_1p08V_125C/clk_in: 0.7314 ns (at most 0.5),
+         u_ingress_fifo.g_slot[0].g_word[25].word_data[1] at 3.876, mean 3.145
+    fail port_skew/shift/slow_1p08V_125C/clk_core: 1.8522 ns (at most 1.5),
+         egress FIFO 1 slot 1 slot_data[421] at 6.968, mean 5.116; 24 of 7798 over
+
+The same setup, slew and load misses stand in the BIST mode, the slew and
+load misses in the shift mode too, and clk_in's port skew also at typical
+(0.521 ns). The BIST compares are the path that route-6 needed its ECO for and
+that route-8 missed by 0.304 ns. The ECO session after the third pass read
+the same two endpoints (TNS -0.781 ns with in_clav), so a fourth pass would
+repair them on the same terms, with the usual risk that its routing moves
+others. The ingress FIFO register is a port register only because scan
+stitching made it the first stage of chain 1, fed from in_data[1], and it
+sits on the FIFO's gated tree, 0.73 ns after clk_in's mean. The shift-mode
+skew is route-8's, at a chain's end on the egress FIFO. pad_test_mode's slew
+needs a buffer after the pad, which the ECO stage does not insert, and the
+NOR2's load is 0.6% over.
+
+The own checks passed on the final netlist and database: no control output
+unknown after reset, a shift through all six chains (1,299 to 1,300 stages),
+no signal wire above Metal5, and supply current density at most 32.6% of a
+limit (a Metal1 rail on VSS) in the functional workload. The bench's
+``bist_release`` run passed in sign-off, on the RTL and in both gate-level
+simulations.
+
+What was not done: the misses above were not repaired, and route-9 ECO3 was
+not taken through a fourth ECO pass, because a further sign-off did not fit
+in the time left.
