@@ -14,11 +14,13 @@ names the run that made it.
 Final run    route-9 ECO3: ``make signoff`` from a clean checkout with an empty
              build folder, 8 flow threads, FINAL_VARIANT=eco, sign-off with
              ``--record``
-Commit       @COMMIT@ (flow, RTL and configuration of the run; the flow and RTL
-             files are those of 7cfe185)
+Commit       fa02886 (configuration and bench of the sign-off run; its flow and
+             RTL files are those of 7cfe185)
 RTL          7cfe185 (release 1.2's RTL with the engine held in reset through
              BIST and a 16 mA cell on in_clav)
-Verdict      @VERDICT@
+Verdict      SIGNOFF FAIL: 26 checks passed; slack, clocks and electrical
+             failed; routing open (a fault of the command); the own checks and
+             the reports passed
 ============ ===================================================================
 
 Changes since release 1.2
@@ -62,46 +64,46 @@ are not part of the repository.
 Sign-off state
 --------------
 
-The route-6 ECO3 column is the release's sign-off run, and route-6 ECO that
-of release 1.1 (records in runs/). The BIST rows come from ``make reports``
-on each run's database and sign-off output; the 1.1 column's current
-density figures come from the check as it stood then.
+The route-9 ECO3 column is this release's sign-off run, and route-6 ECO3
+that of release 1.2 (records in runs/). The BIST rows come from ``make
+reports`` on each run's database and sign-off output.
 
-============================ ==================== ================================================ ===========================================================
-Check                        Limit                route-6 ECO3 (release 1.2)                       route-6 ECO (release 1.1)
-============================ ==================== ================================================ ===========================================================
-sign-off verdict             SIGNOFF PASS         OPEN: 29 passed, routing open (tool fault)       FAIL: drc failed, slack and routing open, faults unfinished
-setup, slow corner           0 ns                 +0.081 ns                                        -0.058 ns, 5 endpoints
-setup, typical and fast      0 ns                 +1.53 ns and +1.28 ns                            +2.19 ns and +2.64 ns (ECO session)
-in_clav output               1.0 ns budget        +0.98 ns                                         +0.98 ns
-hold, every mode             0 ns                 +0.002 ns (fast)                                 +0.002 ns (fast)
-port skew                    0.5 ns, 1.5 in shift met in every mode                                met in every mode
+============================ ==================== ================================================ ================================================
+Check                        Limit                route-9 ECO3 (release 1.3)                       route-6 ECO3 (release 1.2)
+============================ ==================== ================================================ ================================================
+sign-off verdict             SIGNOFF PASS         FAIL: 26 passed; slack, clocks, electrical       OPEN: 29 passed, routing open (tool fault)
+                                                  failed; routing open (tool fault)
+setup, slow corner           0 ns                 -0.150 ns, BIST compares of payloads 3 and 4     +0.081 ns
+setup, typical and fast      0 ns                 +0.937 ns and +1.339 ns                          +1.53 ns and +1.28 ns
+in_clav output               4.0 ns budget        -2.018 ns                                        +0.98 ns against 1.0 ns (-2.02 ns against 4.0)
+hold, every mode             0 ns                 +0.044 ns (fast)                                 +0.002 ns (fast)
+port skew                    0.5 ns, 1.5 in shift clk_in 0.731 ns, shift 1.852 ns                  met in every mode
 clock slew at typical        150 ps               met                                              met
-slew and capacitance         Liberty limits       no pin over                                      no pin over
-power, functional workload                        68.6 mW, 40.3 mW of it in the pads               68.7 mW, 40.4 mW of it in the pads
-static drop, functional      3%                   0.37% (4.5 mV)                                   0.37% (4.5 mV)
-static drop, BIST (estimate) 3%                   1.39% on VDD, 1.28% on VSS at 134.4 mW           1.39% on VDD, 1.28% on VSS at 134.4 mW
-current density, functional  LEF DC limits        at most 26% (Metal1 rail, VSS)                   93% (inside a cell's pin)
-current density, BIST        LEF DC limits        at most 84% (Metal1 rail, VSS), an estimate      126% (inside a decap cell's pin), an estimate
-DRC with density             clean                clean                                            one Metal5 density window under 25%
-LVS                          clean                clean, 27 of 27 items                            clean, 27 of 27 items
+slew and capacitance         Liberty limits       one pin over each (1.27 ns, 301.7 fF)            no pin over
+power, functional workload                        68.8 mW                                          68.6 mW
+static drop, functional      3%                   0.37% on VDD, 0.38% on VSS                       0.37% on VDD, 0.33% on VSS
+static drop, BIST (estimate) 3%                   1.38% on VDD, 1.29% on VSS at 135.1 mW           1.39% on VDD, 1.28% on VSS at 134.4 mW
+current density, functional  LEF DC limits        at most 32.6% (Metal1 rail, VSS)                 at most 26% (Metal1 rail, VSS)
+current density, BIST        LEF DC limits        at most 85.6% (Metal1 rail, VSS), an estimate    at most 84% (Metal1 rail, VSS), an estimate
+DRC with density             clean                clean                                            clean
+LVS                          clean                clean, 28 of 28 items                            clean, 27 of 27 items
 equivalence                  proved               proved                                           proved
-bench and gatesim            every run passes     every run passes                                 every run passes
-coverage                     90% lines, branches  above both (3 of 3 items)                        above both (3 of 3 items)
+bench and gatesim            every run passes     every run passes (11 runs, bist_release too)     every run passes (10 runs)
+coverage                     90% lines, branches  99.8% and 99.8%                                  above both (3 of 3 items)
 mutants                      85% and 70%          27 of 30, 18 of 20                               27 of 30, 18 of 20
-planted read-bit faults      each caught          15 of 15 items (12 RTL, 3 netlist)               unfinished at landing
+planted read-bit faults      each caught          15 of 15 items (12 RTL, 3 netlist)               15 of 15 items (12 RTL, 3 netlist)
 scan chains                  6, within 10%        1,299 to 1,300 stages, shift simulated           1,299 to 1,300 stages, shift simulated
 no unknown control output    after reset          pass on the final netlist                        pass on the final netlist
 BIST cycles                  under 15,000         5,126                                            5,126
-size                         62,000 cells         24,980 cells                                     24,980 cells
+size                         62,000 cells         24,984 cells                                     24,980 cells
 die area                     7,500,000 um2        7,496,762 um2                                    7,496,762 um2
-============================ ==================== ================================================ ===========================================================
+============================ ==================== ================================================ ================================================
 
 Exit criteria
 -------------
 
 Each criterion is shown by a named run of the bench, on the RTL and, through
-sign-off's gatesim, on the synthesized and final netlists of route-6 ECO3.
+sign-off's gatesim, on the synthesized and final netlists of route-9 ECO3.
 
 ============================= ========================================================= ==================
 Criterion                     Shown by                                                  Figure
@@ -133,44 +135,56 @@ twelve macros in BIST the drop and the supply currents are estimated on the
 final grid by ``make reports``, which feeds each rail at its four supply bond
 pads with the technology LEF's resistances and leaves the pads' own current
 out, as sign-off does. On sign-off's functional power table the same estimate
-reproduces sign-off's figures (4.38 mV on VDD and 3.87 mV on VSS in route-3,
-4.35 mV and 5.66 mV in route-4, 4.47 mV and 3.94 mV in route-6 ECO and route-6 ECO3).
+reproduces sign-off's figures (4.40 mV on VDD and 4.56 mV on VSS in route-9
+ECO3, 4.47 mV and 3.94 mV in route-6 ECO3).
 
 The BIST powers rest on three assumptions. Every macro does one BIST operation
 a cycle at 118 MHz, half writes and half reads as in March C-, at its Liberty
 energy (80.0 pJ a write and 68.9 pJ a read for a 512x64 macro), which gives
 84.6 mW for the twelve. The BIST controller, the collars, the capture
 registers and the logic between them take the power of every net toggling
-once a cycle, 25.0 mW above their functional power in route-6 ECO3, although March C- changes
+once a cycle, 25.5 mW above their functional power in route-9 ECO3, although March C- changes
 its data only once per element. Every other instance keeps its power in the
 functional workload, although the engine is held in reset during BIST. The
 estimate is therefore high, and it rests on the typical corner's Liberty and
 the typical extraction.
 
-In route-6 ECO3 the estimate gives 134.4 mW (84.6 mW of it in the macros, and
-25.0 mW for the BIST logic of 4,022 cells) and a worst static drop of 16.7 mV
-(1.39%) on VDD and 15.3 mV (1.28%) on VSS, against 36 mV. The most loaded
-grid segment is a Metal1 rail on VSS beside the state and descriptor macros,
-at 0.369 mA against its DC limit of 0.440 mA (84%), and the next are Via4
-cuts at 68% and a Metal1 rail on VDD at 67%.
+In route-9 ECO3 the estimate gives 135.1 mW (84.6 mW of it in the macros, and
+25.5 mW for the BIST logic of 4,407 cells) and a worst static drop of 16.6 mV
+(1.38%) on VDD and 15.5 mV (1.29%) on VSS, against 36 mV. The most loaded
+grid segment is a Metal1 rail on VSS at 0.377 mA against its DC limit of
+0.440 mA (86%), and the next are Via4 cuts on VDD at 71% and a Metal1 rail on
+VDD at 70%.
 
 The analysis also meshes the cells' own supply pins, with segments of 0.1 um
 or so that no supply wire covers. Their currents do not add up: in a decap
 cell beside the east edge one such segment reads 0.202 mA while the segments
 on either side of it carry 0.9 and 0.5 uA. Release 1.1 judged them at the
 layer's minimum width and reported 126% and 118%. The check now counts them
-and prints their worst reading (0.202 mA with all macros in BIST, 0.149 mA
-in the functional workload) without judging it. Even at that reading they
+and prints their worst reading (0.192 mA with all macros in BIST, 0.097 mA
+in the functional workload, route-9 ECO3) without judging it. Even at that reading they
 would stay under a rail's 0.440 mA.
 
 Open items
 ----------
 
-The pending list of the sign-off configuration holds one item.
+The pending list of the sign-off configuration holds one row for each item
+that failed or stayed open (runs/route-9.rst, Sign-off of route-9 ECO3).
 
 ======================= ======================================================================
 Item                    Cause
 ======================= ======================================================================
+in_clav output setup    -2.018 ns against the framers' 4.0 ns. The 16 mA pad takes 4.01 ns
+                        into 7 pF, and the clock rule holds the register at clk_in's mean
+                        (3.11 ns). The chip gives the SAR 2.28 ns of setup (interface
+                        specification, Ingress port).
+setup at slow           -0.150 and -0.062 ns on the BIST compares of payloads 3 and 4, in
+                        the functional and BIST modes, left by the ECO's last routing
+slew                    pad_test_mode's core-side output, 1.27 ns against 1.2 ns
+capacitance             one NOR2 driving an egress cell bit, 301.7 fF against 300 fF
+port skew               clk_in 0.731 ns (slow) and 0.521 ns (typical) against 0.5 ns, on
+                        an ingress FIFO register that is the first stage of scan chain 1;
+                        clk_core in shift mode 1.852 ns against 1.5 ns, at a chain's end
 routing top layer       A fault of the sign-off command, which counts the kit's bond-pad
                         pins on TopMetal2 as signal routing. Our own check finds no signal
                         wire above Metal5.
@@ -178,23 +192,16 @@ routing top layer       A fault of the sign-off command, which counts the kit's 
 
 Known weaknesses that are not sign-off items:
 
-- Hold repair still takes thousands of buffers: 4,344 hold cells after the
-  tree in route-6 (2,270 functional, 2,072 for the shift mode) and 4,987
-  after the global route. The eight egress FIFO slot gates drive trees of
-  1.0 ns spread over most of the die, and the payload macros' delayed clocks
-  make the shift mode's capture into A_DIN need most of the shift-mode
-  buffers (runs/route-6.rst, Hold buffers at the tree). The attempts after
-  this release, route-8 and trial cts-9, are recorded in runs/route-8.rst.
-- in_clav's 30 mA cell gains nothing over the 16 mA cell of release 1.0 in
-  the kit's tables and switches more current (doc/pinout.rst, Outputs).
-- Setup at slow passes by 0.081 ns, so the margin is thin. A registered
-  one-hot head-slot select in the ingress FIFO would remove the ten-buffer
-  fan-out on the A_DIN paths.
-- The release run took its synthesis to routing stages from route-6's build
-  folder. A later ``make signoff`` from a clean checkout of the same files
-  (commit 72c3906) gave the same routed database byte for byte and the same
-  sign-off figures and verdict (runs/route-6.rst, Clean-checkout make
-  signoff).
+- Hold repair still takes thousands of cells: 5,035 hold cells after the tree
+  in route-9 and 5,762 after the global route, against route-6's 4,344 and
+  4,987. The eight egress FIFO slot gates drive trees spread over most of the
+  die, and the payload macros' delayed clocks make the shift mode's capture
+  into A_DIN need most of the shift-mode buffers (runs/route-6.rst, Hold
+  buffers at the tree). The attempts on it, route-8 and trials cts-9 and
+  cts-10, are recorded in runs/route-8.rst.
+- The ECO sessions, with both corners loaded, read in_clav at about
+  -0.57 ns, while sign-off reads -2.018 ns, so the flow's own figures for
+  in_clav are not to be trusted.
 
 What was checked
 ----------------

@@ -55,7 +55,7 @@ BIST takes 5,126 core cycles from the start to BIST_DONE (43.4 us at
 118 MHz). They are the 5,120 operations of March C-, 10 on each of the 512
 addresses at one a cycle, and six cycles to start and drain the compare
 pipeline.
-BIST_CYCLES reads that count, and the testbench read 5,126 in run route-6 ECO3.
+BIST_CYCLES reads that count, and the testbench read 5,126 in run route-9 ECO3.
 The count does not depend on the result, so a tester may simply wait 50 us
 after step 6.
 
@@ -151,10 +151,12 @@ capture.
 Shift and capture timing
 ------------------------
 
-Release 1.2 (run route-6 ECO3) meets setup and hold in the shift mode at both
-corners. Setup has 10.317 ns to spare at the slow corner and 17.549 ns at the
-fast corner, and hold 0.051 ns and 0.002 ns, so no bit needs a mask for
-timing.
+Release 1.3 (run route-9 ECO3) meets setup and hold in the shift mode at
+every corner. Setup has 10.220 ns to spare at the slow corner and 17.557 ns
+at the fast corner, and hold 0.064 ns and 0.044 ns, so no bit needs a mask
+for timing. Port skew in the shift mode is over its 1.5 ns at the slow
+corner (1.852 ns, an egress FIFO register at a chain's end), which affects
+the scan ports' budgets on the tester and not the shift itself.
 
 The macros are not on the chains, so a load does not set what they put out. A
 bit that a capture cycle takes from a macro's read data must therefore be
