@@ -26,7 +26,7 @@ top-layer check stays open as a fault of the command (`tool:` row). Each miss
 stands in `signoff/pending` with its figure. DRC with density is clean, LVS
 passes, BIST finds each of the 15 planted faults, and the own checks
 passed. CI passed at commit fa02886 (1,166 s, empty HOME, on 7 CPUs beside
-route-9). The picture is route-9 ECO3 after the ECO's detailed routing.
+route-9) and at commit ee29ba5 (827 s, empty HOME). The picture is route-9 ECO3 after the ECO's detailed routing.
 
 Release 1.2 (route-6 ECO3, commit 2d1194b) met every timing check that
 route-9 ECO3 misses except in_clav, which it met only against a 1.0 ns budget
