@@ -11,13 +11,15 @@ FLOW_CPUS ?= 0-7
 FLOW_BUILD := build/flow
 FLOW_RESULTS := $(FLOW_BUILD)/results/ihp-sg13g2/zamora/base
 # The finishing stage takes the routed database (base), as release 1.0 did.
-# The ECO stage runs on the routed database and the final stage finishes its
-# result (route-6 ECO3, release 1.2). FINAL_VARIANT=base finishes the routed
-# database without it.
-FINAL_VARIANT ?= eco
+# The ECO stage runs on the routed database (route-6 ECO3, release 1.2), and
+# the fix stage runs one more pass on the ECO stage's result with the edits of
+# eco_fix.tcl ahead of its repair. The final stage finishes the result of the
+# stage that FINAL_VARIANT names: fix (the default), eco or base.
+FINAL_VARIANT ?= fix
 ECO_PASSES ?= 3
 ECO_SETUP ?= 1
 FLOW_ECO := $(FLOW_BUILD)/results/ihp-sg13g2/zamora/eco
+FLOW_FIX := $(FLOW_BUILD)/results/ihp-sg13g2/zamora/fix
 FLOW_FINAL := $(FLOW_BUILD)/results/ihp-sg13g2/zamora/$(FINAL_VARIANT)
 FLOW_REPORTS := $(FLOW_BUILD)/reports/ihp-sg13g2/zamora/base
 FLOW_STAMPS := $(FLOW_BUILD)/stamps
@@ -43,6 +45,8 @@ grt_INPUTS := $(FLOW_SCRIPTS)/fastroute.tcl $(FLOW_SCRIPTS)/rc.tcl
 route_INPUTS := $(FLOW_SCRIPTS)/decap.tcl
 eco_INPUTS := flow/flow.mk $(addprefix $(FLOW_SCRIPTS)/,eco.tcl eco_in_clav.tcl eco_macro_clock.tcl rc.tcl fastroute.tcl) \
     flow/constraints/func.sdc flow/constraints/shift.sdc
+fix_INPUTS := $(addprefix $(FLOW_SCRIPTS)/,eco.tcl eco_fix.tcl eco_macro_clock.tcl rc.tcl fastroute.tcl) \
+    flow/constraints/func.sdc flow/constraints/shift.sdc
 final_INPUTS := $(FLOW_SCRIPTS)/seal_fill.py $(FLOW_SCRIPTS)/fill_tiles.py
 
 # the file whose content the next stage depends on
@@ -54,6 +58,7 @@ cts_RESULT := $(FLOW_RESULTS)/4_cts.odb
 grt_RESULT := $(FLOW_RESULTS)/5_1_grt.odb
 route_RESULT := $(FLOW_RESULTS)/5_route.odb
 eco_RESULT := $(FLOW_ECO)/5_route.odb
+fix_RESULT := $(FLOW_FIX)/5_route.odb
 final_RESULT := $(FLOW_FINAL)/6_final.gds
 
 synth_RUN = $(ORFS) do-yosys-canonicalize do-yosys do-1_synth
@@ -71,6 +76,10 @@ route_RUN = $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 # loads (route-6 ECO3: -0.345, -0.542, -0.058 and +0.081 ns at slow).
 eco_RUN = mkdir -p $(FLOW_ECO) && FLOW_RESULTS=$(FLOW_RESULTS) FLOW_FINAL=$(FLOW_ECO) \
     ECO_PASSES=$(ECO_PASSES) ECO_SETUP=$(ECO_SETUP) \
+    $(OPENROAD_FLOW) $(FLOW_SCRIPTS)/eco.tcl
+# one pass on the ECO stage's result, with the netlist edits of eco_fix.tcl
+fix_RUN = mkdir -p $(FLOW_FIX) && FLOW_RESULTS=$(FLOW_RESULTS) FLOW_FINAL=$(FLOW_FIX) \
+    ECO_START=$(eco_RESULT) ECO_EDITS=$(CURDIR)/$(FLOW_SCRIPTS)/eco_fix.tcl ECO_PASSES=1 ECO_SETUP=1 \
     $(OPENROAD_FLOW) $(FLOW_SCRIPTS)/eco.tcl
 final_RUN = $(ORFS) FLOW_VARIANT=$(FINAL_VARIANT) do-finish do-gds && \
     $(PYTHON_EXE) $(FLOW_SCRIPTS)/seal_fill.py $(FLOW_FINAL)/6_final.gds $(DIE_SIZE)
@@ -103,7 +112,8 @@ $(eval $(call FLOW_STAGE,cts,place))
 $(eval $(call FLOW_STAGE,grt,cts))
 $(eval $(call FLOW_STAGE,route,grt))
 $(eval $(call FLOW_STAGE,eco,route))
-$(eval $(call FLOW_STAGE,final,$(if $(filter eco,$(FINAL_VARIANT)),eco,route)))
+$(eval $(call FLOW_STAGE,fix,eco))
+$(eval $(call FLOW_STAGE,final,$(if $(filter fix,$(FINAL_VARIANT)),fix,$(if $(filter eco,$(FINAL_VARIANT)),eco,route))))
 
 .PHONY: gds
 gds: final

@@ -5,7 +5,7 @@ patience = 4
 
 [vars]
 flow = "build/flow"
-variant = "eco"
+variant = "fix"
 
 [files]
 synth = "$flow/results/ihp-sg13g2/zamora/base/1_2_yosys.v"
@@ -68,6 +68,10 @@ name = ["*"]
 driver = "sg13g2_buf_8"
 
 # board loads above the output pads' own limits
+[[timing.offset]]
+name = ["u_core.u_ingress_port.in_clav$_DFF_PN0_"]
+reason = "in_clav's register is clocked by a mux of its own beside the in_clk pad, about 2.4 ns ahead of clk_in's tree at the slow corner, since its pad alone takes 4.0 ns into the SAR's 7 pF and in_clav must be valid 4.0 ns before the next in_clk edge at the pin"
+
 [[timing.macro_pin]]
 name = ["pad_eg_data_*/pad", "pad_eg_soc/pad", "pad_eg_enb_n_*/pad", "pad_eg_clk/pad", "pad_spi_miso/pad", "pad_in_clav/pad", "pad_irq_n/pad"]
 reason = "the framers' 8 pF and the 7 pF of the host and SAR inputs lie above the output pads' Liberty limits (2.63 pF, 1.2 ns) but inside their tables"

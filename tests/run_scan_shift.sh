@@ -13,11 +13,10 @@ fail() {
 # A stage that ran before the last stitching would not match the report.
 results=build/flow/results/ihp-sg13g2/zamora
 design="${1:-}"
-chains="${2:-build/flow/reports/ihp-sg13g2/zamora/base/scan_chains.txt}"
-[ -f "$chains" ] || fail "missing scan chain report $chains"
+chains="${2:-}"
 if [ -z "$design" ]; then
     newest=0
-    for stage in eco/6_final eco/5_route base/5_route base/4_cts base/3_place; do
+    for stage in fix/6_final fix/5_route eco/6_final eco/5_route base/5_route base/4_cts base/3_place; do
         file=$results/$stage.odb
         if [ -f "$file" ] && [ "$(stat -c %Y "$file")" -gt "$newest" ]; then
             newest=$(stat -c %Y "$file")
@@ -25,6 +24,14 @@ if [ -z "$design" ]; then
         fi
     done
     [ -n "$design" ] || fail "no scan-inserted database under $results"
+fi
+# The fix stage writes the report again beside its database.
+if [ -z "$chains" ]; then
+    chains=build/flow/reports/ihp-sg13g2/zamora/base/scan_chains.txt
+    [ -f "$(dirname "$design")/scan_chains.txt" ] && chains=$(dirname "$design")/scan_chains.txt
+fi
+[ -f "$chains" ] || fail "missing scan chain report $chains"
+if [ -z "${1:-}" ]; then
     [ "$chains" -nt "$design" ] && fail "$chains is newer than $design, which predates the current chains"
 fi
 [ -f "$design" ] || fail "missing design $design"

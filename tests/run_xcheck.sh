@@ -22,7 +22,7 @@ synth_netlist() {
 # The final netlist as the flow or the hand-off views wrote it, else written
 # here from the final database
 final_netlist() {
-    for file in $results/eco/6_final.v build/flow/views/zamora_chip.v; do
+    for file in $results/fix/6_final.v $results/eco/6_final.v build/flow/views/zamora_chip.v; do
         if [ -f "$file" ]; then
             echo "$file"
             return

@@ -53,7 +53,9 @@ proc extract {database spef} {
 if {![info exists ::env(ECO_PASS)]} {
     set passes [expr {[info exists ::env(ECO_PASSES)] ? $::env(ECO_PASSES) : 1}]
     file mkdir $final/eco
-    set database $results/5_route.odb
+    # ECO_START names another routed database to begin from (the fix stage
+    # begins from the ECO stage's result).
+    set database [expr {[info exists ::env(ECO_START)] ? $::env(ECO_START) : "$results/5_route.odb"}]
     for {set pass 1} {$pass <= $passes} {incr pass} {
         extract $database $final/eco/pass$pass.spef
         exec env ECO_PASS=$pass ECO_DB=$database ECO_SPEF=$final/eco/pass$pass \
@@ -199,8 +201,13 @@ global_route -start_incremental
 # its own source, which fails on the routed nets (GRT-0703), so this comes
 # after it.
 est::set_parasitics_src placement
-if {$pass == 1} {
+if {$pass == 1 && ![info exists ::env(ECO_START)]} {
     source [file dirname $eco_script]/eco_in_clav.tcl
+}
+# ECO_EDITS names a script of netlist edits that run ahead of the repair
+# (the fix stage's eco_fix.tcl).
+if {[info exists ::env(ECO_EDITS)]} {
+    source $::env(ECO_EDITS)
 }
 source [file dirname $eco_script]/eco_macro_clock.tcl
 eco_macro_clock_trim

@@ -9,7 +9,7 @@ import tempfile
 
 ENGINE = pathlib.Path("rtl/cell_engine.sv")
 WRAPPER = pathlib.Path("rtl/sram_sp.sv")
-DATABASE = "build/flow/results/ihp-sg13g2/zamora/eco/6_final.odb"
+DATABASE = "build/flow/results/ihp-sg13g2/zamora/fix/6_final.odb"
 
 
 def replace_once(pattern, replacement, text, what, flags=0):

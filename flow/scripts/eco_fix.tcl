@@ -1,0 +1,227 @@
+# Netlist edits of the fix stage, sourced by eco.tcl ahead of its repair on
+# the ECO stage's routed result. Each edit answers one miss of route-9 ECO3's
+# sign-off (runs/route-9.rst):
+#   1. in_clav's register on a clock mux of its own at the in_clk pad
+#   2. a buffer at pad_test_mode's core-side output (slew 1.27 ns, limit 1.2)
+#   3. a buffer for three loads of u_core.eg_cell[344] (301.7 fF, limit 300)
+#   4. the in_data[1] capture register at the head of scan chain 1, ahead of
+#      an ingress FIFO register whose gated clock is 0.73 ns from clk_in's
+#      mean (port skew, limit 0.5 ns)
+# The repair that follows in eco.tcl then sizes and buffers the new nets and
+# mends hold, and the pass routes every changed net again.
+set fix_block [ord::get_db_block]
+
+proc fix_inst {name} {
+    set inst [$::fix_block findInst $name]
+    if {$inst eq "NULL"} {
+        error "eco_fix: no instance $name"
+    }
+    return $inst
+}
+
+proc fix_net {inst pin} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "eco_fix: [$inst getName]/$pin has no net"
+    }
+    return [$iterm getNet]
+}
+
+# centre of a pin, in microns
+proc fix_pin_xy {inst pin} {
+    set box [[$inst findITerm $pin] getBBox]
+    return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# a point moved from a pad's core-side pin towards the core by some microns
+proc fix_inward {pad pin microns} {
+    lassign [fix_pin_xy $pad $pin] x y
+    set core [$::fix_block getCoreArea]
+    set x_min [ord::dbu_to_microns [$core xMin]]
+    set x_max [ord::dbu_to_microns [$core xMax]]
+    set y_min [ord::dbu_to_microns [$core yMin]]
+    set y_max [ord::dbu_to_microns [$core yMax]]
+    set x [expr {min(max($x, $x_min + $microns), $x_max - $microns)}]
+    set y [expr {min(max($y, $y_min + $microns), $y_max - $microns)}]
+    return [list $x $y]
+}
+
+proc fix_place {inst x y} {
+    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $inst setPlacementStatus PLACED
+}
+
+proc fix_move {iterm net} {
+    $iterm disconnect
+    $iterm connect $net
+}
+
+# 1. in_clav. Its pad takes 4.0 ns into the SAR's 7 pF at the slow corner,
+# so the register must be clocked well ahead of clk_in's tree (3.11 ns at
+# slow) to leave in_clav valid 4.0 ns before the next edge. A mux of the same
+# cell and inputs as clk_in's test mux, beside the in_clk pad, clocks the
+# register alone; the register and its output buffer stand beside it, and
+# the buffer drives the wire to the in_clav pad. The register is listed under
+# [[timing.offset]] in the sign-off configuration, as clocked apart from the
+# tree for pin timing. Both muxes select the core clock in test mode.
+set in_mux [fix_inst u_core.u_clock_reset.u_in_mux.u_mux]
+set clav_reg [fix_inst {u_core.u_ingress_port.in_clav$_DFF_PN0_}]
+set clav_buf_iterm ""
+foreach iterm [[fix_net $clav_reg Q] getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne [$clav_reg getName]} {
+        set load [$iterm getInst]
+        foreach out [$load getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL" && [llength [[$out getNet] getBTerms]] == 0} {
+                foreach sink [[$out getNet] getITerms] {
+                    if {[[$sink getInst] getName] eq "pad_in_clav"} {
+                        set clav_buf_iterm $iterm
+                    }
+                }
+            }
+        }
+    }
+}
+if {$clav_buf_iterm eq ""} {
+    error "eco_fix: no buffer between in_clav's register and pad_in_clav"
+}
+set clav_buf [$clav_buf_iterm getInst]
+set clav_mux [odb::dbInst_create $fix_block [[ord::get_db] findMaster [[$in_mux getMaster] getName]] eco_fix_in_clav_mux]
+foreach pin {A0 A1 S} {
+    [$clav_mux findITerm $pin] connect [fix_net $in_mux $pin]
+}
+set clav_clk [odb::dbNet_create $fix_block eco_fix_in_clav_clk]
+$clav_clk setSigType CLOCK
+[$clav_mux findITerm X] connect $clav_clk
+fix_move [$clav_reg findITerm CLK] $clav_clk
+lassign [fix_inward [fix_inst pad_in_clk] p2c 12] x y
+fix_place $clav_mux $x $y
+fix_place $clav_reg [expr {$x + 8}] $y
+fix_place $clav_buf [expr {$x + 24}] $y
+puts "eco_fix: in_clav's register on [$clav_mux getName] ([[$clav_mux getMaster] getName]) at $x $y, output buffer [$clav_buf getName]"
+
+# 2. pad_test_mode's core-side output drives the test mux selects and the
+# reset bypass over 1.4 mm of wire. A buffer beside the pad takes the net.
+set test_pad [fix_inst pad_test_mode]
+lassign [fix_inward $test_pad p2c 12] x y
+set test_net [fix_net $test_pad p2c]
+insert_buffer -net [$test_net getName] -buffer_cell sg13g2_buf_8 -location [list $x $y] \
+    -buffer_name eco_fix_test_mode_buf -net_name eco_fix_test_mode
+puts "eco_fix: [$test_net getName] buffered at $x $y"
+
+# 3. u_core.eg_cell[344]: the NOR2 keeps its nearest load, and a buffer at
+# the middle of the three egress FIFO registers takes them.
+set nor [fix_inst _21480_]
+set cell_net [fix_net $nor Y]
+set far_pins {}
+set sum_x 0.0
+set sum_y 0.0
+foreach iterm [$cell_net getITerms] {
+    set name [[$iterm getInst] getName]
+    if {[string match {u_core.g_egress_fifo*slot_data*} $name] && [[$iterm getMTerm] getName] eq "D"} {
+        lappend far_pins "$name/D"
+        lassign [fix_pin_xy [$iterm getInst] D] px py
+        set sum_x [expr {$sum_x + $px}]
+        set sum_y [expr {$sum_y + $py}]
+    }
+}
+if {[llength $far_pins] != 3} {
+    error "eco_fix: expected three egress FIFO loads on [$cell_net getName], found [llength $far_pins]"
+}
+set x [expr {$sum_x / 3}]
+set y [expr {$sum_y / 3}]
+set load_pins {}
+foreach name $far_pins {
+    lappend load_pins [get_pins $name]
+}
+insert_buffer -net [$cell_net getName] -load_pins $load_pins -buffer_cell sg13g2_buf_4 \
+    -location [list $x $y] -buffer_name eco_fix_eg_cell_344 -net_name eco_fix_eg_cell_344
+puts "eco_fix: [$cell_net getName] split, three loads on a buffer at $x $y"
+
+# 4. scan chain 1 begins at fifo_word[1], the in_data[1] capture register on
+# the ingress port's branch, taken out of chain 0. The chain report is
+# written again for the shift check.
+# The database keeps the bus brackets of a flattened name escaped.
+set head [fix_inst {u_core.u_ingress_fifo.g_slot\[0\].g_word\[25\].word_data\[1\]$_DFF_P_}]
+set capture [fix_inst {u_core.u_ingress_port.fifo_word\[1\]$_DFF_P_}]
+set scan_in [fix_net $head SCD]
+set capture_in [fix_net $capture SCD]
+set capture_next {}
+foreach iterm [[fix_net $capture Q] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SCD"} {
+        lappend capture_next $iterm
+    }
+}
+# The next stage may sit behind hold buffers on the chain: follow them.
+if {![llength $capture_next]} {
+    set frontier [list [fix_net $capture Q]]
+    while {[llength $frontier] && ![llength $capture_next]} {
+        set next_frontier {}
+        foreach net $frontier {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                if {[[$iterm getMTerm] getName] eq "SCD"} {
+                    lappend capture_next $iterm
+                } elseif {[string match {hold*} [$inst getName]] || [string match {sg13g2_dlygate*} [[$inst getMaster] getName]]} {
+                    set out [$inst findITerm X]
+                    if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+                        lappend next_frontier [$out getNet]
+                    }
+                }
+            }
+        }
+        set frontier $next_frontier
+    }
+}
+if {[llength $capture_next] != 1} {
+    error "eco_fix: fifo_word\[1\] leads to [llength $capture_next] scan inputs"
+}
+set capture_next [lindex $capture_next 0]
+# The chain step after fifo_word[1] is cut where it leaves the register's own
+# Q net, so that hold buffers on it stay with the chain that keeps them.
+set step_net [$capture_next getNet]
+fix_move $capture_next $capture_in
+fix_move [$capture findITerm SCD] $scan_in
+fix_move [$head findITerm SCD] [fix_net $capture Q]
+puts "eco_fix: chain 1 begins at [$capture getName]; [[$capture_next getInst] getName] takes [$capture_in getName] (was [$step_net getName])"
+if {![llength [$step_net getITerms]] || [llength [$step_net getITerms]] == 1} {
+    puts "eco_fix: [$step_net getName] left with [llength [$step_net getITerms]] pins"
+}
+
+set reports [string map {/results/ /reports/} $::env(FLOW_RESULTS)]
+set in [open $reports/scan_chains.txt]
+set lines [split [string trimright [read $in] "\n"] "\n"]
+close $in
+set capture_line "  [$capture getName]"
+set index [lsearch -exact $lines $capture_line]
+if {$index < 0} {
+    error "eco_fix: [$capture getName] is not in the chain report"
+}
+set lines [lreplace $lines $index $index]
+set chain1 [lsearch -glob $lines {chain 1 *}]
+set lines [linsert $lines [expr {$chain1 + 1}] $capture_line]
+set out [open $::env(FLOW_FINAL)/scan_chains.txt w]
+set chain -1
+foreach line $lines {
+    if {[regexp {^chain (\d+) length \d+ (.*)$} $line -> chain rest]} {
+        set header($chain) $rest
+        set members($chain) {}
+        set stages($chain) 0
+    } else {
+        lappend members($chain) $line
+        if {![string match {*lockup*} $line]} {
+            incr stages($chain)
+        }
+    }
+}
+puts $out "# written by flow/scripts/eco_fix.tcl from the stitching report: fifo_word\[1\] moved from chain 0 to the head of chain 1"
+for {set k 0} {$k <= $chain} {incr k} {
+    puts $out "chain $k length $stages($k) $header($k)"
+    foreach line $members($k) {
+        puts $out $line
+    }
+}
+close $out
