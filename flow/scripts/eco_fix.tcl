@@ -99,6 +99,32 @@ fix_place $clav_mux $x $y
 fix_place $clav_reg [expr {$x + 8}] $y
 fix_place $clav_buf [expr {$x + 24}] $y
 puts "eco_fix: in_clav's register on [$clav_mux getName] ([[$clav_mux getMaster] getName]) at $x $y, output buffer [$clav_buf getName]"
+# The register now launches about 2.4 ns ahead of the clk_in registers that
+# read it (clav_sampled, and the next stage of its scan chain), so those need
+# hold delay. The pad's buffer drives the pad alone, and the other loads hang
+# on the register's Q behind a delay cell of their own, so that the hold
+# repair delays them and not the pad (a first trial of this stage put its
+# delay cell ahead of the pad's buffer: in_clav -0.38 ns on the estimate).
+set clav_q [fix_net $clav_reg Q]
+set pad_net [fix_net $clav_buf X]
+foreach iterm [$pad_net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "pad_in_clav"} {
+        fix_move $iterm $clav_q
+    }
+}
+set clav_loads {}
+foreach iterm [$clav_q getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && $inst ne $clav_buf} {
+        lappend clav_loads [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+}
+if {![llength $clav_loads]} {
+    error "eco_fix: in_clav's register has no load besides the pad's buffer"
+}
+insert_buffer -net [$clav_q getName] -load_pins $clav_loads -buffer_cell sg13g2_dlygate4sd3_1 \
+    -location [list [expr {$x + 16}] [expr {$y + 4}]] -buffer_name eco_fix_in_clav_hold -net_name eco_fix_in_clav_hold
+puts "eco_fix: [llength $clav_loads] loads of in_clav's register behind a delay cell"
 
 # 2. pad_test_mode's core-side output drives the test mux selects and the
 # reset bypass over 1.4 mm of wire. A buffer beside the pad takes the net.
