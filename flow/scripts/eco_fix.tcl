@@ -87,9 +87,21 @@ if {$clav_buf_iterm eq ""} {
 }
 set clav_buf [$clav_buf_iterm getInst]
 set clav_mux [odb::dbInst_create $fix_block [[ord::get_db] findMaster [[$in_mux getMaster] getName]] eco_fix_in_clav_mux]
-foreach pin {A0 A1 S} {
-    [$clav_mux findITerm $pin] connect [fix_net $in_mux $pin]
+# A0 takes in_clk beside its pad. The core clock and test_mode come from the
+# test mux's own nets through a buffer each beside that mux, since the 0.9 mm
+# of wire to the new mux, hung on those nets, made clk_in's tree later in
+# shift mode (a first trial: ingress synchronizers 0.80 ns short of hold).
+[$clav_mux findITerm A0] connect [fix_net $in_mux A0]
+lassign [fix_pin_xy $in_mux X] mux_x mux_y
+foreach pin {A1 S} cell {sg13g2_buf_2 sg13g2_buf_1} offset {6 12} {
+    set buffer [odb::dbInst_create $fix_block [[ord::get_db] findMaster $cell] eco_fix_in_clav_${pin}_buf]
+    set net [odb::dbNet_create $fix_block eco_fix_in_clav_$pin]
+    [$buffer findITerm A] connect [fix_net $in_mux $pin]
+    [$buffer findITerm X] connect $net
+    [$clav_mux findITerm $pin] connect $net
+    fix_place $buffer [expr {$mux_x + $offset}] $mux_y
 }
+[[ord::get_db_block] findNet eco_fix_in_clav_A1] setSigType CLOCK
 set clav_clk [odb::dbNet_create $fix_block eco_fix_in_clav_clk]
 $clav_clk setSigType CLOCK
 [$clav_mux findITerm X] connect $clav_clk
@@ -122,9 +134,31 @@ foreach iterm [$clav_q getITerms] {
 if {![llength $clav_loads]} {
     error "eco_fix: in_clav's register has no load besides the pad's buffer"
 }
-insert_buffer -net [$clav_q getName] -load_pins $clav_loads -buffer_cell sg13g2_dlygate4sd3_1 \
-    -location [list [expr {$x + 16}] [expr {$y + 4}]] -buffer_name eco_fix_in_clav_hold -net_name eco_fix_in_clav_hold
-puts "eco_fix: [llength $clav_loads] loads of in_clav's register behind a delay cell"
+# Four delay cells: about 2.8 ns at slow and 1.2 ns at fast, against the
+# 2.4 ns and 1.1 ns by which the register runs ahead, and these loads have
+# over 8 ns of setup to spare. With one cell and the repair on estimates, the
+# first trial left soc_pin's scan input 0.17 ns short of hold once routed.
+set probe [lindex [$clav_q getITerms] 0]
+foreach iterm [$clav_q getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $clav_buf} {
+        set probe $iterm
+    }
+}
+set hold_net $clav_q
+for {set cell 1} {$cell <= 4} {incr cell} {
+    set loads {}
+    foreach iterm [$hold_net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && $inst ne $clav_buf} {
+            lappend loads [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+        }
+    }
+    insert_buffer -net [$hold_net getName] -load_pins $loads -buffer_cell sg13g2_dlygate4sd3_1 \
+        -location [list [expr {$x + 12 + 6 * $cell}] [expr {$y + 4}]] \
+        -buffer_name eco_fix_in_clav_hold$cell -net_name eco_fix_in_clav_hold$cell
+    set hold_net [$probe getNet]
+}
+puts "eco_fix: [llength $clav_loads] loads of in_clav's register behind four delay cells, on [$hold_net getName]"
 
 # 2. pad_test_mode's core-side output drives the test mux selects and the
 # reset bypass over 1.4 mm of wire. A buffer beside the pad takes the net.
