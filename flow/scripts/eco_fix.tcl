@@ -246,6 +246,13 @@ set step_net [$capture_next getNet]
 fix_move $capture_next $capture_in
 fix_move [$capture findITerm SCD] $scan_in
 fix_move [$head findITerm SCD] [fix_net $capture Q]
+# The old head lies 1.7 mm from fifo_word[1]. A buffer beside the register
+# drives that wire, which alone put 380 fF on the register's Q at slow in the
+# first trial (limit 300 fF).
+lassign [fix_pin_xy $capture Q] qx qy
+insert_buffer -net [[fix_net $capture Q] getName] -load_pins [list [get_pins "[$head getName]/SCD"]] \
+    -buffer_cell sg13g2_buf_2 -location [list [expr {$qx + 8}] $qy] \
+    -buffer_name eco_fix_chain_1_head -net_name eco_fix_chain_1_head
 puts "eco_fix: chain 1 begins at [$capture getName]; [[$capture_next getInst] getName] takes [$capture_in getName] (was [$step_net getName])"
 if {![llength [$step_net getITerms]] || [llength [$step_net getITerms]] == 1} {
     puts "eco_fix: [$step_net getName] left with [llength [$step_net getITerms]] pins"
