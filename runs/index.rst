@@ -279,6 +279,15 @@ figures come from its multi-corner session, and the sign-off figures from
      - 0
      - 0
      - 59.9%
+   * - route-9 fix-1
+     - sign-off stopped after timing (not released)
+     - +in_clav met; -0.236 on the BIST compares (signoff)
+     - -0.4
+     - -0.222 (fast), -0.804 in shift
+     - n/a
+     - 0
+     - not run
+     - n/a
 
 grt-6 and grt-7 are the flow's first global routes of the whole design, and
 route-1 took grt-7 through detailed routing. grt-10 to grt-12 and route-2 carry
@@ -306,6 +315,9 @@ and cts-9 and cts-10 trials of its tree stage (``route-8.rst``; branches
 route-8 and cts-10 were not carried into this checkout). route-9 is the RTL
 of release 1.2 with the engine held in reset through BIST, in_clav timed
 against 4.0 ns and on its 16 mA cell, on release 1.2's flow (``route-9.rst``).
+route-9 fix-1 and fix-2 are route-9 ECO3's routed database through the fix
+stage, with in_clav's register on a clock mux of its own
+(``route-9-fix.rst``).
 
 Records: ``route-1.rst`` (route-1, the failed ECO runs and signoff-1),
 ``route-2.rst`` (grt-10 to grt-12, route-2 and its ECO), ``route-3.rst``

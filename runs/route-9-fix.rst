@@ -1,0 +1,111 @@
+route-9 fix: one more ECO pass on route-9 ECO3, with netlist edits
+==================================================================
+
+The fix stage (``fix`` in flow/flow.mk) runs one pass of the ECO script on
+the ECO stage's routed result, with the netlist edits of
+flow/scripts/eco_fix.tcl ahead of its repair. It answers route-9 ECO3's
+sign-off misses (runs/route-9.rst):
+
+- in_clav's register on a clock mux of its own beside the in_clk pad, the
+  same cell with the same inputs as clk_in's test mux, with the register and
+  its pad buffer beside it and the buffer driving the pad alone. The
+  register is listed under ``[[timing.offset]]`` in the sign-off
+  configuration, as clocked apart from the tree for pin timing.
+- A buffer at pad_test_mode's core-side output (slew 1.27 ns against 1.2).
+- A buffer for three of the four loads of u_core.eg_cell[344] (301.7 fF
+  against 300).
+- fifo_word[1], the in_data[1] capture register on the ingress port's clock
+  branch, moved from chain 0 to the head of chain 1, ahead of the ingress
+  FIFO register whose gated clock is 0.73 ns from clk_in's mean. The stage
+  writes the chain report again beside its database (chain 0 of 1,298
+  stages, chain 1 of 1,301), and the shift check reads it.
+
+The stage begins from the ECO stage's result of route-9, which was not built
+again: flow/flow.mk and eco.tcl gained the fix stage and its two hooks
+(ECO_START, ECO_EDITS), which change nothing while they are unset, and the
+ECO stage's stamp in the build folder was written again by hand from its new
+inputs. A ``make`` from an empty build folder runs the ECO stage again.
+
+Placement estimate
+------------------
+
+An openroad session on route-9 ECO3's routed database with sign-off's slow
+extraction, the edits applied and the changed nets estimated from placement,
+read in_clav at +0.36 ns against the 4.0 ns budget (arrival 5.34 ns against
+5.70 ns required): in_clk pin to pad 0.43 ns, the new mux 0.30 ns, the
+register 0.42 ns, its buffer 0.17 ns and the pad into 7 pF 4.01 ns.
+
+Trial fix-1
+-----------
+
+The first trial hung the new mux straight on the test mux's three input
+nets and left the register's other loads (clav_sampled and the next scan
+stage, soc_pin) on the pad's buffer. Its hold repair put a delay cell ahead
+of the pad's buffer (in_clav -0.38 ns on the estimate), so the run was
+stopped and the edits changed: the pad's buffer drives the pad alone, and
+the other loads hang on the register's Q behind a delay cell. The second
+start of fix-1 routed clean in 2,729 s (three antenna rounds). The ECO
+script's closing session, both corners loaded, on its own extraction:
+
+=========== ========== ========== ========== ==========
+scene       setup WNS  setup TNS  hold WNS   hold TNS
+=========== ========== ========== ========== ==========
+func_slow   -0.236     -0.357     -0.170     -0.170
+func_fast   +2.684     0          -0.222     -0.222
+shift_slow  +11.359    0          -0.804     -3.906
+shift_fast  +18.115    0          -0.105     -0.358
+=========== ========== ========== ========== ==========
+
+Read one corner at a time (slow, functional and shift modes, our own
+openroad session on that extraction):
+
+- in_clav +0.24 ns against 4.0 ns.
+- The BIST compares of payloads 3 and 4 at -0.24 and -0.12 ns, worse than
+  route-9 ECO3's -0.150 and -0.062 ns: the repair on the estimates swapped
+  pins on them, and the routed result lost what the estimate showed.
+- Hold at soc_pin's scan input -0.17 ns (functional mode, slow): one delay
+  cell and the repair on the estimates were not enough once routed.
+- Hold in shift mode at the ingress synchronizers' first stages, down to
+  -0.80 ns: the new mux's 0.9 mm of wire on the test mux's core-clock input
+  made clk_in's tree later in shift mode, where the core clock feeds it.
+
+Sign-off of fix-1
+-----------------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` ran on fix-1 at commit
+d3932cc and was stopped after its timing, clock, electrical and gate-level
+simulation checks, once fix-2 was under way, so DRC, LVS and the fault
+check did not run on fix-1 and its record was not kept. What it read:
+
+- in_clav passes its 4.0 ns budget in the functional and BIST modes (the
+  pending rows for it had nothing left to hold), and no pin is over its slew
+  limit. The port skew of clk_in passes at every corner.
+- hold fails at soc_pin's scan input from in_clav's register: -0.170 ns
+  (slow), -0.224 ns (typical), -0.222 ns (fast), in the functional and BIST
+  modes.
+- hold fails in shift mode at the ingress synchronizers' first stages:
+  -0.804 ns at slow (8 endpoints, accept_enable to u_accept_sync.meta),
+  -0.344 ns at typical and -0.105 ns at fast.
+- port skew in shift mode: 2.153 ns against 1.5 ns, with 704 of 7,797 port
+  registers over, since clk_in's tree came later in shift mode.
+- capacitance: fifo_word[1]'s Q has 380.1 fF at slow (340.1 fF at typical)
+  against 300 fF, from the 1.7 mm of wire to the old head of chain 1.
+  u_core.eg_cell[344] is within its limit.
+- setup at slow: the BIST compares of payloads 3 and 4 at -0.236 ns (two
+  endpoints, TNS -0.357 ns).
+- routing top_layer: the same `tool:` row as route-9 ECO3.
+- gate-level simulation passed 22 of 22 items, and the lock, design, size,
+  structure, bench, equivalence, placement, coverage, crossings, antenna,
+  parasitics, grid, corners, exceptions, constrained and sdc checks passed.
+
+Trial fix-2
+-----------
+
+fix-2 takes the core clock and test_mode to the new mux through a buffer
+each beside clk_in's test mux, and puts four delay cells (about 2.8 ns at
+slow, 1.2 ns at fast) ahead of in_clav's other loads, which have over 8 ns
+of setup to spare. On the placement estimate soc_pin's scan input then holds
+by 1.40 ns at slow, and in_clav reads +0.37 ns. A buffer beside fifo_word[1]
+drives the wire to the old head of chain 1. The first start of fix-2 stopped
+at once, because its build folder lacked the stitching report, and the
+buffer went in before the second.
