@@ -28,6 +28,21 @@ passes, BIST finds each of the 15 planted faults, and the own checks
 passed. CI passed at commit fa02886 (1,166 s, empty HOME, on 7 CPUs beside
 route-9) and at commit ee29ba5 (827 s, empty HOME). The picture is route-9 ECO3 after the ECO's detailed routing.
 
+**Fix stage, not yet signed off.** The flow now ends with a fix stage
+(flow/scripts/eco_fix.tcl, record in runs/route-9-fix.rst): one more ECO
+pass on route-9 ECO3's routed database, which puts in_clav's register on a
+clock mux of its own beside the in_clk pad, buffers pad_test_mode's core
+side and u_core.eg_cell[344], and starts scan chain 1 at the in_data[1]
+capture register. Its first trial, fix-1, met in_clav's 4.0 ns budget at
+sign-off (+0.24 ns at slow in our own session on its extraction) but missed
+hold at one scan input and at the ingress synchronizers in shift mode, and
+one load. Its sign-off was stopped after the timing checks, and fix-1 is not
+released. The second trial, fix-2, has not been signed off at this commit.
+`make gds views` and `make signoff` now build the fix stage's layout
+(FINAL_VARIANT=fix); release 1.3's figures below come from commit c4917ec
+with FINAL_VARIANT=eco. CI passed at commit b184cc3 (4 of 4 steps, about
+19 minutes, empty HOME, on 7 CPUs beside the fix-2 run).
+
 Release 1.2 (route-6 ECO3, commit 2d1194b) met every timing check that
 route-9 ECO3 misses except in_clav, which it met only against a 1.0 ns budget
 that no board figure supports, and its RTL starts the engine on the memories
@@ -165,7 +180,7 @@ installed sign-off command `signoff`, which judges every result.
 
 | Command | What it does |
 |---|---|
-| `make gds views` | synthesis, scan, floorplan, placement, clock tree, routing, the ECO stage, GDS with seal ring and fill, and the hand-off views under build/ (`FINAL_VARIANT=base` leaves the ECO stage out) |
+| `make gds views` | synthesis, scan, floorplan, placement, clock tree, routing, the ECO stage, the fix stage, GDS with seal ring and fill, and the hand-off views under build/ (`FINAL_VARIANT=eco` leaves the fix stage out, `FINAL_VARIANT=base` both) |
 | `make bench` | the testbench on the RTL through `signoff` |
 | `make unit` | the unit benches |
 | `make signoff` | everything from a clean checkout, then `signoff`, the own checks (`make own-checks`) and the hand-off reports (`make reports`); `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
@@ -181,7 +196,12 @@ few more,
 the sign-off run 112 (DRC 84 minutes in, then the fault check 24), and the
 own checks and reports about 6 more, so `make signoff` takes about 6.5 hours.
 The ECO stage's scripts (flow/scripts/eco.tcl, eco_in_clav.tcl and
-eco_macro_clock.tcl) all run in route-9.
+eco_macro_clock.tcl) all run in route-9. The fix stage (eco.tcl with
+eco_fix.tcl) takes about 45 minutes more. The fix trials began from
+route-9's ECO result in the build folder: the ECO stage's stamp was written
+again by hand when flow/flow.mk and eco.tcl gained the fix stage's hooks,
+which change nothing while unset (runs/route-9-fix.rst), so that stage was
+not run again. A `make` from an empty build folder runs it.
 
 Release 1.3 is the commit that carries this README with route-9 ECO3's
 figures; it is not signed off (see above and doc/release.rst).
