@@ -109,3 +109,22 @@ by 1.40 ns at slow, and in_clav reads +0.37 ns. A buffer beside fifo_word[1]
 drives the wire to the old head of chain 1. The first start of fix-2 stopped
 at once, because its build folder lacked the stitching report, and the
 buffer went in before the second.
+
+fix-2 routed clean in the fix stage (3 antenna rounds). The ECO script's
+closing session, both corners loaded, on its own extraction:
+
+=========== ========== ========== ========== ==========
+scene       setup WNS  setup TNS  hold WNS   hold TNS
+=========== ========== ========== ========== ==========
+func_slow   -0.232     -0.372     +0.085     0
+func_fast   +2.684     0          -0.117     -0.117
+shift_slow  +11.357    0          +0.063     0
+shift_fast  +18.113    0          -0.117     -0.117
+=========== ========== ========== ========== ==========
+
+Our own openroad session at the fast corner alone, on the same extraction,
+finds the one hold miss at the old head of chain 1: fifo_word[1], on the
+ingress port's branch, to word_data[1]'s scan input through the new
+buffer, -0.117 ns, since word_data[1]'s gated clock is 0.39 ns later at
+fast. The repair on the placement estimate had read it as met. The slow
+setup misses are the two BIST compares, as in fix-1.
