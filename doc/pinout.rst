@@ -105,6 +105,17 @@ with 1.5 ns), which the flow's repair keeps low. spi_miso and irq_n use 4 mA
 cells. Timing is checked with 7 pF on in_clav, spi_miso and irq_n. These loads
 lie above the output cells' Liberty limits but inside their tables.
 
+in_clav's pad takes 4.0 ns into 7 pF at the slow corner, so its register
+cannot wait for clk_in's tree, which reaches the ingress registers about
+3.1 ns after the in_clk pin. The register stands beside the in_clk pad on a
+clock mux of its own, the same cell with the same inputs as clk_in's test mux
+(eco_fix_in_clav_mux, added by the fix stage, flow/scripts/eco_fix.tcl), and
+its buffer drives the in_clav pad alone. The core clock and test_mode reach
+the new mux through a buffer each beside the test mux. clav_sampled and the
+register's next scan stage read it through four delay cells. In test mode
+both muxes select the core clock. Sign-off lists the register as clocked apart from the tree for
+pin timing ([[timing.offset]] in the sign-off configuration).
+
 Test pins
 ---------
 
