@@ -39,7 +39,7 @@ Pins                                  Clock      Budget                         
 ===================================== ========== =============================================== ======
 in_data[15:0], in_soc, in_enb_n       in_clk     change 0.5 to 5.0 ns after the edge, sampled
                                                  on the next one
-in_clav                               in_clk     4.0 ns setup and 1.0 ns hold at the SAR, missed 7 pF
+in_clav                               in_clk     4.0 ns setup and 1.0 ns hold at the SAR         7 pF
 eg_data[15:0], eg_soc, eg_enb_n[1:0]  eg_clk     4.0 ns setup and 1.0 ns hold at the framer      8 pF
 eg_clk                                           the framers' sampling clock                     8 pF
 spi_mosi, spi_cs_n                    spi_sclk   change 0 to 15 ns after the edge
@@ -48,12 +48,12 @@ irq_n                                            asynchronous, one core cycle af
 rst_n, eg_clav[1:0]                              asynchronous
 ===================================== ========== =============================================== ======
 
-in_clav leaves a register on the in_clk tree, and its pad alone takes 4.01 ns
-into 7 pF at the slow corner. In route-9 ECO3 in_clav is valid 7.72 ns after
-the in_clk edge at the slow corner, so it misses the 4.0 ns setup budget by
-2.02 ns, and a SAR on these boards sees it 2.28 ns before its next edge. It
-changes no sooner than 2.62 ns after the edge at the fast corner, well clear
-of the 1.0 ns hold. Data on the egress
+in_clav leaves a register on a clock mux of its own beside the in_clk pad,
+ahead of the in_clk tree, since its pad alone takes 4.01 ns into 7 pF at the
+slow corner. In route-9 fix-2 in_clav is valid 5.50 ns after the in_clk edge
+at the slow corner, 0.20 ns inside the 4.0 ns setup budget with the 0.3 ns
+uncertainty, and changes no sooner than 1.74 ns after the edge at the fast
+corner, clear of the 1.0 ns hold. Data on the egress
 bus leaves on the rising edge of clk_eg, and eg_clk is that clock inverted
 with a delay chain, so the framers sample near the middle of the data eye.
 

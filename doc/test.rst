@@ -100,15 +100,16 @@ Scan
 Every register is on one of six chains, and test_mode puts every clock domain
 on clk_core and every asynchronous reset on rst_n. The chains are stitched by
 the flow after synthesis, so their lengths come with each netlist. The
-lengths below are run route-9's (the flow's scan report at global placement),
-and the scan shift simulation of ``make own-checks`` takes its final netlist
+lengths below are route-9 fix-2's (the flow's scan report at global
+placement, with fifo_word[1] moved from chain 0 to the head of chain 1 by the
+fix stage, which writes the report again), and the scan shift simulation of ``make own-checks`` takes its final netlist
 through all six chains.
 
 ===== ============ ============= ======
 Chain Scan in      Scan out      Length
 ===== ============ ============= ======
-0     in_data[0]   eg_data[0]    1,299
-1     in_data[1]   eg_data[1]    1,300
+0     in_data[0]   eg_data[0]    1,298
+1     in_data[1]   eg_data[1]    1,301
 2     in_data[2]   eg_data[2]    1,300
 3     in_data[3]   eg_data[3]    1,299
 4     in_data[4]   eg_data[4]    1,300
@@ -117,8 +118,8 @@ Chain Scan in      Scan out      Length
 
 Three lockup latches join chain segments on different clock branches. They
 are transparent while clk_core is low and add no shift cycle. A load therefore
-takes 1,300 shift cycles (65.0 us at 20 MHz), and chains 0 and 3 take one
-leading filler bit.
+takes 1,301 shift cycles (65.05 us at 20 MHz), chain 0 takes three leading
+filler bits, chain 3 two and chains 2, 4 and 5 one.
 
 ================= ============ ============ =============================
 Pin               Shift        Capture      Note

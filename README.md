@@ -11,43 +11,38 @@ the part that it replaces.
 
 ![layout](runs/layout.png)
 
-**Not signed off.** Release 1.3 comes from route-9 ECO3: release 1.2's RTL
-with the engine held in reset through BIST and the 16 mA cell on in_clav,
-in_clav timed against the framers' 4.0 ns again, laid out by `make signoff`
-from a clean checkout on release 1.2's flow (flow and RTL files of commit
-7cfe185, sign-off at commit fa02886, 8 flow threads; records in
+**Not signed off.** Release 1.4 comes from route-9 fix-2: route-9 ECO3's
+routed database (release 1.3) through the new fix stage, one more ECO pass
+with netlist edits (flow/scripts/eco_fix.tcl): in_clav's register on a
+clock mux of its own beside the in_clk pad, buffers at pad_test_mode's core
+side and on u_core.eg_cell[344], and scan chain 1 started at the in_data[1]
+capture register. Flow files of commit b184cc3 on 8 flow threads, sign-off
+at commit 0c96344 with 14 threads (records in runs/route-9-fix.rst and
 runs/route-9.rst, release notes in doc/release.rst). Its sign-off verdict is
-SIGNOFF FAIL: 26 checks passed, and slack, clocks and electrical failed.
-in_clav misses its budget by 2.018 ns, two BIST compare paths miss setup at
-slow by up to 0.150 ns, one pad output's slew and one NOR2's load are over
-their limits, and port skew is over on one ingress FIFO register that scan
-made a port register and on shift-mode registers at a chain's end. Routing's
-top-layer check stays open as a fault of the command (`tool:` row). Each miss
-stands in `signoff/pending` with its figure. DRC with density is clean, LVS
-passes, BIST finds each of the 15 planted faults, and the own checks
-passed. CI passed at commit fa02886 (1,166 s, empty HOME, on 7 CPUs beside
-route-9) and at commit ee29ba5 (827 s, empty HOME). The picture is route-9 ECO3 after the ECO's detailed routing.
+SIGNOFF FAIL: {VERDICT}. in_clav now meets the framers' 4.0 ns budget
+(+0.203 ns at slow), and slew, load and clk_in's port skew pass. Still
+missed: the two BIST compares at slow (-0.232 ns, worse than release 1.3's
+-0.150 ns), hold at the fast corner on one scan input, the old head of chain
+1 (-0.117 ns), port skew in shift mode (1.842 ns against 1.5 ns), and one
+antenna ratio on in_clav's reset net, which the fix stage's antenna repair
+left. Routing's top-layer check stays open as a fault of the command
+(`tool:` row). {CHECKS} CI passed at commit b184cc3 (4 of 4 steps, about
+19 minutes, empty HOME, on 7 CPUs beside the fix-2 run). The picture is
+route-9 fix-2 after the fix stage's detailed routing.
 
-**Fix stage, not yet signed off.** The flow now ends with a fix stage
-(flow/scripts/eco_fix.tcl, record in runs/route-9-fix.rst): one more ECO
-pass on route-9 ECO3's routed database, which puts in_clav's register on a
-clock mux of its own beside the in_clk pad, buffers pad_test_mode's core
-side and u_core.eg_cell[344], and starts scan chain 1 at the in_data[1]
-capture register. Its first trial, fix-1, met in_clav's 4.0 ns budget at
-sign-off (+0.24 ns at slow in our own session on its extraction) but missed
-hold at one scan input and at the ingress synchronizers in shift mode, and
-one load. Its sign-off was stopped after the timing checks, and fix-1 is not
-released. The second trial, fix-2, has not been signed off at this commit.
-`make gds views` and `make signoff` now build the fix stage's layout
-(FINAL_VARIANT=fix); release 1.3's figures below come from commit c4917ec
-with FINAL_VARIANT=eco. CI passed at commit b184cc3 (4 of 4 steps, about
-19 minutes, empty HOME, on 7 CPUs beside the fix-2 run).
+The fix stage began from route-9's ECO result in the build folder: the ECO
+stage's stamp was written again by hand when flow/flow.mk and eco.tcl gained
+the fix stage's hooks, which change nothing while unset, so that stage was
+not run again (runs/route-9-fix.rst). A `make` from an empty build folder
+runs it. Its first trial, fix-1, met in_clav at sign-off but missed hold in
+shift mode and one load, and is not released.
 
-Release 1.2 (route-6 ECO3, commit 2d1194b) met every timing check that
-route-9 ECO3 misses except in_clav, which it met only against a 1.0 ns budget
-that no board figure supports, and its RTL starts the engine on the memories
-under test when ENGINE_RESET is cleared during BIST. Release 1.3 is therefore
-the one to hand off, and its misses are the next work.
+Release 1.3 (route-9 ECO3, commit c4917ec, FINAL_VARIANT=eco) missed in_clav
+by 2.018 ns, and release 1.2 (route-6 ECO3, commit 2d1194b) met it only
+against a 1.0 ns budget that no board figure supports, with an RTL that
+starts the engine on the memories under test when ENGINE_RESET is cleared
+during BIST. Release 1.4 is therefore the one to hand off, and its misses
+are the next work.
 
 **RTL freeze.** The RTL was frozen at commit 60e7d6b. The calendar change after
 it (commits dcb173e to f3f2388) has its reason in the failing review case 2 and
@@ -59,14 +54,15 @@ the freeze (commits b8639e3 and 7cfe185), with no gain either way
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core clock, setup at slow | 8.474 ns (118 MHz) | -0.150 ns, missed (payload 3's BIST compare, payload 4's -0.062; 2 of 25,313 endpoints); typ +0.937, fast +1.339 | route-9 ECO3 |
-| in_clav output budget | 4.0 ns before the next in_clk edge | -2.018 ns, missed: valid 7.72 ns after the edge at slow, changes no sooner than 2.62 ns at fast | route-9 ECO3 |
+| core clock, setup at slow | 8.474 ns (118 MHz) | -0.232 ns, missed (payload 3's BIST compare, payload 4's -0.141; 2 of 25,313 endpoints); typ {TYP}, fast {FAST} | route-9 fix-2 |
+| in_clav output budget | 4.0 ns before the next in_clk edge | +0.203 ns: valid 5.50 ns after the edge at slow, changes no sooner than 1.74 ns at fast (1.0 ns hold) | route-9 fix-2; fast figure from our own session on sign-off's fast extraction |
 | ingress input budget | 0.5 to 5.0 ns after in_clk | setup +1.89 ns, hold +0.27 ns (slow), +0.36 ns (fast) | route-9 ECO3, own session on sign-off's extraction |
 | egress output budget | 4.0 ns setup, 1.0 ns hold at the framers, 8 pF | setup +2.03 ns (slow), +1.33 ns (fast); hold +0.40 ns (slow), +2.14 ns (fast) | route-9 ECO3, own session on sign-off's extraction |
 | SPI budget | 15 ns in and out | setup above +13.8 ns, hold above +0.4 ns at both corners | route-9 ECO3, own session on sign-off's extraction |
-| hold, all modes and corners | 0 ns | +0.044 ns (fast), met in every mode at every corner | route-9 ECO3 |
-| port skew | 0.5 ns, 1.5 ns in shift | missed on 5 items: clk_in 0.731 ns (slow), 0.521 ns (typ), clk_core in shift 1.852 ns | route-9 ECO3 |
-| slew and load | Liberty limits | missed: pad_test_mode/p2c 1.27 ns (1.2), one NOR2 301.7 fF (300) | route-9 ECO3 |
+| hold, all modes and corners | 0 ns | -0.117 ns at fast, missed on one scan input (fifo_word[1] to word_data[1] of the old head of chain 1) in the func, bist and shift modes; met at slow and typical | route-9 fix-2 |
+| port skew | 0.5 ns, 1.5 ns in shift | met in the func and bist modes; clk_core in shift 1.842 ns at slow, missed (25 of 7,797 port registers) | route-9 fix-2 |
+| slew and load | Liberty limits | met, no pin over | route-9 fix-2 |
+| antenna | kit rule, ratio 200 | 374.8 on one Metal2 net (in_clav's register RESET_B), missed | route-9 fix-2 |
 | cycles per cell in (capacity run) | 40 | 40.0 | route-9 ECO3 bench workload |
 | cycles per cell out (capacity run) | 40 | 40.0 | route-9 ECO3 bench workload |
 | reinsert and merge latency | 40 core cycles | 10 | route-9 ECO3 bench latency |
@@ -90,12 +86,22 @@ the freeze (commits b8639e3 and 7cfe185), with no gain either way
 
 ### Closed
 
+- in_clav meets the framers' 4.0 ns budget: valid 5.50 ns after the in_clk
+  edge at slow (+0.203 ns) and changing no sooner than 1.74 ns after it at
+  fast, on route-9 fix-2. Its register runs on a clock mux of its own beside
+  the in_clk pad and is listed under `[[timing.offset]]` (doc/pinout.rst,
+  Outputs). Before, it was missed in route-1 (4.54 ns), route-2 (2.8 to
+  3.2 ns) and route-9 ECO3 (2.018 ns).
+- Slew and load: no pin over a Liberty limit on route-9 fix-2 (release 1.3:
+  pad_test_mode's core side at 1.27 ns and one NOR2 at 301.7 fF).
+- clk_in's port skew in the func and bist modes, with scan chain 1 started at
+  the in_data[1] capture register (release 1.3: 0.731 ns at slow).
 - The engine stays in reset while BIST runs, whatever CONTROL holds, and
   initializes its memories after BIST (commit 7cfe185). The bench run
   `bist_release` clears ENGINE_RESET at 300, 1,000 and 4,000 cycles into
   BIST, with and without TRAFFIC_ENABLE. It fails on release 1.2's register
   file (STATUS 0x06 while BIST runs) and passes on the RTL and on both
-  netlists of route-9 ECO3.
+  netlists of route-9 fix-2.
 - The calendar: due lists and half-turn lists per port replace the wrap-count
   visits, after a review of the changed plan (doc/design_review.rst, Calendar
   review). Review case 2, the review's cases (bench runs `review` and
@@ -104,49 +110,47 @@ the freeze (commits b8639e3 and 7cfe185), with no gain either way
 - Coverage and mutants run in CI and in sign-off, above their bars.
 - The top-level bench's framer model holds the chip to the four-edge eg_clav
   rule, and sign-off's fault check plants a stuck read bit in each macro,
-  which BIST reports exactly (15 of 15 items on route-9 ECO3).
+  which BIST reports exactly ({FAULTS} on route-9 fix-2).
 - The outline is derived for 52% starting utilization, and CI holds the
   floorplan to 52 +- 0.5%. Every macro's capture registers stand at its data
   pins, which CI checks.
-- Hold in every mode at every corner (worst +0.044 ns at fast), and no clock
-  pin over 150 ps of slew, on route-9 ECO3.
-- DRC with density, LVS, equivalence, RTL, structure, crossings, constraints,
-  corners, parasitics, placement, macros, grid, antenna, power and IR drop on
-  route-9 ECO3, and the own checks and the hand-off reports built from its
-  database.
+- No clock pin over 150 ps of slew, and hold at slow and typical in every
+  mode, on route-9 fix-2.
+- {CLOSEDCHECKS}
 - A `make signoff` from a clean checkout reproduced release 1.2's routed
   database byte for byte (runs/route-6.rst, Clean-checkout make signoff).
 
 ### Open
 
 Each open item of the sign-off command stands in `signoff/pending` with its
-figure and cause (runs/route-9.rst, Sign-off of route-9 ECO3).
+figure and cause (runs/route-9-fix.rst, Sign-off of fix-2).
 
-- in_clav misses the framers' 4.0 ns output budget by 2.018 ns: it is valid
-  7.72 ns after the in_clk edge at slow, and the SAR gets 2.28 ns of setup.
-  Its 16 mA pad takes 4.01 ns into 7 pF, and sign-off's clock rule keeps its
-  register at clk_in's mean arrival (3.11 ns at slow), behind the input pad,
-  the test clock mux, five delay steps and the port branch. Hung straight on
-  the mux, the register would leave 0.03 ns for wire, so meeting 4.0 ns needs
-  a faster output path than this pad and clock structure give, or a figure
-  for the SAR's own input. The interface specification states the window that
-  the chip keeps. This target was missed in route-1 (4.54 ns), route-2 (2.8
-  to 3.2 ns) and route-9 (2.018 ns).
-- Setup at slow on the BIST compares of payloads 3 and 4 (-0.150 and
-  -0.062 ns), in the functional and BIST modes. The ECO's third pass repaired
-  them on its estimates and its routing brought them back. The next step is a
-  fourth ECO pass on route-9's routed database.
-- Slew and load: pad_test_mode's core-side output has 1.27 ns of slew against
-  1.2 ns, because the ECO stage sizes cells and does not buffer a pad's net,
-  and one NOR2 drives 301.7 fF against 300 fF.
-- Port skew: an ingress FIFO register that scan stitching made the first
-  stage of chain 1 (fed from in_data[1]) is clocked 0.731 ns from clk_in's
-  mean at slow and 0.521 ns at typical, against 0.5 ns, and in shift mode an
-  egress FIFO register at a chain's end is 1.852 ns from clk_core's mean,
-  against 1.5 ns (route-8 had 1.90 ns there).
+- Hold at fast, -0.117 ns in the func, bist and shift modes, on one scan
+  input: fifo_word[1] to word_data[1] of slot 0, word 25, the old head of
+  chain 1, whose gated clock is 0.39 ns later at fast. The fix stage's
+  repair read it as met on the placement estimate. The next step is a delay
+  cell on that scan input in a metal-and-cell ECO on fix-2's database.
+- Setup at slow on the BIST compares of payloads 3 and 4 (-0.232 and
+  -0.141 ns), in the functional and BIST modes, worse than release 1.3's
+  -0.150 and -0.062 ns: each ECO pass repairs them on its estimates, by pin
+  swaps in the fix stage, and routing brings them back. The compare's last
+  gate drives a long wire to bist_fail (1.6 ns at slow in route-9 ECO3), so
+  the next step is a buffer or a moved register there rather than another
+  repair pass.
+- Port skew in shift mode, 1.842 ns against 1.5 ns at slow (25 of 7,797
+  port registers): two gated branches of egress FIFO 1 (slots 0 and 1) up
+  to 1.84 ns after clk_core's mean, and the GCRA's target_slot registers
+  about 2 ps early of the window.
+- Antenna: in_clav's reset net (net18182) on Metal2 at the register's
+  RESET_B, ratio 374.8 against 200, after the register moved 0.7 mm; the
+  fix stage's three antenna rounds left it.
 - routing top_layer: `signoff` counts the kit's bond-pad pins on TopMetal2 as
-  signal routing, again with 1.6d on route-9 ECO3. Our own check finds no
+  signal routing, again with 1.6d on route-9 fix-2. Our own check finds no
   signal wire above Metal5.
+- The fix stage is tuned to route-9's database: its edits name instances of
+  that netlist (in_clav's output buffer is found by its net, but the chain 1
+  head, the NOR2 and the egress FIFO loads are named), so a new layout needs
+  the edits checked again.
 - Hold repair still takes thousands of cells: 5,035 hold cells after the tree
   and 5,762 after the global route in route-9, against route-6's 4,344 and
   4,987 (runs/route-9.rst). The attempts on it, route-8 and trials cts-9 and
