@@ -1,41 +1,43 @@
-Zamora-TM release 1.3
+Zamora-TM release 1.4
 =====================
 
 Zamora-TM is a dual OC-12c ATM traffic shaper on one flat IHP SG13G2 die,
 with twelve SRAM macros, memory BIST, full scan and a 72-pad ring in the
-pinout of the part that it replaces. Release 1.3 hands the chip to
-integration with the engine held in reset through BIST. It is not signed
-off. Its sign-off run failed on in_clav's 4.0 ns output budget, on two BIST
-compare paths, on one slew and one load, and on port skew, and left the
-routing top-layer check open as a fault of the sign-off command. Every figure
-names the run that made it.
+pinout of the part that it replaces. Release 1.4 hands the chip to
+integration with in_clav inside the framers' 4.0 ns budget. It is not signed
+off. Its sign-off run failed on hold at the fast corner on one scan input,
+on two BIST compare paths at slow, on port skew in shift mode and on one
+antenna ratio, and left the routing top-layer check open as a fault of the
+sign-off command. Every figure names the run that made it.
 
 ============ ===================================================================
-Final run    route-9 ECO3: ``make signoff`` from a clean checkout with an empty
-             build folder, 8 flow threads, FINAL_VARIANT=eco, sign-off with
-             ``--record``
-Commit       fa02886 (configuration and bench of the sign-off run; its flow and
-             RTL files are those of 7cfe185)
-RTL          7cfe185 (release 1.2's RTL with the engine held in reset through
-             BIST and a 16 mA cell on in_clav)
-Verdict      SIGNOFF FAIL: 26 checks passed; slack, clocks and electrical
-             failed; routing open (a fault of the command); the own checks and
-             the reports passed
+Final run    route-9 fix-2: route-9 ECO3's routed database (release 1.3)
+             through the fix stage, 8 flow threads, FINAL_VARIANT=fix,
+             sign-off with ``--record`` on 14 threads
+Commit       0c96344 (configuration of the sign-off run; flow files of
+             b184cc3, RTL of 7cfe185)
+RTL          7cfe185, as release 1.3
+Verdict      not finished at this commit: slack, clocks and antenna failed,
+             routing open (a fault of the command); DRC, LVS and the fault
+             check still running
 ============ ===================================================================
 
-Changes since release 1.2
+Changes since release 1.3
 -------------------------
 
-- The engine's soft reset is CONTROL.ENGINE_RESET or BIST_BUSY, and the
-  ingress enable follows it. Clearing ENGINE_RESET while BIST ran used to
-  start the engine on the memories under test. The bench run
-  ``bist_release`` covers it and fails on release 1.2's RTL.
-- in_clav is timed against the framers' 4.0 ns again, in func.sdc and in the
-  sign-off port table, and misses it (see Open items). Release 1.2 had been
-  constrained to 1.0 ns, which no board figure supports.
-- in_clav has the 16 mA cell again, which the kit's tables show to be as fast
-  as the 30 mA cell into 7 pF.
-- The chip was laid out again from these files with release 1.2's flow.
+- The flow ends with a fix stage: one more pass of the ECO script on the ECO
+  stage's result, with the netlist edits of flow/scripts/eco_fix.tcl ahead
+  of its repair (runs/route-9-fix.rst).
+- in_clav's register runs on a clock mux of its own beside the in_clk pad,
+  the same cell with the same inputs as clk_in's test mux, and its buffer
+  drives the in_clav pad alone; sign-off lists the register under
+  ``[[timing.offset]]``. in_clav now meets its budget by 0.203 ns at slow.
+- Buffers at pad_test_mode's core-side output and on three loads of
+  u_core.eg_cell[344] bring the last slew and load within their limits.
+- fifo_word[1], the in_data[1] capture register, moved from chain 0 to the
+  head of chain 1 (chains of 1,298 and 1,301 stages), so that chain 1 no
+  longer starts on a gated ingress FIFO register; clk_in's port skew passes.
+- The RTL and the constraints are release 1.3's.
 
 Contents
 --------
@@ -169,22 +171,22 @@ Open items
 ----------
 
 The pending list of the sign-off configuration holds one row for each item
-that failed or stayed open (runs/route-9.rst, Sign-off of route-9 ECO3).
+that failed or stayed open (runs/route-9-fix.rst, Sign-off of fix-2).
 
 ======================= ======================================================================
 Item                    Cause
 ======================= ======================================================================
-in_clav output setup    -2.018 ns against the framers' 4.0 ns. The 16 mA pad takes 4.01 ns
-                        into 7 pF, and the clock rule holds the register at clk_in's mean
-                        (3.11 ns). The chip gives the SAR 2.28 ns of setup (interface
-                        specification, Ingress port).
-setup at slow           -0.150 and -0.062 ns on the BIST compares of payloads 3 and 4, in
-                        the functional and BIST modes, left by the ECO's last routing
-slew                    pad_test_mode's core-side output, 1.27 ns against 1.2 ns
-capacitance             one NOR2 driving an egress cell bit, 301.7 fF against 300 fF
-port skew               clk_in 0.731 ns (slow) and 0.521 ns (typical) against 0.5 ns, on
-                        an ingress FIFO register that is the first stage of scan chain 1;
-                        clk_core in shift mode 1.852 ns against 1.5 ns, at a chain's end
+hold at fast            -0.117 ns in the func, bist and shift modes on one scan input,
+                        fifo_word[1] to word_data[1] of the old head of chain 1, whose gated
+                        clock is 0.39 ns later at fast; the fix stage's repair read it as met
+                        on its placement estimate
+setup at slow           -0.232 and -0.141 ns on the BIST compares of payloads 3 and 4, in
+                        the functional and BIST modes; each ECO pass repairs them on its
+                        estimates and its routing brings them back
+port skew in shift      clk_core 1.842 ns against 1.5 ns, on two gated branches of egress
+                        FIFO 1, with the GCRA's target_slot registers 2 ps early
+antenna                 in_clav's reset net on Metal2 at the moved register, ratio 374.8
+                        against 200, left by the fix stage's three antenna rounds
 routing top layer       A fault of the sign-off command, which counts the kit's bond-pad
                         pins on TopMetal2 as signal routing. Our own check finds no signal
                         wire above Metal5.
@@ -199,9 +201,12 @@ Known weaknesses that are not sign-off items:
   into A_DIN need most of the shift-mode buffers (runs/route-6.rst, Hold
   buffers at the tree). The attempts on it, route-8 and trials cts-9 and
   cts-10, are recorded in runs/route-8.rst.
-- The ECO sessions, with both corners loaded, read in_clav at about
-  -0.57 ns, while sign-off reads -2.018 ns, so the flow's own figures for
-  in_clav are not to be trusted.
+- The ECO sessions, with both corners loaded, misread in_clav (about
+  -0.57 ns in route-9 ECO3, where sign-off read -2.018 ns), so the flow's own
+  figures for in_clav are not to be trusted; the fix stage's were checked in
+  sessions of one corner.
+- The fix stage's edits name instances of route-9's netlist, so a new layout
+  needs them checked again.
 
 What was checked
 ----------------

@@ -18,15 +18,17 @@ clock mux of its own beside the in_clk pad, buffers at pad_test_mode's core
 side and on u_core.eg_cell[344], and scan chain 1 started at the in_data[1]
 capture register. Flow files of commit b184cc3 on 8 flow threads, sign-off
 at commit 0c96344 with 14 threads (records in runs/route-9-fix.rst and
-runs/route-9.rst, release notes in doc/release.rst). Its sign-off verdict is
-SIGNOFF FAIL: {VERDICT}. in_clav now meets the framers' 4.0 ns budget
+runs/route-9.rst, release notes in doc/release.rst). Its sign-off run had not
+finished at this commit: slack, clocks and antenna have failed, routing is
+open on its `tool:` row, and DRC, LVS and the fault check were still
+running, so the verdict is at best SIGNOFF FAIL. in_clav now meets the framers' 4.0 ns budget
 (+0.203 ns at slow), and slew, load and clk_in's port skew pass. Still
 missed: the two BIST compares at slow (-0.232 ns, worse than release 1.3's
 -0.150 ns), hold at the fast corner on one scan input, the old head of chain
 1 (-0.117 ns), port skew in shift mode (1.842 ns against 1.5 ns), and one
 antenna ratio on in_clav's reset net, which the fix stage's antenna repair
 left. Routing's top-layer check stays open as a fault of the command
-(`tool:` row). {CHECKS} CI passed at commit b184cc3 (4 of 4 steps, about
+(`tool:` row). Lock, design, size, structure, placement, bench, grid, coverage, equivalence, parasitics, electrical, macros, crossings, corners, exceptions, constraints, sdc, gate-level simulation, power, IR drop and mutants passed. CI passed at commit b184cc3 (4 of 4 steps, about
 19 minutes, empty HOME, on 7 CPUs beside the fix-2 run). The picture is
 route-9 fix-2 after the fix stage's detailed routing.
 
@@ -54,7 +56,7 @@ the freeze (commits b8639e3 and 7cfe185), with no gain either way
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core clock, setup at slow | 8.474 ns (118 MHz) | -0.232 ns, missed (payload 3's BIST compare, payload 4's -0.141; 2 of 25,313 endpoints); typ {TYP}, fast {FAST} | route-9 fix-2 |
+| core clock, setup at slow | 8.474 ns (118 MHz) | -0.232 ns, missed (payload 3's BIST compare, payload 4's -0.141; 2 of 25,313 endpoints); typical and fast met | route-9 fix-2 |
 | in_clav output budget | 4.0 ns before the next in_clk edge | +0.203 ns: valid 5.50 ns after the edge at slow, changes no sooner than 1.74 ns at fast (1.0 ns hold) | route-9 fix-2; fast figure from our own session on sign-off's fast extraction |
 | ingress input budget | 0.5 to 5.0 ns after in_clk | setup +1.89 ns, hold +0.27 ns (slow), +0.36 ns (fast) | route-9 ECO3, own session on sign-off's extraction |
 | egress output budget | 4.0 ns setup, 1.0 ns hold at the framers, 8 pF | setup +2.03 ns (slow), +1.33 ns (fast); hold +0.40 ns (slow), +2.14 ns (fast) | route-9 ECO3, own session on sign-off's extraction |
@@ -110,13 +112,13 @@ the freeze (commits b8639e3 and 7cfe185), with no gain either way
 - Coverage and mutants run in CI and in sign-off, above their bars.
 - The top-level bench's framer model holds the chip to the four-edge eg_clav
   rule, and sign-off's fault check plants a stuck read bit in each macro,
-  which BIST reports exactly ({FAULTS} on route-9 fix-2).
+  which BIST reports exactly (15 of 15 items on route-9 ECO3; on route-9 fix-2 the check had not finished at this commit).
 - The outline is derived for 52% starting utilization, and CI holds the
   floorplan to 52 +- 0.5%. Every macro's capture registers stand at its data
   pins, which CI checks.
 - No clock pin over 150 ps of slew, and hold at slow and typical in every
   mode, on route-9 fix-2.
-- {CLOSEDCHECKS}
+- Lock, design, size, structure, placement, grid, equivalence, parasitics, electrical limits, macros, crossings, corners, exceptions, constraints, power and IR drop on route-9 fix-2; DRC with density, LVS and the own checks on route-9 ECO3 (release 1.3), not yet on fix-2 at this commit.
 - A `make signoff` from a clean checkout reproduced release 1.2's routed
   database byte for byte (runs/route-6.rst, Clean-checkout make signoff).
 
@@ -207,6 +209,7 @@ again by hand when flow/flow.mk and eco.tcl gained the fix stage's hooks,
 which change nothing while unset (runs/route-9-fix.rst), so that stage was
 not run again. A `make` from an empty build folder runs it.
 
-Release 1.3 is the commit that carries this README with route-9 ECO3's
-figures; it is not signed off (see above and doc/release.rst).
-runs/signoff.csv is route-9 ECO3's record (`SIGNOFF_FLAGS=--record`).
+Release 1.4 is the commit that carries this README with route-9 fix-2's
+sign-off figures; it is not signed off (see above and doc/release.rst).
+runs/signoff.csv is the record of the last finished sign-off
+(`SIGNOFF_FLAGS=--record`): route-9 ECO3's at this commit.
