@@ -128,3 +128,35 @@ ingress port's branch, to word_data[1]'s scan input through the new
 buffer, -0.117 ns, since word_data[1]'s gated clock is 0.39 ns later at
 fast. The repair on the placement estimate had read it as met. The slow
 setup misses are the two BIST compares, as in fix-1.
+
+Sign-off of fix-2
+-----------------
+
+``make signoff THREADS=14 SIGNOFF_FLAGS=--record`` at commit 0c96344 took
+the fix stage's result through the final stage (seal ring and fill) and the
+views, then ran the sign-off command on 14 threads. Its items (signoff
+1.6d):
+
+- output_setup passes in every mode and corner: in_clav is valid 5.497 ns
+  after the in_clk edge at slow (+0.203 ns against 4.0 ns with 0.3 ns of
+  uncertainty), 3.335 ns at typical and 2.295 ns at fast. Our own openroad
+  session on sign-off's fast extraction reads its earliest change at
+  1.735 ns (hold +0.685 ns against the SAR's 1.0 ns).
+- electrical passes 28 of 28 items: no pin over a slew, load or fanout
+  limit.
+- slack fails on hold at fast, -0.117 ns in the func, bist and shift modes,
+  fifo_word[1] to word_data[1]'s scan input (one endpoint each), and on
+  setup at slow, -0.232 ns in the func and bist modes, the BIST compares of
+  payloads 3 and 4 (TNS -0.3725 ns; payload 4 -0.141 ns).
+- clocks: clk_in's port skew passes in the func and bist modes; in shift
+  mode clk_core's is 1.842 ns against 1.5 ns at slow (25 of 7,797 port
+  registers over: eleven egress FIFO 1 registers of slots 0 and 1 up to
+  6.970 ns against a mean of 5.127 ns, and sixteen GCRA target_slot and
+  half_turn registers at 3.614 to 3.616 ns, at most 2 ps early).
+- antenna fails on one net: net18182, in_clav's register's RESET_B, on
+  Metal2, ratio 374.81 against 200.
+- routing stays open on its `tool:` row (top_layer).
+- lock, design, size, structure, placement, bench (17 of 17), grid,
+  coverage, equivalence (6 of 6), parasitics, macros, crossings, corners,
+  exceptions, constrained, sdc, gate-level simulation (22 of 22), power, IR
+  drop and mutants pass.
