@@ -150,7 +150,7 @@ views, then ran the sign-off command on 14 threads. Its items (signoff
   payloads 3 and 4 (TNS -0.3725 ns; payload 4 -0.141 ns).
 - clocks: clk_in's port skew passes in the func and bist modes; in shift
   mode clk_core's is 1.842 ns against 1.5 ns at slow (25 of 7,797 port
-  registers over: eleven egress FIFO 1 registers of slots 0 and 1 up to
+  registers over: nine egress FIFO 1 registers of slots 0 and 1 up to
   6.970 ns against a mean of 5.127 ns, and sixteen GCRA target_slot and
   half_turn registers at 3.614 to 3.616 ns, at most 2 ps early).
 - antenna fails on one net: net18182, in_clav's register's RESET_B, on
