@@ -156,7 +156,9 @@ views, then ran the sign-off command on 14 threads. Its items (signoff
 - antenna fails on one net: net18182, in_clav's register's RESET_B, on
   Metal2, ratio 374.81 against 200.
 - routing stays open on its `tool:` row (top_layer).
-- LVS passes 28 of 28 items (3,329 s into the run).
+- LVS passes 28 of 28 items (3,329 s into the run), and DRC with density
+  3 of 3 (5,614 s), with the 949 Pad.fR markers inside the kit's pads not
+  counted.
 - lock, design, size, structure, placement, bench (17 of 17), grid,
   coverage, equivalence (6 of 6), parasitics, macros, crossings, corners,
   exceptions, constrained, sdc, gate-level simulation (22 of 22), power, IR

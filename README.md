@@ -20,8 +20,9 @@ capture register. Flow files of commit b184cc3 on 8 flow threads, sign-off
 at commit 0c96344 with 14 threads (records in runs/route-9-fix.rst and
 runs/route-9.rst, release notes in doc/release.rst). Its sign-off run had not
 finished at this commit: slack, clocks and antenna have failed, routing is
-open on its `tool:` row, LVS passes (28 of 28 items), and DRC and the
-fault check were still running, so the verdict is at best SIGNOFF FAIL. in_clav now meets the framers' 4.0 ns budget
+open on its `tool:` row, LVS passes (28 of 28 items), DRC with density
+is clean (3 of 3 items), and the fault check was still running, so the
+verdict is at best SIGNOFF FAIL. in_clav now meets the framers' 4.0 ns budget
 (+0.203 ns at slow), and slew, load and clk_in's port skew pass. Still
 missed: the two BIST compares at slow (-0.232 ns, worse than release 1.3's
 -0.150 ns), hold at the fast corner on one scan input, the old head of chain
@@ -84,7 +85,7 @@ the freeze (commits b8639e3 and 7cfe185), with no gain either way
 | coverage | 90% lines and branches | above both bars (3 of 3 items) | route-9 ECO3 |
 | mutants | 85% and 70% caught | 27 of 30 and 18 of 20 | route-9 ECO3 |
 | LVS | clean | clean (28 of 28 items) | route-9 fix-2 |
-| DRC with density | clean | clean (3 of 3 items) | route-9 ECO3 |
+| DRC with density | clean | clean (3 of 3 items) | route-9 fix-2 |
 
 ### Closed
 
@@ -118,7 +119,7 @@ the freeze (commits b8639e3 and 7cfe185), with no gain either way
   pins, which CI checks.
 - No clock pin over 150 ps of slew, and hold at slow and typical in every
   mode, on route-9 fix-2.
-- Lock, design, size, structure, placement, grid, equivalence, parasitics, electrical limits, macros, crossings, corners, exceptions, constraints, power and IR drop on route-9 fix-2; DRC with density, LVS and the own checks on route-9 ECO3 (release 1.3), not yet on fix-2 at this commit.
+- Lock, design, size, structure, placement, grid, equivalence, parasitics, electrical limits, macros, crossings, corners, exceptions, constraints, power and IR drop on route-9 fix-2; DRC with density and LVS on route-9 fix-2; the own checks on route-9 ECO3 (release 1.3), not yet on fix-2 at this commit.
 - A `make signoff` from a clean checkout reproduced release 1.2's routed
   database byte for byte (runs/route-6.rst, Clean-checkout make signoff).
 
