@@ -163,3 +163,7 @@ views, then ran the sign-off command on 14 threads. Its items (signoff
   coverage, equivalence (6 of 6), parasitics, macros, crossings, corners,
   exceptions, constrained, sdc, gate-level simulation (22 of 22), power, IR
   drop and mutants pass.
+
+At 17:59 UTC, 7,860 s into the run, the fault check had not finished, so
+this record has no verdict line, and the own checks and the hand-off reports
+had not run on fix-2.

@@ -128,6 +128,12 @@ the freeze (commits b8639e3 and 7cfe185), with no gain either way
 Each open item of the sign-off command stands in `signoff/pending` with its
 figure and cause (runs/route-9-fix.rst, Sign-off of fix-2).
 
+- route-9 fix-2's sign-off had not finished its fault check at this commit
+  (started after DRC, 5,614 s into the run), so its verdict line, its record
+  in runs/signoff.csv, the own checks (four-state reset, scan shift through
+  the rewritten chain report, signal layers, current density) and the
+  hand-off reports of fix-2 are still to come; runs/signoff.csv holds route-9
+  ECO3's record.
 - Hold at fast, -0.117 ns in the func, bist and shift modes, on one scan
   input: fifo_word[1] to word_data[1] of slot 0, word 25, the old head of
   chain 1, whose gated clock is 0.39 ns later at fast. The fix stage's
