@@ -7,6 +7,12 @@
 #   4. the in_data[1] capture register at the head of scan chain 1, ahead of
 #      an ingress FIFO register whose gated clock is 0.73 ns from clk_in's
 #      mean (port skew, limit 0.5 ns)
+# and three misses of route-9 fix-2's sign-off (runs/route-9-fix.rst):
+#   5. a delay cell at the old head of chain 1 (hold -0.117 ns at fast)
+#   6. an antenna diode at in_clav's register RESET_B (ratio 374.8, limit 200)
+#   7. the payload macros' BIST compares take each read bit from its capture
+#      register ahead of the hold delay cells on its data path (setup
+#      -0.232 ns at slow)
 # The repair that follows in eco.tcl then sizes and buffers the new nets and
 # mends hold, and the pass routes every changed net again.
 set fix_block [ord::get_db_block]
@@ -111,6 +117,14 @@ fix_place $clav_mux $x $y
 fix_place $clav_reg [expr {$x + 8}] $y
 fix_place $clav_buf [expr {$x + 24}] $y
 puts "eco_fix: in_clav's register on [$clav_mux getName] ([[$clav_mux getMaster] getName]) at $x $y, output buffer [$clav_buf getName]"
+# 6. The register's reset net runs 0.7 mm to its new place, and in fix-2 the
+# router left a Metal2 stretch on RESET_B with an antenna ratio of 374.8
+# against 200, which three rounds of repair_antennas did not mend. A diode
+# beside the register protects the pin.
+set reset_diode [odb::dbInst_create $fix_block [[ord::get_db] findMaster sg13g2_antennanp] eco_fix_in_clav_reset_diode]
+[$reset_diode findITerm A] connect [fix_net $clav_reg RESET_B]
+fix_place $reset_diode [expr {$x + 8}] [expr {$y - 4}]
+puts "eco_fix: antenna diode on [[fix_net $clav_reg RESET_B] getName] at in_clav's register"
 # The register now launches about 2.4 ns ahead of the clk_in registers that
 # read it (clav_sampled, and the next stage of its scan chain), so those need
 # hold delay. The pad's buffer drives the pad alone, and the other loads hang
@@ -198,6 +212,114 @@ insert_buffer -net [$cell_net getName] -load_pins $load_pins -buffer_cell sg13g2
     -location [list $x $y] -buffer_name eco_fix_eg_cell_344 -net_name eco_fix_eg_cell_344
 puts "eco_fix: [$cell_net getName] split, three loads on a buffer at $x $y"
 
+# 7. The payload macros' read data pass three to five hold delay cells
+# (0.65 ns each at slow) between their capture registers and the datapath,
+# for the egress FIFO registers whose gated clocks come late, and the BIST
+# compare read each bit behind them: payload 3's compare missed setup by
+# 0.232 ns at slow in fix-2. Each compare input that is reached from a
+# capture register of its own unit through delay cells, buffers and
+# inverters only takes the bit from the register through one new buffer or
+# inverter beside it, which keeps the logic. The capture registers are
+# clocked with the macro, about 1 ns after the bist_fail registers, so these
+# paths have hold to spare, and the repair that follows checks them. An
+# openroad session on route-9's tree database (placement estimate, slow)
+# read payload 3's compare at +0.18 ns before and +1.03 ns after.
+proc fix_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc fix_sequential {inst} {
+    return [regexp {^(sg13g2_(sdf|df|dll|dlh|sdl|slgcp|lgcp)|RM_)} [[$inst getMaster] getName]]
+}
+
+# back from a net through one-input cells: the net reached, the inversions
+# and the delay cells on the way
+proc fix_walk_back {net} {
+    set inversions 0
+    set delays 0
+    while 1 {
+        set driver [fix_driver $net]
+        if {$driver eq ""} {
+            break
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^sg13g2_(dlygate|buf|inv)} $master]} {
+            break
+        }
+        set in [$inst findITerm A]
+        if {$in eq "NULL" || [$in getNet] eq "NULL"} {
+            break
+        }
+        if {[string match sg13g2_inv* $master]} {
+            incr inversions
+        }
+        if {[string match sg13g2_dlygate* $master]} {
+            incr delays
+        }
+        set net [$in getNet]
+    }
+    return [list $net $inversions $delays]
+}
+
+set bist_taps 0
+foreach reg [$fix_block getInsts] {
+    if {![regexp {^(u_core\.u_engine\.u_payload_[0-9]+)\.u_collar\.bist_fail\$} [$reg getName] -> unit]} {
+        continue
+    }
+    set frontier [list [$reg findITerm D]]
+    set cone {}
+    set taken 0
+    while {[llength $frontier]} {
+        set next {}
+        foreach pin $frontier {
+            set net [$pin getNet]
+            lassign [fix_walk_back $net] source inversions delays
+            set source_driver [fix_driver $source]
+            if {$delays && $source_driver ne "" &&
+                [string match "$unit.rdata*" [[$source_driver getInst] getName]]} {
+                incr bist_taps
+                set cell [expr {$inversions % 2 ? "sg13g2_inv_1" : "sg13g2_buf_1"}]
+                set tap [odb::dbInst_create $fix_block [[ord::get_db] findMaster $cell] eco_fix_bist_tap$bist_taps]
+                set tap_net [odb::dbNet_create $fix_block eco_fix_bist_tap$bist_taps]
+                [$tap findITerm A] connect $source
+                set out [expr {$cell eq "sg13g2_inv_1" ? [$tap findITerm Y] : [$tap findITerm X]}]
+                $out connect $tap_net
+                fix_move $pin $tap_net
+                set register [$source_driver getInst]
+                lassign [fix_pin_xy $register Q] qx qy
+                fix_place $tap [expr {$qx + 4}] $qy
+                incr taken
+                continue
+            }
+            set driver [fix_driver $net]
+            if {$driver eq ""} {
+                continue
+            }
+            set inst [$driver getInst]
+            if {[fix_sequential $inst] || [dict exists $cone [$inst getName]]} {
+                continue
+            }
+            dict set cone [$inst getName] 1
+            foreach in [$inst getITerms] {
+                if {[$in isInputSignal] && [$in getNet] ne "NULL" && ![[$in getNet] isSpecial]} {
+                    lappend next $in
+                }
+            }
+        }
+        set frontier $next
+    }
+    puts "eco_fix: $unit BIST compare, $taken inputs taken from the capture registers ([dict size $cone] cells in its cone)"
+}
+if {!$bist_taps} {
+    error "eco_fix: no BIST compare input found behind hold delay"
+}
+
 # 4. scan chain 1 begins at fifo_word[1], the in_data[1] capture register on
 # the ingress port's branch, taken out of chain 0. The chain report is
 # written again for the shift check.
@@ -253,6 +375,15 @@ lassign [fix_pin_xy $capture Q] qx qy
 insert_buffer -net [[fix_net $capture Q] getName] -load_pins [list [get_pins "[$head getName]/SCD"]] \
     -buffer_cell sg13g2_buf_2 -location [list [expr {$qx + 8}] $qy] \
     -buffer_name eco_fix_chain_1_head -net_name eco_fix_chain_1_head
+# 5. The old head's gated clock comes 0.39 ns after fifo_word[1]'s at fast,
+# and fix-2 missed hold there by 0.117 ns once routed, where the repair on
+# the placement estimate had read it as met. A delay cell at the old head
+# (about 0.3 ns at fast) comes ahead of the repair; the path has a shift
+# clock period or clk_in's of setup to spare.
+lassign [fix_pin_xy $head SCD] hx hy
+insert_buffer -net [[fix_net $head SCD] getName] -load_pins [list [get_pins "[$head getName]/SCD"]] \
+    -buffer_cell sg13g2_dlygate4sd3_1 -location [list [expr {$hx - 8}] $hy] \
+    -buffer_name eco_fix_chain_1_hold -net_name eco_fix_chain_1_hold
 puts "eco_fix: chain 1 begins at [$capture getName]; [[$capture_next getInst] getName] takes [$capture_in getName] (was [$step_net getName])"
 if {![llength [$step_net getITerms]] || [llength [$step_net getITerms]] == 1} {
     puts "eco_fix: [$step_net getName] left with [llength [$step_net getITerms]] pins"
