@@ -52,7 +52,10 @@ signoff: gds views
 own-checks:
 	bash tests/run_xcheck.sh $(FINAL)/6_final.v
 	@# the fix stage moves one register between chains and writes the report again
-	chains=$(FINAL)/scan_chains.txt; [ -f $$chains ] || chains=$(FLOW_BUILD)/reports/ihp-sg13g2/zamora/base/scan_chains.txt; \
+	@# and the shift check must fail on the stitching report, which that move makes stale
+	if [ -f $(FINAL)/scan_chains.txt ]; then \
+	    ! bash tests/run_scan_shift.sh $(FINAL)/6_final.odb $(FLOW_REPORTS)/scan_chains.txt; fi
+	chains=$(FINAL)/scan_chains.txt; [ -f $$chains ] || chains=$(FLOW_REPORTS)/scan_chains.txt; \
 	bash tests/run_scan_shift.sh $(FINAL)/6_final.odb $$chains
 	python3 tests/check_signal_layers.py $(FINAL)/6_final.def
 	python3 tests/check_current_density.py $(BUILD)/signoff/zamora $(FINAL)/6_final.def \
