@@ -167,3 +167,53 @@ views, then ran the sign-off command on 14 threads. Its items (signoff
 At 17:59 UTC, 7,860 s into the run, the fault check had not finished, so
 this record has no verdict line, and the own checks and the hand-off reports
 had not run on fix-2.
+
+That run ended with the session before its fault check had finished, and
+its build folder was not kept, so fix-2 has no verdict line and no record
+in runs/signoff.csv, and its own checks and hand-off reports never ran.
+
+Trial fix-3
+-----------
+
+fix-3 adds three edits to the fix stage, one for each miss of fix-2's
+sign-off that an edit can reach (flow/scripts/eco_fix.tcl, edits 5 to 7):
+
+- A delay cell (dlygate4sd3_1) at the old head of chain 1, between the
+  buffer beside fifo_word[1] and word_data[1]'s scan input, for the hold
+  miss of -0.117 ns at fast.
+- An antenna diode (antennanp) beside in_clav's register, on its RESET_B
+  net, for the ratio of 374.8 on Metal2 that three rounds of
+  repair_antennas left.
+- The payload macros' BIST compares take each read bit from its capture
+  register. In route-9's tree database each payload's read data pass three
+  to five hold delay cells (about 0.65 ns each at slow) before the
+  datapath, put there for the egress FIFO registers whose gated clocks come
+  late, and the compares read every bit behind them; payload 3's worst
+  compare path carried 2.2 ns of them. Each compare input that a capture
+  register of its own unit reaches through delay cells, buffers and
+  inverters only now takes the bit through one new buffer or inverter beside
+  the register (47 to 69 inputs a payload). The capture registers are
+  clocked with the macro, about 1 ns after the bist_fail registers, so these
+  paths have hold to spare.
+
+An openroad session on route-9's tree database (4_cts.odb of this build,
+placement estimate, slow corner, functional mode) with the edits applied
+read payload 3's compare at +1.03 ns (+0.18 ns before), payload 4's at
++3.18 ns (+0.53 ns), and the least of the six at +1.03 ns; hold at the
+bist_fail registers stayed at +0.71 ns or more. The old head of chain 1
+held by +2.30 ns at slow there, with clk_in's branch as the tree stage
+built it.
+
+Port skew in shift mode has no edit. The same session in shift mode at slow
+reads clk_core's register clocks from 3.548 ns to 6.701 ns about a mean of
+5.034 ns. The late registers are the egress FIFO slots' far leaves: each
+slot's 424 registers hang on one clock gate, whose tree of ten levels of
+buf_16 reaches 5.2 to 5.5 ns, and its level-5 buffers drive leaves up to
+1.4 mm away (egress FIFO 1 slot 1: from 1,658, 1,035 um to 772, 1,572 um,
+about 0.65 ns of wire). Mending that means moving leaves between branches
+of the tree on the routed database, with every path into and out of those
+registers retimed, which this stage does not try.
+
+fix-3 runs from an empty build folder: synthesis, the flow to the routed
+database and the ECO stage's three passes run again at the flow files of
+this commit, on 8 flow threads, then the fix stage with the new edits.

@@ -286,7 +286,10 @@ foreach reg [$fix_block getInsts] {
                 incr bist_taps
                 set cell [expr {$inversions % 2 ? "sg13g2_inv_1" : "sg13g2_buf_1"}]
                 set tap [odb::dbInst_create $fix_block [[ord::get_db] findMaster $cell] eco_fix_bist_tap$bist_taps]
-                set tap_net [odb::dbNet_create $fix_block eco_fix_bist_tap$bist_taps]
+                # A net named as an instance makes its SPEF nodes (NET:N) read
+                # as that instance's pins, which are not found, and their RC
+                # is lost.
+                set tap_net [odb::dbNet_create $fix_block eco_fix_bist_tap_net$bist_taps]
                 [$tap findITerm A] connect $source
                 set out [expr {$cell eq "sg13g2_inv_1" ? [$tap findITerm Y] : [$tap findITerm X]}]
                 $out connect $tap_net
