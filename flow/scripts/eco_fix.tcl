@@ -323,6 +323,73 @@ if {!$bist_taps} {
     error "eco_fix: no BIST compare input found behind hold delay"
 }
 
+# 8. The compare's gates lie spread between the macro's capture registers
+# and the bist_fail registers, and fix-3 (edits 1 to 7) still missed payload
+# 3's compare by 0.282 ns at slow, now on its gates' wires: an a21oi_2 into
+# 480 um of wire to bist_fail took 1.59 ns, an a221oi_1 into 74 fF 1.21 ns and
+# an o21ai_1 into 68 fF 0.91 ns. Every cell of a payload compare's cone,
+# taps included, that drives a load over 150 um away and is not itself a
+# buffer or inverter of size 4 or more gets a buf_4 beside its output, which
+# takes the whole net; the repair that follows sizes it.
+proc fix_pin_centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set bist_drives 0
+foreach reg [$fix_block getInsts] {
+    if {![regexp {^(u_core\.u_engine\.u_payload_[0-9]+)\.u_collar\.bist_fail\$} [$reg getName] -> unit]} {
+        continue
+    }
+    set frontier [list [$reg findITerm D]]
+    set cone {}
+    while {[llength $frontier]} {
+        set next {}
+        foreach pin $frontier {
+            set driver [fix_driver [$pin getNet]]
+            if {$driver eq ""} {
+                continue
+            }
+            set inst [$driver getInst]
+            if {[fix_sequential $inst] || [dict exists $cone [$inst getName]]} {
+                continue
+            }
+            dict set cone [$inst getName] $driver
+            foreach in [$inst getITerms] {
+                if {[$in isInputSignal] && [$in getNet] ne "NULL" && ![[$in getNet] isSpecial]} {
+                    lappend next $in
+                }
+            }
+        }
+        set frontier $next
+    }
+    set driven 0
+    dict for {name driver} $cone {
+        set master [[[$driver getInst] getMaster] getName]
+        if {[regexp {^sg13g2_(buf|inv)_(4|8|16)$} $master]} {
+            continue
+        }
+        lassign [fix_pin_centre $driver] dx dy
+        set reach 0
+        foreach iterm [[$driver getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                lassign [fix_pin_centre $iterm] lx ly
+                set reach [expr {max($reach, abs($lx - $dx) + abs($ly - $dy))}]
+            }
+        }
+        if {$reach <= [ord::microns_to_dbu 150]} {
+            continue
+        }
+        set x [ord::dbu_to_microns $dx]
+        set y [ord::dbu_to_microns $dy]
+        insert_buffer -net [[$driver getNet] getName] -buffer_cell sg13g2_buf_4 -location [list [expr {$x + 4}] $y] \
+            -buffer_name eco_fix_bist_drive -net_name eco_fix_bist_drive_net
+        incr driven
+    }
+    puts "eco_fix: $unit BIST compare, $driven nets over 150 um driven by a new buffer"
+    incr bist_drives $driven
+}
+
 # 4. scan chain 1 begins at fifo_word[1], the in_data[1] capture register on
 # the ingress port's branch, taken out of chain 0. The chain report is
 # written again for the shift check.
