@@ -192,9 +192,9 @@ sign-off that an edit can reach (flow/scripts/eco_fix.tcl, edits 5 to 7):
   compare path carried 2.2 ns of them. Each compare input that a capture
   register of its own unit reaches through delay cells, buffers and
   inverters only now takes the bit through one new buffer or inverter beside
-  the register (47 to 69 inputs a payload). The capture registers are
-  clocked with the macro, about 1 ns after the bist_fail registers, so these
-  paths have hold to spare.
+  the register (45 to 69 inputs a payload, 326 in all, in this build). The
+  capture registers are clocked with the macro, about 1 ns after the
+  bist_fail registers, so these paths have hold to spare.
 
 An openroad session on route-9's tree database (4_cts.odb of this build,
 placement estimate, slow corner, functional mode) with the edits applied
@@ -214,6 +214,47 @@ about 0.65 ns of wire). Mending that means moving leaves between branches
 of the tree on the routed database, with every path into and out of those
 registers retimed, which this stage does not try.
 
-fix-3 runs from an empty build folder: synthesis, the flow to the routed
-database and the ECO stage's three passes run again at the flow files of
-this commit, on 8 flow threads, then the fix stage with the new edits.
+fix-3 ran from an empty build folder: synthesis, the flow to the routed
+database and the ECO stage's three passes ran again on 8 flow threads
+(route 3,001 s, ECO stage 3,067 s), and the ECO stage's slack before and
+after each pass came out as route-9's (func slow -1.132, -0.575, -0.569 and
+-0.569 ns), so the ECO stage's result is route-9 ECO3's again. The fix stage
+legalized the 326 new taps with every routed cell locked, and routed clean.
+
+Its first start named each tap's net as its cell. The closing session's
+SPEF reader then read the extraction's internal nodes of those nets
+(NET:N) as pins of that cell and dropped their RC (STA-1652), so that start
+was stopped and the nets renamed. The second start (1,615 s) closed with,
+both corners loaded, on its own extraction:
+
+=========== ========== ========== ========== ==========
+scene       setup WNS  setup TNS  hold WNS   hold TNS
+=========== ========== ========== ========== ==========
+func_slow   -0.282     -0.391     +0.077     0
+func_fast   +2.648     0          +0.038     0
+shift_slow  +11.340    0          +0.066     0
+shift_fast  +18.103    0          +0.038     0
+=========== ========== ========== ========== ==========
+
+Hold now passes at fast, the old head of chain 1 included. Payload 3's
+compare still missed by 0.282 ns at slow, now on its gates' wires: read
+from rdata[6], which has no delay cell, an o21ai_1 into 68 fF took 0.91 ns,
+an a221oi_1 into 74 fF 1.21 ns and the a21oi_2 into the 480 um of wire to
+bist_fail 1.59 ns. Two endpoints that fix-2 met missed by a little: slot
+2's slot_data[332] of egress FIFO 1 (-0.06 ns, behind six delay cells) and
+the egress port's prefetch[4] (-0.05 ns, clk_eg). fix-3 went no further
+than the final stage's fill, and was stopped for fix-4.
+
+Trial fix-4
+-----------
+
+fix-4 adds edit 8: every cell of a payload compare's cone, taps included,
+that drives a load more than 150 um away and is not itself a buffer or an
+inverter of size 4 or more gets a buf_4 beside its output, which takes the
+whole net (149 buffers: 12 to 36 a payload). An openroad session on fix-3's
+routed database with its slow extraction, the edit applied and the changed
+nets estimated from placement, read the six payload compares at +1.44 ns or
+more (payload 3 at +2.26 ns, its a21oi_2 now 0.35 ns and the new buffer
+into the long wire 0.28 ns), and hold at the bist_fail registers at
++0.76 ns or more. fix-4 runs the fix stage with edits 1 to 8 on the same
+ECO stage result.
