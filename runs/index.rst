@@ -288,6 +288,24 @@ figures come from its multi-corner session, and the sign-off figures from
      - 0
      - not run
      - n/a
+   * - route-9 fix-2
+     - sign-off without its fault check and verdict (the session ended)
+     - in_clav +0.203; -0.232 on the BIST compares (signoff)
+     - -0.4
+     - -0.117 (fast)
+     - n/a
+     - 0
+     - 0
+     - n/a
+   * - route-9 fix-3
+     - fix stage, stopped in the final stage for fix-4
+     - -0.282 on payload 3's BIST compare (flow)
+     - -0.4
+     - +0.038 (fast)
+     - n/a
+     - 0
+     - not run
+     - n/a
 
 grt-6 and grt-7 are the flow's first global routes of the whole design, and
 route-1 took grt-7 through detailed routing. grt-10 to grt-12 and route-2 carry
@@ -315,9 +333,10 @@ and cts-9 and cts-10 trials of its tree stage (``route-8.rst``; branches
 route-8 and cts-10 were not carried into this checkout). route-9 is the RTL
 of release 1.2 with the engine held in reset through BIST, in_clav timed
 against 4.0 ns and on its 16 mA cell, on release 1.2's flow (``route-9.rst``).
-route-9 fix-1 and fix-2 are route-9 ECO3's routed database through the fix
+route-9 fix-1 to fix-4 are route-9 ECO3's routed database through the fix
 stage, with in_clav's register on a clock mux of its own
-(``route-9-fix.rst``).
+(``route-9-fix.rst``); fix-3 and fix-4 were built from an empty build
+folder.
 
 Records: ``route-1.rst`` (route-1, the failed ECO runs and signoff-1),
 ``route-2.rst`` (grt-10 to grt-12, route-2 and its ECO), ``route-3.rst``

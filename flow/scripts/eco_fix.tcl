@@ -327,10 +327,14 @@ if {!$bist_taps} {
 # and the bist_fail registers, and fix-3 (edits 1 to 7) still missed payload
 # 3's compare by 0.282 ns at slow, now on its gates' wires: an a21oi_2 into
 # 480 um of wire to bist_fail took 1.59 ns, an a221oi_1 into 74 fF 1.21 ns and
-# an o21ai_1 into 68 fF 0.91 ns. Every cell of a payload compare's cone,
-# taps included, that drives a load over 150 um away and is not itself a
-# buffer or inverter of size 4 or more gets a buf_4 beside its output, which
-# takes the whole net; the repair that follows sizes it.
+# an o21ai_1 into 68 fF 0.91 ns. While a payload compare's worst path reads
+# under 0.5 ns of slack in this session, each logic gate on it that drives a
+# load over 150 um away, and is no buffer or inverter of size 4 or more, gets
+# a buf_4 beside its output, which takes the whole net; the repair that
+# follows sizes it. fix-4 buffered every such net of all six cones (149
+# buffers), and their incremental global route detoured nets in the crowded
+# channels round the payload macros (payload 2's compare -2.545 ns on a net
+# of 0.65 pF that spans 285 um), so only the paths that need it are touched.
 proc fix_pin_centre {iterm} {
     set box [$iterm getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -341,54 +345,49 @@ foreach reg [$fix_block getInsts] {
     if {![regexp {^(u_core\.u_engine\.u_payload_[0-9]+)\.u_collar\.bist_fail\$} [$reg getName] -> unit]} {
         continue
     }
-    set frontier [list [$reg findITerm D]]
-    set cone {}
-    while {[llength $frontier]} {
-        set next {}
-        foreach pin $frontier {
-            set driver [fix_driver [$pin getNet]]
-            if {$driver eq ""} {
+    set d_pin [get_pins "[$reg getName]/D"]
+    set driven 0
+    for {set round 1} {$round <= 4} {incr round} {
+        set path [lindex [find_timing_paths -to $d_pin -path_delay max] 0]
+        set slack [get_property $path slack]
+        if {$slack >= 0.5} {
+            break
+        }
+        set added 0
+        foreach point [get_property $path points] {
+            set iterm [sta::sta_to_db_pin [get_property $point pin]]
+            if {$iterm eq "NULL" || ![$iterm isOutputSignal]} {
                 continue
             }
-            set inst [$driver getInst]
-            if {[fix_sequential $inst] || [dict exists $cone [$inst getName]]} {
+            set inst [$iterm getInst]
+            if {[fix_sequential $inst] || [regexp {^sg13g2_(buf|inv)_(4|8|16)$} [[$inst getMaster] getName]]} {
                 continue
             }
-            dict set cone [$inst getName] $driver
-            foreach in [$inst getITerms] {
-                if {[$in isInputSignal] && [$in getNet] ne "NULL" && ![[$in getNet] isSpecial]} {
-                    lappend next $in
+            lassign [fix_pin_centre $iterm] dx dy
+            set reach 0
+            foreach load [[$iterm getNet] getITerms] {
+                if {[$load isInputSignal]} {
+                    lassign [fix_pin_centre $load] lx ly
+                    set reach [expr {max($reach, abs($lx - $dx) + abs($ly - $dy))}]
                 }
             }
-        }
-        set frontier $next
-    }
-    set driven 0
-    dict for {name driver} $cone {
-        set master [[[$driver getInst] getMaster] getName]
-        if {[regexp {^sg13g2_(buf|inv)_(4|8|16)$} $master]} {
-            continue
-        }
-        lassign [fix_pin_centre $driver] dx dy
-        set reach 0
-        foreach iterm [[$driver getNet] getITerms] {
-            if {[$iterm isInputSignal]} {
-                lassign [fix_pin_centre $iterm] lx ly
-                set reach [expr {max($reach, abs($lx - $dx) + abs($ly - $dy))}]
+            if {$reach <= [ord::microns_to_dbu 150]} {
+                continue
             }
+            insert_buffer -net [[$iterm getNet] getName] -buffer_cell sg13g2_buf_4 \
+                -location [list [expr {[ord::dbu_to_microns $dx] + 4}] [ord::dbu_to_microns $dy]] \
+                -buffer_name eco_fix_bist_drive -net_name eco_fix_bist_drive_net
+            incr added
         }
-        if {$reach <= [ord::microns_to_dbu 150]} {
-            continue
+        puts "eco_fix: $unit BIST compare at [format %.3f $slack] ns, $added nets of its worst path driven by a new buffer"
+        incr driven $added
+        if {!$added} {
+            break
         }
-        set x [ord::dbu_to_microns $dx]
-        set y [ord::dbu_to_microns $dy]
-        insert_buffer -net [[$driver getNet] getName] -buffer_cell sg13g2_buf_4 -location [list [expr {$x + 4}] $y] \
-            -buffer_name eco_fix_bist_drive -net_name eco_fix_bist_drive_net
-        incr driven
     }
-    puts "eco_fix: $unit BIST compare, $driven nets over 150 um driven by a new buffer"
     incr bist_drives $driven
 }
+puts "eco_fix: $bist_drives new buffers in the BIST compares"
 
 # 4. scan chain 1 begins at fifo_word[1], the in_data[1] capture register on
 # the ingress port's branch, taken out of chain 0. The chain report is
