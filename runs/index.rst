@@ -306,6 +306,15 @@ figures come from its multi-corner session, and the sign-off figures from
      - 0
      - not run
      - n/a
+   * - route-9 fix-4
+     - fix stage, stopped in the final stage for fix-5
+     - -2.545 on payload 2's BIST compare, detoured nets (flow)
+     - -2.9
+     - +0.011 (fast)
+     - n/a
+     - 0
+     - not run
+     - n/a
 
 grt-6 and grt-7 are the flow's first global routes of the whole design, and
 route-1 took grt-7 through detailed routing. grt-10 to grt-12 and route-2 carry
@@ -333,9 +342,9 @@ and cts-9 and cts-10 trials of its tree stage (``route-8.rst``; branches
 route-8 and cts-10 were not carried into this checkout). route-9 is the RTL
 of release 1.2 with the engine held in reset through BIST, in_clav timed
 against 4.0 ns and on its 16 mA cell, on release 1.2's flow (``route-9.rst``).
-route-9 fix-1 to fix-4 are route-9 ECO3's routed database through the fix
+route-9 fix-1 to fix-5 are route-9 ECO3's routed database through the fix
 stage, with in_clav's register on a clock mux of its own
-(``route-9-fix.rst``); fix-3 and fix-4 were built from an empty build
+(``route-9-fix.rst``); fix-3 to fix-5 were built from an empty build
 folder.
 
 Records: ``route-1.rst`` (route-1, the failed ECO runs and signoff-1),

@@ -256,5 +256,36 @@ routed database with its slow extraction, the edit applied and the changed
 nets estimated from placement, read the six payload compares at +1.44 ns or
 more (payload 3 at +2.26 ns, its a21oi_2 now 0.35 ns and the new buffer
 into the long wire 0.28 ns), and hold at the bist_fail registers at
-+0.76 ns or more. fix-4 runs the fix stage with edits 1 to 8 on the same
-ECO stage result.
++0.76 ns or more. fix-4 ran the fix stage with edits 1 to 8 on the same
+ECO stage result (2,323 s). Its detailed routes needed three antenna
+rounds, whose incremental global routes unmarked 434, 66 and 34 congested
+guides, and it routed clean. Its closing session, both corners loaded:
+
+=========== ========== ========== ========== ==========
+scene       setup WNS  setup TNS  hold WNS   hold TNS
+=========== ========== ========== ========== ==========
+func_slow   -2.545     -2.884     +0.080     0
+func_fast   +2.683     0          +0.011     0
+shift_slow  +11.331    0          +0.064     0
+shift_fast  +18.100    0          +0.011     0
+=========== ========== ========== ========== ==========
+
+Payload 2's compare, which fix-3 had met, missed by 2.545 ns: rdata[22]'s
+Q net, whose loads lie within 213 um of the register, carried 0.73 pF at
+slow (slew 4.6 ns), and a new buffer's net across 285 um to a nand4 carried
+0.73 pF as well, 0.649 pF in the extraction over 476 nodes. The incremental
+global route had detoured nets through the crowded channels round the
+payload macros, where the 149 buffers went. fix-4 was stopped in the final
+stage.
+
+Trial fix-5
+-----------
+
+fix-5 keeps edits 1 to 7 and narrows edit 8 to the paths that need it:
+while a payload compare's worst path reads under 0.5 ns of slack in the fix
+session (the ECO result's extraction, changed nets estimated), each logic
+gate on that path that drives a load over 150 um away gets a buf_4, for up
+to four rounds. An openroad session on the ECO stage's result with its slow
+extraction read payload 3's compare at -0.150 ns after the taps; four
+buffers on its worst path took it to +2.24 ns, and no other compare was
+touched (the least, payload 1, at +0.54 ns).
