@@ -11,34 +11,39 @@ the part that it replaces.
 
 ![layout](runs/layout.png)
 
-**Not signed off.** Release 1.4 comes from route-9 fix-2: route-9 ECO3's
-routed database (release 1.3) through the new fix stage, one more ECO pass
-with netlist edits (flow/scripts/eco_fix.tcl): in_clav's register on a
-clock mux of its own beside the in_clk pad, buffers at pad_test_mode's core
-side and on u_core.eg_cell[344], and scan chain 1 started at the in_data[1]
-capture register. Flow files of commit b184cc3 on 8 flow threads, sign-off
-at commit 0c96344 with 14 threads (records in runs/route-9-fix.rst and
-runs/route-9.rst, release notes in doc/release.rst). Its sign-off run had not
-finished at this commit: slack, clocks and antenna have failed, routing is
-open on its `tool:` row, LVS passes (28 of 28 items), DRC with density
-is clean (3 of 3 items), and the fault check was still running, so the
-verdict is at best SIGNOFF FAIL. in_clav now meets the framers' 4.0 ns budget
-(+0.203 ns at slow), and slew, load and clk_in's port skew pass. Still
-missed: the two BIST compares at slow (-0.232 ns, worse than release 1.3's
--0.150 ns), hold at the fast corner on one scan input, the old head of chain
-1 (-0.117 ns), port skew in shift mode (1.842 ns against 1.5 ns), and one
-antenna ratio on in_clav's reset net, which the fix stage's antenna repair
-left. Routing's top-layer check stays open as a fault of the command
-(`tool:` row). Lock, design, size, structure, placement, bench, grid, coverage, equivalence, parasitics, electrical, macros, crossings, corners, exceptions, constraints, sdc, gate-level simulation, power, IR drop and mutants passed. CI passed at commit b184cc3 (4 of 4 steps, about
-19 minutes, empty HOME, on 7 CPUs beside the fix-2 run). The picture is
-route-9 fix-2 after the fix stage's detailed routing.
+**Not signed off.** Release 1.4 is to come from route-9 fix-5, whose
+sign-off run is under way at this commit; the table below still holds the
+sign-off figures of route-9 fix-2, the last run that reached sign-off, whose
+run ended with its session before the fault check and the verdict. fix-5 was
+built from an empty build folder at commit 147e395 on 8 flow threads: the
+flow to the routed database and the ECO stage came out as route-9's (the ECO
+stage's slack after each pass equal to route-9 ECO3's), and the fix stage ran
+one more ECO pass with the netlist edits of flow/scripts/eco_fix.tcl:
+in_clav's register on a clock mux of its own beside the in_clk pad, buffers
+at pad_test_mode's core side and on u_core.eg_cell[344], scan chain 1 started
+at the in_data[1] capture register, and, new since fix-2, a delay cell at the
+old head of chain 1, an antenna diode at in_clav's register RESET_B, the
+payload BIST compares taking each read bit from its capture register ahead
+of the read data's hold delay cells, and four buffers on payload 3's
+compare (records in runs/route-9-fix.rst, release notes in doc/release.rst).
+The fix stage's own closing session on fix-5, both corners loaded, reads
+setup at slow -0.091 ns (the egress port's prefetch[4] on clk_eg, -0.09 ns,
+and payload 2's BIST compare, -0.03 ns; TNS -0.117 ns) and hold met at every
+scene (+0.032 ns at fast). Sign-off's figures for fix-5 are to come. Port
+skew in shift mode has no edit and stays open (runs/route-9-fix.rst, Trial
+fix-3). Routing's top-layer check stays open as a fault of the command
+(`tool:` row). CI passed at commit c2cf1d0 (4 of 4 steps, 571 s, empty HOME,
+on CPUs 8 to 14 beside the flow). The picture is route-9 fix-5 after the fix
+stage's detailed routing.
 
-The fix stage began from route-9's ECO result in the build folder: the ECO
-stage's stamp was written again by hand when flow/flow.mk and eco.tcl gained
-the fix stage's hooks, which change nothing while unset, so that stage was
-not run again (runs/route-9-fix.rst). A `make` from an empty build folder
-runs it. Its first trial, fix-1, met in_clav at sign-off but missed hold in
-shift mode and one load, and is not released.
+fix-2's figures: in_clav met the framers' 4.0 ns budget (+0.203 ns at slow),
+and slew, load and clk_in's port skew passed; it missed the two BIST compares
+at slow (-0.232 ns), hold at fast on the old head of chain 1 (-0.117 ns), port
+skew in shift mode (1.842 ns against 1.5 ns) and one antenna ratio on
+in_clav's reset net (374.8). Trials fix-3 and fix-4 are recorded and not
+released: fix-3 (edits 1 to 7) met hold and read -0.282 ns on payload 3's
+compare, and fix-4 buffered every long net of the compares and came back at
+-2.545 ns on detoured nets.
 
 Release 1.3 (route-9 ECO3, commit c4917ec, FINAL_VARIANT=eco) missed in_clav
 by 2.018 ns, and release 1.2 (route-6 ECO3, commit 2d1194b) met it only
@@ -128,38 +133,41 @@ the freeze (commits b8639e3 and 7cfe185), with no gain either way
 Each open item of the sign-off command stands in `signoff/pending` with its
 figure and cause (runs/route-9-fix.rst, Sign-off of fix-2).
 
-- route-9 fix-2's sign-off had not finished its fault check at this commit
-  (started after DRC, 5,614 s into the run), so its verdict line, its record
-  in runs/signoff.csv, the own checks (four-state reset, scan shift through
-  the rewritten chain report, signal layers, current density) and the
-  hand-off reports of fix-2 are still to come; runs/signoff.csv holds route-9
-  ECO3's record.
-- Hold at fast, -0.117 ns in the func, bist and shift modes, on one scan
-  input: fifo_word[1] to word_data[1] of slot 0, word 25, the old head of
-  chain 1, whose gated clock is 0.39 ns later at fast. The fix stage's
-  repair read it as met on the placement estimate. The next step is a delay
-  cell on that scan input in a metal-and-cell ECO on fix-2's database.
-- Setup at slow on the BIST compares of payloads 3 and 4 (-0.232 and
-  -0.141 ns), in the functional and BIST modes, worse than release 1.3's
-  -0.150 and -0.062 ns: each ECO pass repairs them on its estimates, by pin
-  swaps in the fix stage, and routing brings them back. The compare's last
-  gate drives a long wire to bist_fail (1.6 ns at slow in route-9 ECO3), so
-  the next step is a buffer or a moved register there rather than another
-  repair pass.
+- route-9 fix-5's sign-off is running at this commit, so its verdict, its
+  record in runs/signoff.csv, the own checks (four-state reset, scan shift
+  through the rewritten chain report and its failing run on the stale
+  stitching report, signal layers, current density) and its hand-off
+  reports are still to come. fix-2's sign-off ended with its session before
+  its fault check, and runs/signoff.csv holds route-9 ECO3's record.
+- Hold at fast, -0.117 ns in fix-2 in the func, bist and shift modes, on one
+  scan input: fifo_word[1] to word_data[1] of slot 0, word 25, the old head
+  of chain 1, whose gated clock is 0.39 ns later at fast. fix-5 has a delay
+  cell there (edit 5), and its closing session reads hold met at every
+  scene; sign-off's reading is to come.
+- Setup at slow on the BIST compares of payloads 3 and 4 in fix-2 (-0.232
+  and -0.141 ns), in the functional and BIST modes. The read data pass
+  three to five hold delay cells on their way to the datapath, and the
+  compares read every bit behind them; in fix-5 they take the bits from the
+  capture registers (edit 7), and payload 3's worst path has four buffers on
+  its long nets (edit 8). fix-5's closing session reads payload 2's compare
+  at -0.03 ns and the egress port's prefetch[4] (clk_eg) at -0.09 ns;
+  sign-off's reading is to come.
 - Port skew in shift mode, 1.842 ns against 1.5 ns at slow (25 of 7,797
   port registers): two gated branches of egress FIFO 1 (slots 0 and 1) up
   to 1.84 ns after clk_core's mean, and the GCRA's target_slot registers
   about 2 ps early of the window.
-- Antenna: in_clav's reset net (net18182) on Metal2 at the register's
-  RESET_B, ratio 374.8 against 200, after the register moved 0.7 mm; the
-  fix stage's three antenna rounds left it.
+- Antenna: in fix-2, in_clav's reset net (net18182) on Metal2 at the
+  register's RESET_B, ratio 374.8 against 200, after the register moved
+  0.7 mm; the fix stage's three antenna rounds left it. fix-5 has a diode
+  beside the register on that net (edit 6); sign-off's reading is to come.
 - routing top_layer: `signoff` counts the kit's bond-pad pins on TopMetal2 as
   signal routing, again with 1.6d on route-9 fix-2. Our own check finds no
   signal wire above Metal5.
 - The fix stage is tuned to route-9's database: its edits name instances of
-  that netlist (in_clav's output buffer is found by its net, but the chain 1
-  head, the NOR2 and the egress FIFO loads are named), so a new layout needs
-  the edits checked again.
+  that netlist (in_clav's output buffer is found by its net, and the BIST
+  edits work from the compares' cones, but the chain 1 head, the NOR2 and
+  the egress FIFO loads are named), so a new layout needs the edits checked
+  again.
 - Hold repair still takes thousands of cells: 5,035 hold cells after the tree
   and 5,762 after the global route in route-9, against route-6's 4,344 and
   4,987 (runs/route-9.rst). The attempts on it, route-8 and trials cts-9 and
@@ -202,21 +210,18 @@ installed sign-off command `signoff`, which judges every result.
 | `bash .ci/run` | the test command, as CI runs it: lock, design, bench, coverage and mutants through `signoff`, the own checks on their bad inputs (`make own-check-cases`), the flow through global placement with its floorplan, scan and constraint checks, and `signoff --early` on the placed database |
 
 `build/` is a scratch folder and is not committed. Each flow stage is redone when
-the content of its inputs changes. In route-9, on 8 flow threads, synthesis
-to the global route took 47 minutes, detailed routing with its antenna rounds
-103, the ECO stage's three passes 96, the finished GDS 19 and the views a
-few more,
-the sign-off run 112 (DRC 84 minutes in, then the fault check 24), and the
-own checks and reports about 6 more, so `make signoff` takes about 6.5 hours.
-The ECO stage's scripts (flow/scripts/eco.tcl, eco_in_clav.tcl and
-eco_macro_clock.tcl) all run in route-9. The fix stage (eco.tcl with
-eco_fix.tcl) takes about 45 minutes more. The fix trials began from
-route-9's ECO result in the build folder: the ECO stage's stamp was written
-again by hand when flow/flow.mk and eco.tcl gained the fix stage's hooks,
-which change nothing while unset (runs/route-9-fix.rst), so that stage was
-not run again. A `make` from an empty build folder runs it.
+the content of its inputs changes. For route-9 fix-5, from an empty build
+folder on 8 flow threads, synthesis to the global route took 22 minutes,
+detailed routing with its antenna rounds 50, the ECO stage's three passes 51
+and the fix stage 32 (build/flow/stage_times.txt). In route-9 the finished
+GDS took 19 minutes and the views a few more, the sign-off run 112 (DRC 84
+minutes in, then the fault check 24), and the own checks and reports about 6
+more, so `make signoff` takes about 5 hours. The ECO stage's scripts
+(flow/scripts/eco.tcl, eco_in_clav.tcl and eco_macro_clock.tcl) and the fix
+stage's (eco.tcl with eco_fix.tcl) all run in `make`.
 
-Release 1.4 is the commit that carries this README with route-9 fix-2's
-sign-off figures; it is not signed off (see above and doc/release.rst).
+Release 1.4 will be the commit that carries this README with route-9
+fix-5's sign-off figures; it is not signed off (see above and
+doc/release.rst).
 runs/signoff.csv is the record of the last finished sign-off
 (`SIGNOFF_FLAGS=--record`): route-9 ECO3's at this commit.
