@@ -5,21 +5,20 @@ Zamora-TM is a dual OC-12c ATM traffic shaper on one flat IHP SG13G2 die,
 with twelve SRAM macros, memory BIST, full scan and a 72-pad ring in the
 pinout of the part that it replaces. Release 1.4 hands the chip to
 integration with in_clav inside the framers' 4.0 ns budget. It is not signed
-off. Its sign-off run failed on hold at the fast corner on one scan input,
-on two BIST compare paths at slow, on port skew in shift mode and on one
-antenna ratio, and left the routing top-layer check open as a fault of the
-sign-off command. Every figure names the run that made it.
+off. Its final run is route-9 fix-5, whose sign-off run had not finished at
+this commit; the sign-off figures below are route-9 fix-2's, whose run ended
+before its fault check, and route-9 ECO3's (release 1.3). Every figure names
+the run that made it.
 
 ============ ===================================================================
-Final run    route-9 fix-2: route-9 ECO3's routed database (release 1.3)
-             through the fix stage, 8 flow threads, FINAL_VARIANT=fix,
-             sign-off with ``--record`` on 14 threads
-Commit       0c96344 (configuration of the sign-off run; flow files of
-             b184cc3, RTL of 7cfe185)
+Final run    route-9 fix-5: built from an empty build folder, the ECO
+             stage's result equal to route-9 ECO3's (release 1.3), through
+             the fix stage, 8 flow threads, FINAL_VARIANT=fix, sign-off with
+             ``--record`` on 14 threads
+Commit       147e395 (flow files and configuration of the run; RTL of
+             7cfe185)
 RTL          7cfe185, as release 1.3
-Verdict      not finished at this commit: slack, clocks and antenna failed,
-             routing open (a fault of the command); DRC, LVS and the fault
-             check still running
+Verdict      not finished at this commit
 ============ ===================================================================
 
 Changes since release 1.3
@@ -37,6 +36,18 @@ Changes since release 1.3
 - fifo_word[1], the in_data[1] capture register, moved from chain 0 to the
   head of chain 1 (chains of 1,298 and 1,301 stages), so that chain 1 no
   longer starts on a gated ingress FIFO register; clk_in's port skew passes.
+- A delay cell at the old head of chain 1, for fix-2's hold miss there
+  (-0.117 ns at fast).
+- An antenna diode beside in_clav's register on its RESET_B net, for fix-2's
+  ratio of 374.8.
+- The payload macros' BIST compares take each read bit from its capture
+  register through a buffer or inverter of their own (326 taps), ahead of
+  the hold delay cells that the read data pass on their way to the
+  datapath, and four buffers drive the long nets on payload 3's worst
+  compare path.
+- The own checks run the scan shift simulation once on the stitching report
+  against the fix stage's database, where it must fail, before the run on
+  the rewritten chain report.
 - The RTL and the constraints are release 1.3's.
 
 Contents
