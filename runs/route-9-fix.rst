@@ -289,3 +289,62 @@ to four rounds. An openroad session on the ECO stage's result with its slow
 extraction read payload 3's compare at -0.150 ns after the taps; four
 buffers on its worst path took it to +2.24 ns, and no other compare was
 touched (the least, payload 1, at +0.54 ns).
+
+fix-5 routed clean in the fix stage (1,924 s, three antenna rounds with no
+congested guide). Its closing session, both corners loaded, on its own
+extraction:
+
+=========== ========== ========== ========== ==========
+scene       setup WNS  setup TNS  hold WNS   hold TNS
+=========== ========== ========== ========== ==========
+func_slow   -0.091     -0.117     +0.070     0
+func_fast   +2.679     0          +0.032     0
+shift_slow  +11.285    0          +0.064     0
+shift_fast  +18.062    0          +0.032     0
+=========== ========== ========== ========== ==========
+
+Sign-off of fix-5
+-----------------
+
+``make signoff THREADS=14 SIGNOFF_FLAGS=--record`` at commit 147e395 took
+fix-5 through the final stage and the views and ran the sign-off command
+(signoff 1.6d, 14 threads). Its items, as far as the run had come at this
+commit:
+
+- slack: hold passes in every mode at every corner (+0.070 ns at slow,
+  +0.061 ns at typical, +0.032 ns at fast), so the three hold rows of the
+  pending list had nothing left to hold and fail as stale rows. Setup fails
+  at slow in the func and bist modes by 0.0906 ns on two endpoints (TNS
+  -0.1174 ns): the egress port's prefetch[4] on clk_eg, from egress FIFO 0's
+  head_slot[3] through a chain of fanout buffers that the fix stage's repair
+  made (-0.0906 ns), and payload 2's BIST compare (-0.0268 ns), whose tap
+  eco_fix_bist_tap134, an inv_1, drives 535.6 fF at slow (2.13 ns). Payload
+  3's compare passes. Setup at typical +1.620 ns and at fast +1.339 ns.
+- in_clav passes its 4.0 ns budget: valid 5.470 ns after the in_clk edge at
+  slow (+0.230 ns). Our own openroad session on sign-off's fast extraction
+  reads its earliest change at 1.728 ns (hold +0.678 ns against the SAR's
+  1.0 ns).
+- antenna passes: the diode mended in_clav's reset net, and the pending row
+  for it fails as a stale row.
+- electrical fails 15 of 28 items: at slow 9 drivers over 300 fF and 12
+  pins over their slew limit, in every mode (fewer at typical and fast).
+  They are the taps' nets and the nets that the taps left: payload 3's
+  rdata[23] Q at 732.9 fF (loads within 48 x 464 um: its tap, a delay
+  cell, a nand3 and payload 4's rdata[20] scan input, which sees 4.83 ns of
+  slew), payload 1's rdata[23] Q at 364.2 fF, the tap eco_fix_bist_tap134
+  at 535.6 fF, five inv_1 of the datapath whose one remaining load lies 400
+  to 744 um away (332 to 499 fF), and one buf_1 at 309.7 fF. The taps are
+  of size 1, and the repair after the edits read these nets on the
+  placement estimate.
+- clocks: port skew in shift mode 1.857 ns against 1.5 ns at slow (28 of
+  7,797 port registers over; slot_data[421] of egress FIFO 1 slot 1 at
+  7.06 ns against a mean of 5.203 ns). No edit was made for it.
+- routing stays open on its `tool:` row (top_layer, tried again, same
+  result).
+- lock, design, size, structure, placement, grid, bench (17 of 17),
+  equivalence (6 of 6), crossings, parasitics, corners, coverage, macros,
+  constrained, exceptions, sdc, gate-level simulation (22 of 22) and power
+  pass.
+
+DRC, LVS, the fault check, the verdict, the own checks and the hand-off
+reports had not finished at this commit.
