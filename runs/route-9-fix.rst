@@ -328,14 +328,14 @@ commit:
   for it fails as a stale row.
 - electrical fails 15 of 28 items: at slow 9 drivers over 300 fF and 12
   pins over their slew limit, in every mode (fewer at typical and fast).
-  They are the taps' nets and the nets that the taps left: payload 3's
+  fix-2 had none. Among them are the taps' nets: payload 3's
   rdata[23] Q at 732.9 fF (loads within 48 x 464 um: its tap, a delay
   cell, a nand3 and payload 4's rdata[20] scan input, which sees 4.83 ns of
   slew), payload 1's rdata[23] Q at 364.2 fF, the tap eco_fix_bist_tap134
-  at 535.6 fF, five inv_1 of the datapath whose one remaining load lies 400
-  to 744 um away (332 to 499 fF), and one buf_1 at 309.7 fF. The taps are
-  of size 1, and the repair after the edits read these nets on the
-  placement estimate.
+  at 535.6 fF; the others are five inv_1, each with one load 400 to 744 um
+  away (332 to 499 fF), and one buf_1 at 309.7 fF, whose link to the edits
+  was not traced. The taps are of size 1, and the repair after the edits
+  read the changed nets on the placement estimate.
 - clocks: port skew in shift mode 1.857 ns against 1.5 ns at slow (28 of
   7,797 port registers over; slot_data[421] of egress FIFO 1 slot 1 at
   7.06 ns against a mean of 5.203 ns). No edit was made for it.
