@@ -11,39 +11,45 @@ the part that it replaces.
 
 ![layout](runs/layout.png)
 
-**Not signed off.** Release 1.4 is to come from route-9 fix-5, whose
-sign-off run is under way at this commit; the table below still holds the
-sign-off figures of route-9 fix-2, the last run that reached sign-off, whose
-run ended with its session before the fault check and the verdict. fix-5 was
-built from an empty build folder at commit 147e395 on 8 flow threads: the
-flow to the routed database and the ECO stage came out as route-9's (the ECO
-stage's slack after each pass equal to route-9 ECO3's), and the fix stage ran
-one more ECO pass with the netlist edits of flow/scripts/eco_fix.tcl:
-in_clav's register on a clock mux of its own beside the in_clk pad, buffers
-at pad_test_mode's core side and on u_core.eg_cell[344], scan chain 1 started
-at the in_data[1] capture register, and, new since fix-2, a delay cell at the
-old head of chain 1, an antenna diode at in_clav's register RESET_B, the
-payload BIST compares taking each read bit from its capture register ahead
-of the read data's hold delay cells, and four buffers on payload 3's
-compare (records in runs/route-9-fix.rst, release notes in doc/release.rst).
-The fix stage's own closing session on fix-5, both corners loaded, reads
-setup at slow -0.091 ns (the egress port's prefetch[4] on clk_eg, -0.09 ns,
-and payload 2's BIST compare, -0.03 ns; TNS -0.117 ns) and hold met at every
-scene (+0.032 ns at fast). Sign-off's figures for fix-5 are to come. Port
-skew in shift mode has no edit and stays open (runs/route-9-fix.rst, Trial
-fix-3). Routing's top-layer check stays open as a fault of the command
-(`tool:` row). CI passed at commit c2cf1d0 (4 of 4 steps, 571 s, empty HOME,
-on CPUs 8 to 14 beside the flow). The picture is route-9 fix-5 after the fix
-stage's detailed routing.
+**Not signed off.** Release 1.4 comes from route-9 fix-5, built from an
+empty build folder at commit 147e395 on 8 flow threads and signed off with
+14 threads (records in runs/route-9-fix.rst, release notes in
+doc/release.rst). The flow to the routed database and the ECO stage came out
+as route-9's (the ECO stage's slack after each pass equal to route-9
+ECO3's), and the fix stage ran one more ECO pass with the netlist edits of
+flow/scripts/eco_fix.tcl: in_clav's register on a clock mux of its own beside
+the in_clk pad, buffers at pad_test_mode's core side and on
+u_core.eg_cell[344], scan chain 1 started at the in_data[1] capture
+register, and, new since fix-2, a delay cell at the old head of chain 1, an
+antenna diode at in_clav's register RESET_B, the payload BIST compares
+taking each read bit from its capture register ahead of the read data's hold
+delay cells (326 taps), and four buffers on payload 3's compare. Its
+sign-off run had not finished at this commit: slack, electrical and antenna
+have failed, clocks and routing are open, and DRC, LVS and the fault check
+were still running. Hold now passes at every corner, and so does the
+antenna check; the three hold rows and the antenna row of signoff/pending
+fail as stale rows, since nothing fails under them. in_clav meets the
+framers' 4.0 ns budget (+0.230 ns at slow). Still missed: setup at slow by
+0.0906 ns on two endpoints (the egress port's prefetch[4] on clk_eg, and
+payload 2's BIST compare at -0.0268 ns), slew and load on the taps' nets (9
+drivers over 300 fF and 12 pins over their slew limit at slow; fix-2 had
+none), and port skew in shift mode (1.857 ns against 1.5 ns), which has no
+edit. Routing's top-layer check stays open as a fault of the command
+(`tool:` row, tried again). Lock, design, size, structure, placement, grid,
+bench, equivalence, crossings, parasitics, corners, coverage, macros,
+constraints, exceptions, sdc, gate-level simulation and power passed. CI
+passed at commit c2cf1d0 (4 of 4 steps, 571 s, empty HOME, on CPUs 8 to 14
+beside the flow). The picture is route-9 fix-5 after the fix stage's
+detailed routing.
 
-fix-2's figures: in_clav met the framers' 4.0 ns budget (+0.203 ns at slow),
-and slew, load and clk_in's port skew passed; it missed the two BIST compares
-at slow (-0.232 ns), hold at fast on the old head of chain 1 (-0.117 ns), port
-skew in shift mode (1.842 ns against 1.5 ns) and one antenna ratio on
-in_clav's reset net (374.8). Trials fix-3 and fix-4 are recorded and not
-released: fix-3 (edits 1 to 7) met hold and read -0.282 ns on payload 3's
-compare, and fix-4 buffered every long net of the compares and came back at
--2.545 ns on detoured nets.
+Before it, route-9 fix-2 met in_clav (+0.203 ns), slew and load, and missed
+the BIST compares at slow (-0.232 ns), hold at fast on the old head of chain 1
+(-0.117 ns), port skew in shift mode (1.842 ns) and one antenna ratio on
+in_clav's reset net (374.8); its run ended with its session before the fault
+check. Trials fix-3 and fix-4 are recorded and not released: fix-3 (edits 1
+to 7) met hold and read -0.282 ns on payload 3's compare, and fix-4
+buffered every long net of the compares and came back at -2.545 ns on
+detoured nets.
 
 Release 1.3 (route-9 ECO3, commit c4917ec, FINAL_VARIANT=eco) missed in_clav
 by 2.018 ns, and release 1.2 (route-6 ECO3, commit 2d1194b) met it only
@@ -62,15 +68,15 @@ the freeze (commits b8639e3 and 7cfe185), with no gain either way
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core clock, setup at slow | 8.474 ns (118 MHz) | -0.232 ns, missed (payload 3's BIST compare, payload 4's -0.141; 2 of 25,313 endpoints); typical and fast met | route-9 fix-2 |
-| in_clav output budget | 4.0 ns before the next in_clk edge | +0.203 ns: valid 5.50 ns after the edge at slow, changes no sooner than 1.74 ns at fast (1.0 ns hold) | route-9 fix-2; fast figure from our own session on sign-off's fast extraction |
+| core clock, setup at slow | 8.474 ns (118 MHz) | -0.0906 ns, missed (prefetch[4] on clk_eg, payload 2's BIST compare -0.0268; 2 of 25,313 endpoints, TNS -0.1174); typical +1.620, fast +1.339 | route-9 fix-5 |
+| in_clav output budget | 4.0 ns before the next in_clk edge | +0.230 ns: valid 5.47 ns after the edge at slow, changes no sooner than 1.73 ns at fast (1.0 ns hold) | route-9 fix-5; fast figure from our own session on sign-off's fast extraction |
 | ingress input budget | 0.5 to 5.0 ns after in_clk | setup +1.89 ns, hold +0.27 ns (slow), +0.36 ns (fast) | route-9 ECO3, own session on sign-off's extraction |
 | egress output budget | 4.0 ns setup, 1.0 ns hold at the framers, 8 pF | setup +2.03 ns (slow), +1.33 ns (fast); hold +0.40 ns (slow), +2.14 ns (fast) | route-9 ECO3, own session on sign-off's extraction |
 | SPI budget | 15 ns in and out | setup above +13.8 ns, hold above +0.4 ns at both corners | route-9 ECO3, own session on sign-off's extraction |
-| hold, all modes and corners | 0 ns | -0.117 ns at fast, missed on one scan input (fifo_word[1] to word_data[1] of the old head of chain 1) in the func, bist and shift modes; met at slow and typical | route-9 fix-2 |
-| port skew | 0.5 ns, 1.5 ns in shift | met in the func and bist modes; clk_core in shift 1.842 ns at slow, missed (25 of 7,797 port registers) | route-9 fix-2 |
-| slew and load | Liberty limits | met, no pin over | route-9 fix-2 |
-| antenna | kit rule, ratio 200 | 374.8 on one Metal2 net (in_clav's register RESET_B), missed | route-9 fix-2 |
+| hold, all modes and corners | 0 ns | +0.032 ns (fast), +0.061 ns (typical), +0.064 ns (slow) | route-9 fix-5 |
+| port skew | 0.5 ns, 1.5 ns in shift | met in the func and bist modes; clk_core in shift 1.857 ns at slow, missed (28 of 7,797 port registers) | route-9 fix-5 |
+| slew and load | Liberty limits | missed: 9 drivers over 300 fF (up to 732.9 fF, payload 3's rdata[23]) and 12 pins over their slew limit (up to 4.83 ns) at slow, on the BIST taps' nets and six other nets | route-9 fix-5 (fix-2: met) |
+| antenna | kit rule, ratio 200 | met | route-9 fix-5 |
 | cycles per cell in (capacity run) | 40 | 40.0 | route-9 ECO3 bench workload |
 | cycles per cell out (capacity run) | 40 | 40.0 | route-9 ECO3 bench workload |
 | reinsert and merge latency | 40 core cycles | 10 | route-9 ECO3 bench latency |
@@ -94,14 +100,16 @@ the freeze (commits b8639e3 and 7cfe185), with no gain either way
 
 ### Closed
 
-- in_clav meets the framers' 4.0 ns budget: valid 5.50 ns after the in_clk
-  edge at slow (+0.203 ns) and changing no sooner than 1.74 ns after it at
-  fast, on route-9 fix-2. Its register runs on a clock mux of its own beside
+- in_clav meets the framers' 4.0 ns budget: valid 5.47 ns after the in_clk
+  edge at slow (+0.230 ns) and changing no sooner than 1.73 ns after it at
+  fast, on route-9 fix-5 (fix-2: +0.203 ns). Its register runs on a clock mux of its own beside
   the in_clk pad and is listed under `[[timing.offset]]` (doc/pinout.rst,
   Outputs). Before, it was missed in route-1 (4.54 ns), route-2 (2.8 to
   3.2 ns) and route-9 ECO3 (2.018 ns).
-- Slew and load: no pin over a Liberty limit on route-9 fix-2 (release 1.3:
-  pad_test_mode's core side at 1.27 ns and one NOR2 at 301.7 fF).
+- Hold in every mode at every corner on route-9 fix-5 (+0.032 ns at fast),
+  with a delay cell at the old head of chain 1 (fix-2: -0.117 ns there).
+- Antenna on route-9 fix-5, with a diode at in_clav's register RESET_B
+  (fix-2: ratio 374.8 there).
 - clk_in's port skew in the func and bist modes, with scan chain 1 started at
   the in_data[1] capture register (release 1.3: 0.731 ns at slow).
 - The engine stays in reset while BIST runs, whatever CONTROL holds, and
@@ -109,7 +117,7 @@ the freeze (commits b8639e3 and 7cfe185), with no gain either way
   `bist_release` clears ENGINE_RESET at 300, 1,000 and 4,000 cycles into
   BIST, with and without TRAFFIC_ENABLE. It fails on release 1.2's register
   file (STATUS 0x06 while BIST runs) and passes on the RTL and on both
-  netlists of route-9 fix-2.
+  netlists of route-9 fix-5.
 - The calendar: due lists and half-turn lists per port replace the wrap-count
   visits, after a review of the changed plan (doc/design_review.rst, Calendar
   review). Review case 2, the review's cases (bench runs `review` and
@@ -118,51 +126,58 @@ the freeze (commits b8639e3 and 7cfe185), with no gain either way
 - Coverage and mutants run in CI and in sign-off, above their bars.
 - The top-level bench's framer model holds the chip to the four-edge eg_clav
   rule, and sign-off's fault check plants a stuck read bit in each macro,
-  which BIST reports exactly (15 of 15 items on route-9 ECO3; on route-9 fix-2 the check had not finished at this commit).
+  which BIST reports exactly (15 of 15 items on route-9 ECO3; on route-9
+  fix-5 the check had not finished at this commit).
 - The outline is derived for 52% starting utilization, and CI holds the
   floorplan to 52 +- 0.5%. Every macro's capture registers stand at its data
   pins, which CI checks.
-- No clock pin over 150 ps of slew, and hold at slow and typical in every
-  mode, on route-9 fix-2.
-- Lock, design, size, structure, placement, grid, equivalence, parasitics, electrical limits, macros, crossings, corners, exceptions, constraints, power and IR drop on route-9 fix-2; DRC with density and LVS on route-9 fix-2; the own checks on route-9 ECO3 (release 1.3), not yet on fix-2 at this commit.
+- No clock pin over 150 ps of slew on route-9 fix-5.
+- Lock, design, size, structure, placement, grid, equivalence, parasitics,
+  macros, crossings, corners, exceptions, constraints, gate-level simulation
+  and power on route-9 fix-5; DRC with density and LVS on route-9 fix-2; the
+  own checks on route-9 ECO3 (release 1.3), not yet on fix-5 at this
+  commit.
 - A `make signoff` from a clean checkout reproduced release 1.2's routed
   database byte for byte (runs/route-6.rst, Clean-checkout make signoff).
 
 ### Open
 
 Each open item of the sign-off command stands in `signoff/pending` with its
-figure and cause (runs/route-9-fix.rst, Sign-off of fix-2).
+figure and cause (runs/route-9-fix.rst, Sign-off of fix-2 and Sign-off of
+fix-5).
 
-- route-9 fix-5's sign-off is running at this commit, so its verdict, its
-  record in runs/signoff.csv, the own checks (four-state reset, scan shift
-  through the rewritten chain report and its failing run on the stale
-  stitching report, signal layers, current density) and its hand-off
-  reports are still to come. fix-2's sign-off ended with its session before
-  its fault check, and runs/signoff.csv holds route-9 ECO3's record.
-- Hold at fast, -0.117 ns in fix-2 in the func, bist and shift modes, on one
-  scan input: fifo_word[1] to word_data[1] of slot 0, word 25, the old head
-  of chain 1, whose gated clock is 0.39 ns later at fast. fix-5 has a delay
-  cell there (edit 5), and its closing session reads hold met at every
-  scene; sign-off's reading is to come.
-- Setup at slow on the BIST compares of payloads 3 and 4 in fix-2 (-0.232
-  and -0.141 ns), in the functional and BIST modes. The read data pass
-  three to five hold delay cells on their way to the datapath, and the
-  compares read every bit behind them; in fix-5 they take the bits from the
-  capture registers (edit 7), and payload 3's worst path has four buffers on
-  its long nets (edit 8). fix-5's closing session reads payload 2's compare
-  at -0.03 ns and the egress port's prefetch[4] (clk_eg) at -0.09 ns;
-  sign-off's reading is to come.
-- Port skew in shift mode, 1.842 ns against 1.5 ns at slow (25 of 7,797
-  port registers): two gated branches of egress FIFO 1 (slots 0 and 1) up
-  to 1.84 ns after clk_core's mean, and the GCRA's target_slot registers
-  about 2 ps early of the window.
-- Antenna: in fix-2, in_clav's reset net (net18182) on Metal2 at the
-  register's RESET_B, ratio 374.8 against 200, after the register moved
-  0.7 mm; the fix stage's three antenna rounds left it. fix-5 has a diode
-  beside the register on that net (edit 6); sign-off's reading is to come.
+- route-9 fix-5's sign-off had not finished DRC, LVS and the fault check at
+  this commit, so its verdict, its record in runs/signoff.csv, the own
+  checks (four-state reset, scan shift through the rewritten chain report
+  and its failing run on the stale stitching report, signal layers, current
+  density) and its hand-off reports are still to come; runs/signoff.csv
+  holds route-9 ECO3's record.
+- Setup at slow, -0.0906 ns in the func and bist modes on two endpoints:
+  the egress port's prefetch[4] on clk_eg, from egress FIFO 0's head_slot[3]
+  through fanout buffers that the fix stage's repair made, and payload 2's
+  BIST compare (-0.0268 ns), whose tap, an inv_1, drives 535.6 fF. fix-2
+  met both and missed the compares of payloads 3 and 4 (-0.232 ns), which
+  fix-5 meets.
+- Slew and load on route-9 fix-5: at slow, 9 drivers over 300 fF and 12
+  pins over their slew limit, in every mode. Among them are the BIST taps
+  (inv_1 and buf_1) and the capture registers whose Q nets they joined
+  (payload 3's rdata[23] at 732.9 fF, and payload 4's rdata[20] scan input
+  behind it at 4.83 ns of slew); the others are five inv_1 and one buf_1 on
+  nets of 400 to 930 um. The fix stage's repair read the changed nets on the
+  placement estimate. The next step is an ECO pass on fix-5's routed
+  database that sizes or buffers these drivers on the routed extraction.
+- Port skew in shift mode, 1.857 ns against 1.5 ns at slow on route-9 fix-5
+  (28 of 7,797 port registers; fix-2 1.842 ns): two gated branches of
+  egress FIFO 1 (slots 0 and 1) up to 1.86 ns after clk_core's mean. Each
+  egress FIFO slot's 424 registers hang on one clock gate, whose level-5
+  buffers drive leaves up to 1.4 mm away (runs/route-9-fix.rst, Trial
+  fix-3); no edit was made for it.
+- The pending list still holds the three hold rows and the antenna row,
+  which fail in fix-5's sign-off as stale rows (nothing fails under them);
+  they go once that run has finished.
 - routing top_layer: `signoff` counts the kit's bond-pad pins on TopMetal2 as
-  signal routing, again with 1.6d on route-9 fix-2. Our own check finds no
-  signal wire above Metal5.
+  signal routing, again with 1.6d on route-9 fix-2 and fix-5. Our own check
+  finds no signal wire above Metal5.
 - The fix stage is tuned to route-9's database: its edits name instances of
   that netlist (in_clav's output buffer is found by its net, and the BIST
   edits work from the compares' cones, but the chain 1 head, the NOR2 and
@@ -220,8 +235,7 @@ more, so `make signoff` takes about 5 hours. The ECO stage's scripts
 (flow/scripts/eco.tcl, eco_in_clav.tcl and eco_macro_clock.tcl) and the fix
 stage's (eco.tcl with eco_fix.tcl) all run in `make`.
 
-Release 1.4 will be the commit that carries this README with route-9
-fix-5's sign-off figures; it is not signed off (see above and
-doc/release.rst).
+Release 1.4 is the commit that carries this README with route-9 fix-5's
+sign-off figures; it is not signed off (see above and doc/release.rst).
 runs/signoff.csv is the record of the last finished sign-off
 (`SIGNOFF_FLAGS=--record`): route-9 ECO3's at this commit.
