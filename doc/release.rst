@@ -77,39 +77,44 @@ are not part of the repository.
 Sign-off state
 --------------
 
-The route-9 ECO3 column is this release's sign-off run, and route-6 ECO3
-that of release 1.2 (records in runs/). The BIST rows come from ``make
-reports`` on each run's database and sign-off output.
+The route-9 fix-5 column is this release's sign-off run, and route-9 ECO3
+that of release 1.3 (records in runs/). The BIST rows come from ``make
+reports`` on each run's database and sign-off output; for fix-5, ``make
+reports`` and ``make own-checks`` ran beside its sign-off run, on its
+parasitics, power and drop.
 
 ============================ ==================== ================================================ ================================================
-Check                        Limit                route-9 ECO3 (release 1.3)                       route-6 ECO3 (release 1.2)
+Check                        Limit                route-9 fix-5 (release 1.4)                      route-9 ECO3 (release 1.3)
 ============================ ==================== ================================================ ================================================
-sign-off verdict             SIGNOFF PASS         FAIL: 26 passed; slack, clocks, electrical       OPEN: 29 passed, routing open (tool fault)
-                                                  failed; routing open (tool fault)
-setup, slow corner           0 ns                 -0.150 ns, BIST compares of payloads 3 and 4     +0.081 ns
-setup, typical and fast      0 ns                 +0.937 ns and +1.339 ns                          +1.53 ns and +1.28 ns
-in_clav output               4.0 ns budget        -2.018 ns                                        +0.98 ns against 1.0 ns (-2.02 ns against 4.0)
-hold, every mode             0 ns                 +0.044 ns (fast)                                 +0.002 ns (fast)
-port skew                    0.5 ns, 1.5 in shift clk_in 0.731 ns, shift 1.852 ns                  met in every mode
+sign-off verdict             SIGNOFF PASS         not finished at this commit; slack, electrical   FAIL: 26 passed; slack, clocks, electrical
+                                                  and antenna (stale rows) failed, clocks and      failed; routing open (tool fault)
+                                                  routing open
+setup, slow corner           0 ns                 -0.0906 ns, prefetch[4] (clk_eg) and payload     -0.150 ns, BIST compares of payloads 3 and 4
+                                                  2's BIST compare (-0.0268 ns)
+setup, typical and fast      0 ns                 +1.620 ns and +1.339 ns                          +0.937 ns and +1.339 ns
+in_clav output               4.0 ns budget        +0.230 ns                                        -2.018 ns
+hold, every mode             0 ns                 +0.032 ns (fast)                                 +0.044 ns (fast)
+port skew                    0.5 ns, 1.5 in shift shift 1.857 ns, func and bist met                clk_in 0.731 ns, shift 1.852 ns
 clock slew at typical        150 ps               met                                              met
-slew and capacitance         Liberty limits       one pin over each (1.27 ns, 301.7 fF)            no pin over
-power, functional workload                        68.8 mW                                          68.6 mW
-static drop, functional      3%                   0.37% on VDD, 0.38% on VSS                       0.37% on VDD, 0.33% on VSS
-static drop, BIST (estimate) 3%                   1.38% on VDD, 1.29% on VSS at 135.1 mW           1.39% on VDD, 1.28% on VSS at 134.4 mW
-current density, functional  LEF DC limits        at most 32.6% (Metal1 rail, VSS)                 at most 26% (Metal1 rail, VSS)
-current density, BIST        LEF DC limits        at most 85.6% (Metal1 rail, VSS), an estimate    at most 84% (Metal1 rail, VSS), an estimate
-DRC with density             clean                clean                                            clean
-LVS                          clean                clean, 28 of 28 items                            clean, 27 of 27 items
+slew and capacitance         Liberty limits       12 pins over slew (4.83 ns), 9 drivers over      one pin over each (1.27 ns, 301.7 fF)
+                                                  load (732.9 fF), at slow
+antenna                      ratio 200            met                                              met
+power, functional workload                        68.8 mW                                          68.8 mW
+static drop, functional      3%                   0.37% on VDD, 0.38% on VSS                       0.37% on VDD, 0.38% on VSS
+static drop, BIST (estimate) 3%                   1.37% on VDD, 1.27% on VSS at 134.0 mW           1.38% on VDD, 1.29% on VSS at 135.1 mW
+current density, functional  LEF DC limits        at most 32.7% (Metal1 rail, VSS)                 at most 32.6% (Metal1 rail, VSS)
+current density, BIST        LEF DC limits        at most 85.2% (Metal1 rail, VSS), an estimate    at most 85.6% (Metal1 rail, VSS), an estimate
+DRC with density             clean                running at this commit                           clean
+LVS                          clean                clean, 28 of 28 items                            clean, 28 of 28 items
 equivalence                  proved               proved                                           proved
-bench and gatesim            every run passes     every run passes (11 runs, bist_release too)     every run passes (10 runs)
-coverage                     90% lines, branches  99.8% and 99.8%                                  above both (3 of 3 items)
+bench and gatesim            every run passes     every run passes (17 and 22 items)               every run passes (11 runs, bist_release too)
+coverage                     90% lines, branches  above both (3 of 3 items)                        99.8% and 99.8%
 mutants                      85% and 70%          27 of 30, 18 of 20                               27 of 30, 18 of 20
-planted read-bit faults      each caught          15 of 15 items (12 RTL, 3 netlist)               15 of 15 items (12 RTL, 3 netlist)
-scan chains                  6, within 10%        1,299 to 1,300 stages, shift simulated           1,299 to 1,300 stages, shift simulated
+planted read-bit faults      each caught          running at this commit                           15 of 15 items (12 RTL, 3 netlist)
+scan chains                  6, within 10%        1,298 to 1,301 stages, shift simulated; fails    1,299 to 1,300 stages, shift simulated
+                                                  on the stale stitching report, as it must
 no unknown control output    after reset          pass on the final netlist                        pass on the final netlist
 BIST cycles                  under 15,000         5,126                                            5,126
-size                         62,000 cells         24,984 cells                                     24,980 cells
-die area                     7,500,000 um2        7,496,762 um2                                    7,496,762 um2
 ============================ ==================== ================================================ ================================================
 
 Exit criteria
@@ -181,23 +186,27 @@ would stay under a rail's 0.440 mA.
 Open items
 ----------
 
-The pending list of the sign-off configuration holds one row for each item
-that failed or stayed open (runs/route-9-fix.rst, Sign-off of fix-2).
+Items that failed or stayed open in fix-5's sign-off (runs/route-9-fix.rst,
+Sign-off of fix-5). The pending list of the sign-off configuration still
+held fix-2's rows during that run: its three hold rows and its antenna row
+failed there as stale, and fix-5's electrical items had no row.
 
 ======================= ======================================================================
 Item                    Cause
 ======================= ======================================================================
-hold at fast            -0.117 ns in the func, bist and shift modes on one scan input,
-                        fifo_word[1] to word_data[1] of the old head of chain 1, whose gated
-                        clock is 0.39 ns later at fast; the fix stage's repair read it as met
-                        on its placement estimate
-setup at slow           -0.232 and -0.141 ns on the BIST compares of payloads 3 and 4, in
-                        the functional and BIST modes; each ECO pass repairs them on its
-                        estimates and its routing brings them back
-port skew in shift      clk_core 1.842 ns against 1.5 ns, on two gated branches of egress
-                        FIFO 1, with the GCRA's target_slot registers 2 ps early
-antenna                 in_clav's reset net on Metal2 at the moved register, ratio 374.8
-                        against 200, left by the fix stage's three antenna rounds
+setup at slow           -0.0906 ns in the func and bist modes: the egress port's prefetch[4]
+                        on clk_eg, through fanout buffers that the fix stage's repair made,
+                        and payload 2's BIST compare (-0.0268 ns), whose tap (an inv_1)
+                        drives 535.6 fF
+slew and load           at slow 12 pins over their slew limit and 9 drivers over 300 fF, in
+                        every mode: the BIST taps of size 1 and the capture registers whose
+                        Q nets they joined (up to 732.9 fF, and 4.83 ns at payload 4's
+                        rdata[20] scan input), and six other drivers of nets 400 to 930 um
+                        long; the repair after the edits read the changed nets on the
+                        placement estimate
+port skew in shift      clk_core 1.857 ns against 1.5 ns, on two gated branches of egress
+                        FIFO 1, whose level-5 buffers drive leaves up to 1.4 mm away
+stale pending rows      hold at fast in three modes and antenna, which fix-5 meets
 routing top layer       A fault of the sign-off command, which counts the kit's bond-pad
                         pins on TopMetal2 as signal routing. Our own check finds no signal
                         wire above Metal5.
