@@ -25,8 +25,8 @@ antenna diode at in_clav's register RESET_B, the payload BIST compares
 taking each read bit from its capture register ahead of the read data's hold
 delay cells (326 taps), and four buffers on payload 3's compare. Its
 sign-off run had not finished at this commit: slack, electrical and antenna
-have failed, clocks and routing are open, and DRC, LVS and the fault check
-were still running. Hold now passes at every corner, and so does the
+have failed, clocks and routing are open, LVS passes (28 of 28 items), and
+DRC and the fault check were still running. Hold now passes at every corner, and so does the
 antenna check; the three hold rows and the antenna row of signoff/pending
 fail as stale rows, since nothing fails under them. in_clav meets the
 framers' 4.0 ns budget (+0.230 ns at slow). Still missed: setup at slow by
@@ -87,16 +87,16 @@ the freeze (commits b8639e3 and 7cfe185), with no gain either way
 | size (planned 31,000 cells) | 62,000 | 24,984 cells, buffers and ties aside | route-9 ECO3 |
 | die area | 7,500,000 um2 | 7,496,762 um2 (2,423 x 3,094 um) | route-9 ECO3 |
 | utilization at start | 52% | 52.1% at floorplan (59.9% routed) | route-9 ECO3 |
-| supply current density, functional | technology LEF DC limits | at most 32.6% of a limit (a Metal1 rail on VSS) | route-9 ECO3, own check |
-| supply current density, all macros in BIST (estimate) | technology LEF DC limits | at most 85.6% of a limit (a Metal1 rail on VSS) | route-9 ECO3, make reports |
-| static IR drop per rail | 3% | 0.37% (4.4 mV) on VDD, 0.38% on VSS | route-9 ECO3 |
-| static IR drop with all macros in BIST (estimate) | 3% | 1.38% VDD, 1.29% VSS at 135.1 mW | route-9 ECO3, make reports |
-| scan chains | 6, within 10% | 1,299 to 1,300 stages, shift simulated through all six | route-9 ECO3, own check |
-| no control output unknown after reset | four-state simulation | pass on the final netlist | route-9 ECO3, own check |
-| coverage | 90% lines and branches | above both bars (3 of 3 items) | route-9 ECO3 |
-| mutants | 85% and 70% caught | 27 of 30 and 18 of 20 | route-9 ECO3 |
-| LVS | clean | clean (28 of 28 items) | route-9 fix-2 |
-| DRC with density | clean | clean (3 of 3 items) | route-9 fix-2 |
+| supply current density, functional | technology LEF DC limits | at most 32.7% of a limit (a Metal1 rail on VSS) | route-9 fix-5, own check |
+| supply current density, all macros in BIST (estimate) | technology LEF DC limits | at most 85.2% of a limit (a Metal1 rail on VSS) | route-9 fix-5, make reports |
+| static IR drop per rail | 3% | 0.37% (4.4 mV) on VDD, 0.38% on VSS | route-9 fix-5 |
+| static IR drop with all macros in BIST (estimate) | 3% | 1.37% VDD, 1.27% VSS at 134.0 mW | route-9 fix-5, make reports |
+| scan chains | 6, within 10% | 1,298 to 1,301 stages, shift simulated through all six (and failing, as it must, on the stale stitching report) | route-9 fix-5, own check |
+| no control output unknown after reset | four-state simulation | pass on the final netlist | route-9 fix-5, own check |
+| coverage | 90% lines and branches | above both bars (3 of 3 items) | route-9 fix-5 |
+| mutants | 85% and 70% caught | 27 of 30 and 18 of 20 | route-9 fix-5 |
+| LVS | clean | clean (28 of 28 items) | route-9 fix-5 |
+| DRC with density | clean | clean (3 of 3 items) on fix-2; running on fix-5 at this commit | route-9 fix-2 |
 
 ### Closed
 
@@ -134,9 +134,11 @@ the freeze (commits b8639e3 and 7cfe185), with no gain either way
 - No clock pin over 150 ps of slew on route-9 fix-5.
 - Lock, design, size, structure, placement, grid, equivalence, parasitics,
   macros, crossings, corners, exceptions, constraints, gate-level simulation
-  and power on route-9 fix-5; DRC with density and LVS on route-9 fix-2; the
-  own checks on route-9 ECO3 (release 1.3), not yet on fix-5 at this
-  commit.
+  power, IR drop, mutants and LVS (28 of 28 items) on route-9 fix-5; DRC
+  with density on route-9 fix-2; the own checks on route-9 fix-5, run by
+  `make own-checks` beside its sign-off run (four-state reset, scan shift
+  through all six chains and failing on the stale stitching report, signal
+  layers, current density), and `make reports` likewise.
 - A `make signoff` from a clean checkout reproduced release 1.2's routed
   database byte for byte (runs/route-6.rst, Clean-checkout make signoff).
 
@@ -146,12 +148,9 @@ Each open item of the sign-off command stands in `signoff/pending` with its
 figure and cause (runs/route-9-fix.rst, Sign-off of fix-2 and Sign-off of
 fix-5).
 
-- route-9 fix-5's sign-off had not finished DRC, LVS and the fault check at
-  this commit, so its verdict, its record in runs/signoff.csv, the own
-  checks (four-state reset, scan shift through the rewritten chain report
-  and its failing run on the stale stitching report, signal layers, current
-  density) and its hand-off reports are still to come; runs/signoff.csv
-  holds route-9 ECO3's record.
+- route-9 fix-5's sign-off had not finished DRC and the fault check at this
+  commit, so its verdict and its record in runs/signoff.csv are still to
+  come; runs/signoff.csv holds route-9 ECO3's record.
 - Setup at slow, -0.0906 ns in the func and bist modes on two endpoints:
   the egress port's prefetch[4] on clk_eg, from egress FIFO 0's head_slot[3]
   through fanout buffers that the fix stage's repair made, and payload 2's
