@@ -104,7 +104,7 @@ static drop, functional      3%                   0.37% on VDD, 0.38% on VSS    
 static drop, BIST (estimate) 3%                   1.37% on VDD, 1.27% on VSS at 134.0 mW           1.38% on VDD, 1.29% on VSS at 135.1 mW
 current density, functional  LEF DC limits        at most 32.7% (Metal1 rail, VSS)                 at most 32.6% (Metal1 rail, VSS)
 current density, BIST        LEF DC limits        at most 85.2% (Metal1 rail, VSS), an estimate    at most 85.6% (Metal1 rail, VSS), an estimate
-DRC with density             clean                running at this commit                           clean
+DRC with density             clean                clean, 3 of 3 items                              clean
 LVS                          clean                clean, 28 of 28 items                            clean, 28 of 28 items
 equivalence                  proved               proved                                           proved
 bench and gatesim            every run passes     every run passes (17 and 22 items)               every run passes (11 runs, bist_release too)

@@ -346,5 +346,19 @@ commit:
   constrained, exceptions, sdc, gate-level simulation (22 of 22) and power
   pass.
 
-DRC, LVS, the fault check, the verdict, the own checks and the hand-off
+- LVS passes 28 of 28 items (1,716 s into the run) and DRC with density 3
+  of 3 (2,822 s), with the 949 Pad.fR markers inside the kit's pads not
+  counted.
+- ir, mutants (27 of 30 and 18 of 20 caught) and rtl pass.
+
+``make own-checks`` and ``make reports`` ran beside the sign-off run, on
+its parasitics, power and drop, and passed: no control output unknown
+after reset, the scan shift through all six chains (1,298 to 1,301 stages)
+on the rewritten chain report, and failing on the stitching report as it
+must (chains 0 and 1 one cycle off), no signal wire above Metal5, supply
+current density at most 32.7% of a limit, and with all macros in BIST
+(estimate) 1.37% of drop on VDD and 1.27% on VSS at 134.0 mW, current
+density at most 85.2%.
+
+The fault check, the verdict and the run's own pass of the own checks and
 reports had not finished at this commit.

@@ -25,8 +25,9 @@ antenna diode at in_clav's register RESET_B, the payload BIST compares
 taking each read bit from its capture register ahead of the read data's hold
 delay cells (326 taps), and four buffers on payload 3's compare. Its
 sign-off run had not finished at this commit: slack, electrical and antenna
-have failed, clocks and routing are open, LVS passes (28 of 28 items), and
-DRC and the fault check were still running. Hold now passes at every corner, and so does the
+have failed, clocks and routing are open, LVS passes (28 of 28 items), DRC
+with density is clean (3 of 3 items), and the fault check was still
+running. Hold now passes at every corner, and so does the
 antenna check; the three hold rows and the antenna row of signoff/pending
 fail as stale rows, since nothing fails under them. in_clav meets the
 framers' 4.0 ns budget (+0.230 ns at slow). Still missed: setup at slow by
@@ -96,7 +97,7 @@ the freeze (commits b8639e3 and 7cfe185), with no gain either way
 | coverage | 90% lines and branches | above both bars (3 of 3 items) | route-9 fix-5 |
 | mutants | 85% and 70% caught | 27 of 30 and 18 of 20 | route-9 fix-5 |
 | LVS | clean | clean (28 of 28 items) | route-9 fix-5 |
-| DRC with density | clean | clean (3 of 3 items) on fix-2; running on fix-5 at this commit | route-9 fix-2 |
+| DRC with density | clean | clean (3 of 3 items) | route-9 fix-5 |
 
 ### Closed
 
@@ -134,8 +135,8 @@ the freeze (commits b8639e3 and 7cfe185), with no gain either way
 - No clock pin over 150 ps of slew on route-9 fix-5.
 - Lock, design, size, structure, placement, grid, equivalence, parasitics,
   macros, crossings, corners, exceptions, constraints, gate-level simulation
-  power, IR drop, mutants and LVS (28 of 28 items) on route-9 fix-5; DRC
-  with density on route-9 fix-2; the own checks on route-9 fix-5, run by
+  power, IR drop, mutants, LVS (28 of 28 items) and DRC with density (3 of
+  3 items) on route-9 fix-5; the own checks on route-9 fix-5, run by
   `make own-checks` beside its sign-off run (four-state reset, scan shift
   through all six chains and failing on the stale stitching report, signal
   layers, current density), and `make reports` likewise.
@@ -148,7 +149,7 @@ Each open item of the sign-off command stands in `signoff/pending` with its
 figure and cause (runs/route-9-fix.rst, Sign-off of fix-2 and Sign-off of
 fix-5).
 
-- route-9 fix-5's sign-off had not finished DRC and the fault check at this
+- route-9 fix-5's sign-off had not finished its fault check at this
   commit, so its verdict and its record in runs/signoff.csv are still to
   come; runs/signoff.csv holds route-9 ECO3's record.
 - Setup at slow, -0.0906 ns in the func and bist modes on two endpoints:
