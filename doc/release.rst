@@ -5,10 +5,11 @@ Zamora-TM is a dual OC-12c ATM traffic shaper on one flat IHP SG13G2 die,
 with twelve SRAM macros, memory BIST, full scan and a 72-pad ring in the
 pinout of the part that it replaces. Release 1.4 hands the chip to
 integration with in_clav inside the framers' 4.0 ns budget. It is not signed
-off. Its final run is route-9 fix-5, whose sign-off run had not finished at
-this commit; the sign-off figures below are route-9 fix-2's, whose run ended
-before its fault check, and route-9 ECO3's (release 1.3). Every figure names
-the run that made it.
+off. Its final run is route-9 fix-5, whose sign-off failed on setup at slow
+by 0.0906 ns on two endpoints and on slew and load on the nets of the BIST
+taps that the fix stage added, and left port skew in shift mode and the
+routing top-layer check (a fault of the sign-off command) open. Every
+figure names the run that made it.
 
 ============ ===================================================================
 Final run    route-9 fix-5: built from an empty build folder, the ECO
@@ -18,7 +19,8 @@ Final run    route-9 fix-5: built from an empty build folder, the ECO
 Commit       147e395 (flow files and configuration of the run; RTL of
              7cfe185)
 RTL          7cfe185, as release 1.3
-Verdict      not finished at this commit
+Verdict      SIGNOFF FAIL: 25 passed; failed: antenna (stale pending
+             row), slack, electrical; open: routing, clocks
 ============ ===================================================================
 
 Changes since release 1.3
@@ -86,9 +88,8 @@ parasitics, power and drop.
 ============================ ==================== ================================================ ================================================
 Check                        Limit                route-9 fix-5 (release 1.4)                      route-9 ECO3 (release 1.3)
 ============================ ==================== ================================================ ================================================
-sign-off verdict             SIGNOFF PASS         not finished at this commit; slack, electrical   FAIL: 26 passed; slack, clocks, electrical
-                                                  and antenna (stale rows) failed, clocks and      failed; routing open (tool fault)
-                                                  routing open
+sign-off verdict             SIGNOFF PASS         FAIL: 25 passed; slack, electrical and antenna   FAIL: 26 passed; slack, clocks, electrical
+                                                  (stale rows) failed; clocks and routing open     failed; routing open (tool fault)
 setup, slow corner           0 ns                 -0.0906 ns, prefetch[4] (clk_eg) and payload     -0.150 ns, BIST compares of payloads 3 and 4
                                                   2's BIST compare (-0.0268 ns)
 setup, typical and fast      0 ns                 +1.620 ns and +1.339 ns                          +0.937 ns and +1.339 ns
@@ -110,7 +111,7 @@ equivalence                  proved               proved                        
 bench and gatesim            every run passes     every run passes (17 and 22 items)               every run passes (11 runs, bist_release too)
 coverage                     90% lines, branches  above both (3 of 3 items)                        99.8% and 99.8%
 mutants                      85% and 70%          27 of 30, 18 of 20                               27 of 30, 18 of 20
-planted read-bit faults      each caught          running at this commit                           15 of 15 items (12 RTL, 3 netlist)
+planted read-bit faults      each caught          15 of 15 items (12 RTL, 3 netlist)               15 of 15 items (12 RTL, 3 netlist)
 scan chains                  6, within 10%        1,298 to 1,301 stages, shift simulated; fails    1,299 to 1,300 stages, shift simulated
                                                   on the stale stitching report, as it must
 no unknown control output    after reset          pass on the final netlist                        pass on the final netlist
@@ -189,7 +190,8 @@ Open items
 Items that failed or stayed open in fix-5's sign-off (runs/route-9-fix.rst,
 Sign-off of fix-5). The pending list of the sign-off configuration still
 held fix-2's rows during that run: its three hold rows and its antenna row
-failed there as stale, and fix-5's electrical items had no row.
+failed there as stale, and fix-5's electrical items had no row. The list
+now holds a row for each open item below but the stale rows.
 
 ======================= ======================================================================
 Item                    Cause

@@ -360,5 +360,11 @@ current density at most 32.7% of a limit, and with all macros in BIST
 (estimate) 1.37% of drop on VDD and 1.27% on VSS at 134.0 mW, current
 density at most 85.2%.
 
-The fault check, the verdict and the run's own pass of the own checks and
-reports had not finished at this commit.
+- faults passes 15 of 15 items (1,980 s): BIST reports a stuck read bit
+  planted in each macro, 12 in the RTL and 3 in the final netlist.
+
+Verdict: SIGNOFF FAIL zamora (not signed off): 25 passed; failed: antenna,
+slack, electrical; open: routing, clocks; not applicable: frozen, rebuilt,
+levels, record. The run wrote its figures to runs/signoff.csv (setup slack
+-0.090611 ns, hold +0.03212 ns, power 68.84 mW). The run then went on to
+its own pass of the own checks and the hand-off reports.

@@ -24,10 +24,10 @@ register, and, new since fix-2, a delay cell at the old head of chain 1, an
 antenna diode at in_clav's register RESET_B, the payload BIST compares
 taking each read bit from its capture register ahead of the read data's hold
 delay cells (326 taps), and four buffers on payload 3's compare. Its
-sign-off run had not finished at this commit: slack, electrical and antenna
-have failed, clocks and routing are open, LVS passes (28 of 28 items), DRC
-with density is clean (3 of 3 items), and the fault check was still
-running. Hold now passes at every corner, and so does the
+sign-off verdict is SIGNOFF FAIL: 25 passed; failed: antenna, slack,
+electrical; open: routing, clocks. LVS passes (28 of 28 items), DRC with
+density is clean (3 of 3 items), and the fault check passes (15 of 15
+items). Hold now passes at every corner, and so does the
 antenna check; the three hold rows and the antenna row of signoff/pending
 fail as stale rows, since nothing fails under them. in_clav meets the
 framers' 4.0 ns budget (+0.230 ns at slow). Still missed: setup at slow by
@@ -128,7 +128,7 @@ the freeze (commits b8639e3 and 7cfe185), with no gain either way
 - The top-level bench's framer model holds the chip to the four-edge eg_clav
   rule, and sign-off's fault check plants a stuck read bit in each macro,
   which BIST reports exactly (15 of 15 items on route-9 ECO3; on route-9
-  fix-5 the check had not finished at this commit).
+  fix-5 likewise, 15 of 15 items).
 - The outline is derived for 52% starting utilization, and CI holds the
   floorplan to 52 +- 0.5%. Every macro's capture registers stand at its data
   pins, which CI checks.
@@ -149,9 +149,6 @@ Each open item of the sign-off command stands in `signoff/pending` with its
 figure and cause (runs/route-9-fix.rst, Sign-off of fix-2 and Sign-off of
 fix-5).
 
-- route-9 fix-5's sign-off had not finished its fault check at this
-  commit, so its verdict and its record in runs/signoff.csv are still to
-  come; runs/signoff.csv holds route-9 ECO3's record.
 - Setup at slow, -0.0906 ns in the func and bist modes on two endpoints:
   the egress port's prefetch[4] on clk_eg, from egress FIFO 0's head_slot[3]
   through fanout buffers that the fix stage's repair made, and payload 2's
@@ -172,9 +169,10 @@ fix-5).
   egress FIFO slot's 424 registers hang on one clock gate, whose level-5
   buffers drive leaves up to 1.4 mm away (runs/route-9-fix.rst, Trial
   fix-3); no edit was made for it.
-- The pending list still holds the three hold rows and the antenna row,
-  which fail in fix-5's sign-off as stale rows (nothing fails under them);
-  they go once that run has finished.
+- fix-5's sign-off ran with fix-2's pending list, whose three hold rows
+  and antenna row failed as stale rows (nothing failed under them), and
+  whose list had no row for the electrical items. The list now holds fix-5's
+  open items: setup, electrical, shift skew and the top-layer tool row.
 - routing top_layer: `signoff` counts the kit's bond-pad pins on TopMetal2 as
   signal routing, again with 1.6d on route-9 fix-2 and fix-5. Our own check
   finds no signal wire above Metal5.
@@ -238,4 +236,4 @@ stage's (eco.tcl with eco_fix.tcl) all run in `make`.
 Release 1.4 is the commit that carries this README with route-9 fix-5's
 sign-off figures; it is not signed off (see above and doc/release.rst).
 runs/signoff.csv is the record of the last finished sign-off
-(`SIGNOFF_FLAGS=--record`): route-9 ECO3's at this commit.
+(`SIGNOFF_FLAGS=--record`): route-9 fix-5's.
