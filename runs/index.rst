@@ -306,15 +306,6 @@ figures come from its multi-corner session, and the sign-off figures from
      - 0
      - not run
      - n/a
-   * - route-9 fix-5
-     - sign-off (FAIL, release 1.4)
-     - in_clav +0.230; -0.0906 on prefetch[4], -0.027 on payload 2's compare (signoff)
-     - -0.1
-     - +0.032 (fast)
-     - n/a
-     - 0
-     - 0
-     - n/a
    * - route-9 fix-4
      - fix stage, stopped in the final stage for fix-5
      - -2.545 on payload 2's BIST compare, detoured nets (flow)
@@ -323,6 +314,15 @@ figures come from its multi-corner session, and the sign-off figures from
      - n/a
      - 0
      - not run
+     - n/a
+   * - route-9 fix-5
+     - sign-off (FAIL, release 1.4)
+     - in_clav +0.230; -0.0906 on prefetch[4], -0.027 on payload 2's compare (signoff)
+     - -0.1
+     - +0.032 (fast)
+     - n/a
+     - 0
+     - 0
      - n/a
 
 grt-6 and grt-7 are the flow's first global routes of the whole design, and
