@@ -366,5 +366,8 @@ density at most 85.2%.
 Verdict: SIGNOFF FAIL zamora (not signed off): 25 passed; failed: antenna,
 slack, electrical; open: routing, clocks; not applicable: frozen, rebuilt,
 levels, record. The run wrote its figures to runs/signoff.csv (setup slack
--0.090611 ns, hold +0.03212 ns, power 68.84 mW). The run then went on to
-its own pass of the own checks and the hand-off reports.
+-0.090611 ns, hold +0.03212 ns, power 68.84 mW). The make's own pass of
+the own checks and the hand-off reports that followed passed with the same
+figures as the pass beside the run (the scan shift failing on the stale
+stitching report and passing on the rewritten one), and ``make signoff``
+exited 1 on the command's verdict.

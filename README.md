@@ -38,9 +38,10 @@ none), and port skew in shift mode (1.857 ns against 1.5 ns), which has no
 edit. Routing's top-layer check stays open as a fault of the command
 (`tool:` row, tried again). Lock, design, size, structure, placement, grid,
 bench, equivalence, crossings, parasitics, corners, coverage, macros,
-constraints, exceptions, sdc, gate-level simulation and power passed. CI
-passed at commit c2cf1d0 (4 of 4 steps, 571 s, empty HOME, on CPUs 8 to 14
-beside the flow). The picture is route-9 fix-5 after the fix stage's
+constraints, exceptions, sdc, gate-level simulation, power, IR drop, mutants
+and faults passed, and so did the own checks and the hand-off reports that
+`make signoff` runs after the command. CI passed at commit 0a0d5ce (4 of 4
+steps, 591 s, empty HOME, on CPUs 8 to 14). The picture is route-9 fix-5 after the fix stage's
 detailed routing.
 
 Before it, route-9 fix-2 met in_clav (+0.203 ns), slew and load, and missed
