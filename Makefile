@@ -60,11 +60,17 @@ own-checks:
 	python3 tests/check_signal_layers.py $(FINAL)/6_final.def
 	python3 tests/check_current_density.py $(BUILD)/signoff/zamora $(FINAL)/6_final.def \
 	    $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(MACRO_LEFS)
+	$(PYTHON_EXE) tests/check_tm2_wide_space.py $(FINAL)/6_final.gds zamora_chip
 
 # each own check must fail on its bad input in tests/cases
 own-check-cases:
 	! python3 tests/check_current_density.py tests/cases/current_over tests/cases/current_over/design.def $(TECH_LEF)
 	! python3 tests/check_signal_layers.py tests/cases/signal_above_metal5.def
+	rm -rf $(BUILD)/cases/tm2 && $(PYTHON_EXE) tests/cases/tm2_spacing.py $(BUILD)/cases/tm2
+	for case in wide_2um pieces_2um; do \
+	    ! $(PYTHON_EXE) tests/check_tm2_wide_space.py $(BUILD)/cases/tm2/tm2_$${case}_bad.gds tm2_case || exit 1; done
+	for case in wide_5um narrow_2um short_2um; do \
+	    $(PYTHON_EXE) tests/check_tm2_wide_space.py $(BUILD)/cases/tm2/tm2_$${case}_good.gds tm2_case || exit 1; done
 
 signoff-only:
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(FINAL_VARIANT) -j $(THREADS) $(SIGNOFF_FLAGS)
