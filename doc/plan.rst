@@ -293,16 +293,28 @@ change, routed with worse setup and hold (route-7).
 Power grid
 ----------
 
-Core supply enters only on the north and south edges, through four VDD and four
-VSS pads on each. A ring on TopMetal1 and TopMetal2 is fed by those pads. In this
-kit TopMetal1 runs vertically, so TopMetal1 straps run the full height between the
-north and south ring segments and carry the core current. TopMetal2 straps cross
-them, Metal5 straps over each macro reach its Metal4 supply pins, and the standard
-cell rails are on Metal1. Signals use Metal1 to Metal5.
+The core supply pads, four VDD and four VSS, sit on each of the north and south
+edges and feed the pad ring's own supply rails, which run round all four sides.
+A ring on TopMetal1 and TopMetal2 surrounds the core. In this kit TopMetal1 runs
+vertically, so the ring's east and west segments are on TopMetal1 and its north
+and south segments on TopMetal2, 10 um wide. The TopMetal2 segments stand 5 um
+apart, as the kit's recommended rule TM2.bR asks beside lines wider than 5 um
+over a run of more than 50 um; the ring then takes 29 of the 30 um between the
+core and the pads. The ring takes its current from the pad ring's rails over
+TopMetal2 straps on the east and west sides, which the grid generator draws
+from the pads' TopMetal1 rails to the ring's TopMetal1 segments. On the north
+and south sides the straps that it draws stop 2 um short of the ring and carry
+nothing (runs/route-10.rst, Supply feed). TopMetal1 straps run the full height
+between the north and south ring segments, TopMetal2 straps cross them and end
+on the east and west ring segments, Metal5 straps over each macro reach its
+Metal4 supply pins, and the standard cell rails are on Metal1. Signals use
+Metal1 to Metal5.
 
 The grid is sized for 3% static drop per rail, 36 mV at 1.2 V, at about 110 mA
 per rail, which is the functional estimate with all twelve macros in BIST on top.
-A strap fed at both ends with an even load drops I R L / 8 W, so 23 TopMetal1
+The sizing assumed current entering on the north and south edges, which the
+grid as drawn does not do, so its figure is an estimate of another feed: a
+strap fed at both ends with an even load drops I R L / 8 W, so 23 TopMetal1
 straps of 5 um at a 75.6 um pitch (W = 115 um) drop 0.11 A x 0.021 ohm/sq x
 2,393 um / (8 x 115 um) = 6.0 mV. TopMetal2 straps of the same size cross them,
 and twelve 2 um Metal5 straps over each macro carry up to 48 mA against a BIST
