@@ -1,30 +1,47 @@
-Zamora-TM release 1.4
+Zamora-TM release 1.5
 =====================
 
 Zamora-TM is a dual OC-12c ATM traffic shaper on one flat IHP SG13G2 die,
 with twelve SRAM macros, memory BIST, full scan and a 72-pad ring in the
-pinout of the part that it replaces. Release 1.4 hands the chip to
-integration with in_clav inside the framers' 4.0 ns budget. It is not signed
-off. Its final run is route-9 fix-5, whose sign-off failed on setup at slow
-by 0.0906 ns on two endpoints and on slew and load on the nets of the BIST
-taps that the fix stage added, and left port skew in shift mode and the
-routing top-layer check (a fault of the sign-off command) open. Every
-figure names the run that made it.
+pinout of the part that it replaces. Release 1.5 is release 1.4 with the
+core ring's TopMetal2 segments 5 um apart, so that the layout keeps the
+kit's recommended rule TM2.bR, which release 1.4 broke on the ring. It is
+not signed off. Its final run is route-10, whose sign-off failed only on
+three stale pending rows and left open setup at slow by 0.1731 ns on three
+endpoints, slew and load on the nets of the BIST taps that the fix stage
+adds, port skew in shift mode and the routing top-layer check (a fault of
+the sign-off command). Every figure names the run that made it.
 
 ============ ===================================================================
-Final run    route-9 fix-5: built from an empty build folder, the ECO
-             stage's result equal to route-9 ECO3's (release 1.3), through
-             the fix stage, 8 flow threads, FINAL_VARIANT=fix, sign-off with
+Final run    route-10: built from an empty build folder through the ECO and
+             fix stages, 8 flow threads, FINAL_VARIANT=fix, sign-off with
              ``--record`` on 14 threads
-Commit       147e395 (flow files and configuration of the run; RTL of
+Commit       9ab0844 (flow files and configuration of the run; RTL of
              7cfe185)
-RTL          7cfe185, as release 1.3
-Verdict      SIGNOFF FAIL: 25 passed; failed: antenna (stale pending
-             row), slack, electrical; open: routing, clocks
+RTL          7cfe185, as releases 1.3 and 1.4
+Verdict      SIGNOFF FAIL: 26 passed; failed: electrical (stale pending
+             rows); open: routing, slack, clocks
 ============ ===================================================================
 
-Changes since release 1.3
+Changes since release 1.4
 -------------------------
+
+- The core ring's north and south segments, on TopMetal2 and 10 um wide,
+  stand 5 um apart instead of 2 um (flow/scripts/pdn.tcl), for TM2.bR: 5.0 um
+  beside a TopMetal2 line wider than 5.0 um over a run of more than 50 um.
+  The ring now takes 29 of the 30 um between the core and the pads.
+- ``make own-checks`` measures TM2.bR on the final GDS
+  (tests/check_tm2_wide_space.py), since the sign-off command's DRC does not
+  report it, and ``make own-check-cases`` holds the check to two bad and three
+  good layouts.
+- The grid script's comments and the plan's power grid section say where the
+  ring takes its current (runs/route-10.rst, Supply feed).
+- Everything else is release 1.4's. The routed database is not route-9's:
+  the same files gave slightly different slack from the ECO stage on, and
+  where they part was not traced.
+
+Changes in release 1.4, since release 1.3
+-----------------------------------------
 
 - The flow ends with a fix stage: one more pass of the ECO script on the ECO
   stage's result, with the netlist edits of flow/scripts/eco_fix.tcl ahead
@@ -79,41 +96,44 @@ are not part of the repository.
 Sign-off state
 --------------
 
-The route-9 fix-5 column is this release's sign-off run, and route-9 ECO3
-that of release 1.3 (records in runs/). The BIST rows come from ``make
-reports`` on each run's database and sign-off output; for fix-5, ``make
-reports`` and ``make own-checks`` ran beside its sign-off run, on its
-parasitics, power and drop.
+The route-10 column is this release's sign-off run, and route-9 fix-5 that
+of release 1.4 (records in runs/). The BIST rows come from ``make reports``
+on each run's database and sign-off output, which ran beside each sign-off
+run, on its parasitics, power and drop; so did ``make own-checks``.
 
 ============================ ==================== ================================================ ================================================
-Check                        Limit                route-9 fix-5 (release 1.4)                      route-9 ECO3 (release 1.3)
+Check                        Limit                route-10 (release 1.5)                           route-9 fix-5 (release 1.4)
 ============================ ==================== ================================================ ================================================
-sign-off verdict             SIGNOFF PASS         FAIL: 25 passed; slack, electrical and antenna   FAIL: 26 passed; slack, clocks, electrical
-                                                  (stale rows) failed; clocks and routing open     failed; routing open (tool fault)
-setup, slow corner           0 ns                 -0.0906 ns, prefetch[4] (clk_eg) and payload     -0.150 ns, BIST compares of payloads 3 and 4
-                                                  2's BIST compare (-0.0268 ns)
-setup, typical and fast      0 ns                 +1.620 ns and +1.339 ns                          +0.937 ns and +1.339 ns
-in_clav output               4.0 ns budget        +0.230 ns                                        -2.018 ns
-hold, every mode             0 ns                 +0.032 ns (fast)                                 +0.044 ns (fast)
-port skew                    0.5 ns, 1.5 in shift shift 1.857 ns, func and bist met                clk_in 0.731 ns, shift 1.852 ns
+sign-off verdict             SIGNOFF PASS         FAIL: 26 passed; electrical failed on            FAIL: 25 passed; slack, electrical and antenna
+                                                  stale rows; slack, clocks, routing open          (stale rows) failed; clocks and routing open
+setup, slow corner           0 ns                 -0.1731 ns, payload 2's BIST compare;            -0.0906 ns, prefetch[4] (clk_eg) and payload
+                                                  prefetch[7] -0.0890, prefetch[4] -0.0218         2's BIST compare (-0.0268 ns)
+setup, typical and fast      0 ns                 +1.620 ns and +1.339 ns                          +1.620 ns and +1.339 ns
+in_clav output               4.0 ns budget        +0.232 ns                                        +0.230 ns
+hold, every mode             0 ns                 +0.017 ns (fast)                                 +0.032 ns (fast)
+port skew                    0.5 ns, 1.5 in shift shift 1.888 ns, func and bist met                shift 1.857 ns, func and bist met
 clock slew at typical        150 ps               met                                              met
-slew and capacitance         Liberty limits       12 pins over slew (4.83 ns), 9 drivers over      one pin over each (1.27 ns, 301.7 fF)
-                                                  load (732.9 fF), at slow
+slew and capacitance         Liberty limits       13 pins over slew (3.624 ns), 10 drivers         12 pins over slew (4.83 ns), 9 drivers over
+                                                  over load (539.0 fF), at slow; load also         load (732.9 fF), at slow
+                                                  at typical (8) and fast (5)
 antenna                      ratio 200            met                                              met
+TM2.bR (own check)           5.0 um               met                                              2 misses, the core ring (2.0 um)
 power, functional workload                        68.8 mW                                          68.8 mW
 static drop, functional      3%                   0.37% on VDD, 0.38% on VSS                       0.37% on VDD, 0.38% on VSS
-static drop, BIST (estimate) 3%                   1.37% on VDD, 1.27% on VSS at 134.0 mW           1.38% on VDD, 1.29% on VSS at 135.1 mW
-current density, functional  LEF DC limits        at most 32.7% (Metal1 rail, VSS)                 at most 32.6% (Metal1 rail, VSS)
-current density, BIST        LEF DC limits        at most 85.2% (Metal1 rail, VSS), an estimate    at most 85.6% (Metal1 rail, VSS), an estimate
-DRC with density             clean                clean, 3 of 3 items                              clean
+static drop, BIST (estimate) 3%                   1.38% on VDD, 1.28% on VSS at 133.9 mW           1.37% on VDD, 1.27% on VSS at 134.0 mW
+current density, functional  LEF DC limits        at most 32.7% (Metal1 rail, VSS)                 at most 32.7% (Metal1 rail, VSS)
+current density, BIST        LEF DC limits        at most 85.2% (Metal1 rail, VSS), an             at most 85.2% (Metal1 rail, VSS), an estimate
+                                                  estimate
+DRC with density             clean                clean, 3 of 3 items                              clean, 3 of 3 items
 LVS                          clean                clean, 28 of 28 items                            clean, 28 of 28 items
 equivalence                  proved               proved                                           proved
-bench and gatesim            every run passes     every run passes (17 and 22 items)               every run passes (11 runs, bist_release too)
-coverage                     90% lines, branches  above both (3 of 3 items)                        99.8% and 99.8%
+bench and gatesim            every run passes     every run passes (17 and 22 items)               every run passes (17 and 22 items)
+coverage                     90% lines, branches  99.8% and 99.8% (3 of 3 items)                   above both (3 of 3 items)
 mutants                      85% and 70%          27 of 30, 18 of 20                               27 of 30, 18 of 20
 planted read-bit faults      each caught          15 of 15 items (12 RTL, 3 netlist)               15 of 15 items (12 RTL, 3 netlist)
-scan chains                  6, within 10%        1,298 to 1,301 stages, shift simulated; fails    1,299 to 1,300 stages, shift simulated
-                                                  on the stale stitching report, as it must
+scan chains                  6, within 10%        1,298 to 1,301 stages, shift simulated;          1,298 to 1,301 stages, shift simulated; fails
+                                                  fails on the stale stitching report, as          on the stale stitching report, as it must
+                                                  it must
 no unknown control output    after reset          pass on the final netlist                        pass on the final netlist
 BIST cycles                  under 15,000         5,126                                            5,126
 ============================ ==================== ================================================ ================================================
@@ -187,28 +207,26 @@ would stay under a rail's 0.440 mA.
 Open items
 ----------
 
-Items that failed or stayed open in fix-5's sign-off (runs/route-9-fix.rst,
-Sign-off of fix-5). The pending list of the sign-off configuration still
-held fix-2's rows during that run: its three hold rows and its antenna row
-failed there as stale, and fix-5's electrical items had no row. The list
-now holds a row for each open item below but the stale rows.
+Items that failed or stayed open in route-10's sign-off (runs/route-10.rst,
+Sign-off). That run used release 1.4's pending list, whose three rows for
+slew at typical failed as stale rows; the list now holds a row for each open
+item below.
 
 ======================= ======================================================================
 Item                    Cause
 ======================= ======================================================================
-setup at slow           -0.0906 ns in the func and bist modes: the egress port's prefetch[4]
-                        on clk_eg, through fanout buffers that the fix stage's repair made,
-                        and payload 2's BIST compare (-0.0268 ns), whose tap (an inv_1)
-                        drives 535.6 fF
-slew and load           at slow 12 pins over their slew limit and 9 drivers over 300 fF, in
-                        every mode: the BIST taps of size 1 and the capture registers whose
-                        Q nets they joined (up to 732.9 fF, and 4.83 ns at payload 4's
-                        rdata[20] scan input), and six other drivers of nets 400 to 930 um
-                        long; the repair after the edits read the changed nets on the
-                        placement estimate
-port skew in shift      clk_core 1.857 ns against 1.5 ns, on two gated branches of egress
+setup at slow           -0.1731 ns in the func and bist modes on three endpoints: payload 2's
+                        BIST compare, whose tap (an inv_1) drives 539.0 fF, and the egress
+                        port's prefetch[7] (-0.0890 ns) and prefetch[4] (-0.0218 ns) on
+                        clk_eg
+slew and load           at slow 13 pins over their slew limit and 10 drivers over 300 fF, and
+                        8 and 5 drivers over 300 fF at typical and fast, in every mode: the
+                        BIST taps of size 1, the capture registers whose Q nets they joined
+                        and a few other drivers of long nets (up to 539.0 fF, and 3.624 ns
+                        behind the tap); the repair after the edits read the changed nets on
+                        the placement estimate
+port skew in shift      clk_core 1.888 ns against 1.5 ns, on two gated branches of egress
                         FIFO 1, whose level-5 buffers drive leaves up to 1.4 mm away
-stale pending rows      hold at fast in three modes and antenna, which fix-5 meets
 routing top layer       A fault of the sign-off command, which counts the kit's bond-pad
                         pins on TopMetal2 as signal routing. Our own check finds no signal
                         wire above Metal5.
@@ -229,6 +247,14 @@ Known weaknesses that are not sign-off items:
   sessions of one corner.
 - The fix stage's edits name instances of route-9's netlist, so a new layout
   needs them checked again.
+- The kit's KLayout deck reports no TM2.bR marker between two lines that are
+  both wider than 5.0 um, so only our own check measures that rule
+  (runs/route-10.rst, TM2.bR on the core ring).
+- The core ring takes its current over TopMetal2 straps from the east and
+  west pads' supply rails; the straps that the grid generator draws from the
+  north and south pads stop 2 um short of the ring and join nothing, so the
+  supply pads' current runs along the pad ring's rails first, which the
+  static drop analysis leaves out (runs/route-10.rst, Supply feed).
 
 What was checked
 ----------------
@@ -241,8 +267,9 @@ timing in every mode at every corner with extracted parasitics (slack, clocks,
 electrical limits, constraints and exceptions). It then runs our own checks: a
 four-state simulation in which no control output is unknown after reset, a
 scan shift simulation through all six chains of the final netlist, the signal
-layers of the routed design, and the supply current density against the
-technology LEF's DC limits.
+layers of the routed design, the supply current density against the
+technology LEF's DC limits, and the kit's TopMetal2 rule TM2.bR on the final
+GDS.
 
 The sign-off run leaves these out:
 

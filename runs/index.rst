@@ -324,6 +324,15 @@ figures come from its multi-corner session, and the sign-off figures from
      - 0
      - 0
      - n/a
+   * - route-10
+     - sign-off (FAIL, release 1.5)
+     - in_clav +0.232; -0.1731 on payload 2's compare, -0.089 on prefetch[7] (signoff)
+     - -0.3
+     - +0.017 (fast)
+     - n/a
+     - 0
+     - 0
+     - 59.9%
 
 grt-6 and grt-7 are the flow's first global routes of the whole design, and
 route-1 took grt-7 through detailed routing. grt-10 to grt-12 and route-2 carry
@@ -355,6 +364,9 @@ route-9 fix-1 to fix-5 are route-9 ECO3's routed database through the fix
 stage, with in_clav's register on a clock mux of its own
 (``route-9-fix.rst``); fix-3 to fix-5 were built from an empty build
 folder.
+route-10 is route-9 fix-5's files with the core ring's TopMetal2 segments
+5 um apart (TM2.bR), built from an empty build folder through the fix stage
+(``route-10.rst``).
 
 Records: ``route-1.rst`` (route-1, the failed ECO runs and signoff-1),
 ``route-2.rst`` (grt-10 to grt-12, route-2 and its ECO), ``route-3.rst``
