@@ -36,7 +36,7 @@ rows, slew at the typical corner, had nothing left under them, and they are
 gone now. Routing's top-layer check stays open as a fault of the command
 (`tool:` row, tried again). The own checks and the hand-off reports that
 `make signoff` runs after the command passed, the TM2.bR check among them.
-CI passed at commit 73293da (4 of 4 steps, 517 s, empty HOME, on CPUs 8 to
+CI passed at commit a9365f1 (4 of 4 steps, 537 s, empty HOME, on CPUs 8 to
 14). The picture is route-10 after the fix stage's detailed routing.
 
 Release 1.4 (route-9 fix-5, commit 147e395) read -0.0906 ns of setup at
