@@ -6,10 +6,10 @@ usage: tm2_spacing.py OUT_DIR
 Each layout has top cell tm2_case and two TopMetal2 lines side by side.
   tm2_wide_2um_bad.gds    10 um wide, 60 um run, 2 um apart: keeps TM2.b
                           (2.0 um) but breaks TM2.bR (5.0 um beside a line
-                          wider than 5.0 um over more than 50 um), as the core
-                          ring's north and south segments did.
+                          wider than 5.0 um over more than 50 um).
   tm2_pieces_2um_bad.gds  the same, each line drawn as two overlapping boxes.
-  tm2_wide_5um_good.gds   10 um wide, 60 um run, 5 um apart, as the ring is now.
+  tm2_wide_5um_good.gds   10 um wide, 60 um run, 5 um apart, as the core
+                          ring's TopMetal2 segments are.
   tm2_narrow_2um_good.gds 5.0 um wide, 60 um run, 2 um apart: not wider than
                           5.0 um, so TM2.b alone applies.
   tm2_short_2um_good.gds  10 um wide, 2 um apart, 50 um run: not more than 50 um.
