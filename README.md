@@ -97,8 +97,8 @@ the freeze (commits b8639e3 and 7cfe185), with no gain either way
 
 ### Closed
 
-- TM2.bR, the kit's recommended rule for TopMetal2 beside lines wider than
-  5.0 um: the core ring's north and south segments, 10 um wide on
+- zamora:drc:rule/TM2.bR, the kit's recommended rule for TopMetal2 beside
+  lines wider than 5.0 um: the core ring's north and south segments, 10 um wide on
   TopMetal2, stand 5 um apart (2 um in release 1.4, which broke the rule at
   (1211.76, 336.54) and (1211.76, 2759.28)). The sign-off command's DRC run
   does not report this rule, so tests/check_tm2_wide_space.py measures it
