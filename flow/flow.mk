@@ -40,12 +40,12 @@ floorplan_INPUTS := flow/floorplan.py $(addprefix $(FLOW_SCRIPTS)/,pads.tcl trac
     fastroute.tcl keep.tcl scan_replace.tcl macros.tcl rows.tcl capture_place.tcl pdn.tcl)
 gpl_INPUTS := $(FLOW_SCRIPTS)/scan_stitch.tcl
 place_INPUTS := $(FLOW_SCRIPTS)/case_nets.tcl $(FLOW_SCRIPTS)/rc.tcl
-cts_INPUTS := $(FLOW_SCRIPTS)/post_cts.tcl $(FLOW_SCRIPTS)/rc.tcl flow/constraints/func.sdc flow/constraints/shift.sdc
+cts_INPUTS := $(FLOW_SCRIPTS)/post_cts.tcl $(FLOW_SCRIPTS)/clock_reparent.tcl $(FLOW_SCRIPTS)/rc.tcl flow/constraints/func.sdc flow/constraints/shift.sdc
 grt_INPUTS := $(FLOW_SCRIPTS)/fastroute.tcl $(FLOW_SCRIPTS)/rc.tcl
 route_INPUTS := $(FLOW_SCRIPTS)/decap.tcl
 eco_INPUTS := flow/flow.mk $(addprefix $(FLOW_SCRIPTS)/,eco.tcl eco_in_clav.tcl eco_macro_clock.tcl rc.tcl fastroute.tcl) \
     flow/constraints/func.sdc flow/constraints/shift.sdc
-fix_INPUTS := $(addprefix $(FLOW_SCRIPTS)/,eco.tcl eco_fix.tcl eco_macro_clock.tcl rc.tcl fastroute.tcl) \
+fix_INPUTS := flow/flow.mk $(addprefix $(FLOW_SCRIPTS)/,eco.tcl eco_fix.tcl eco_macro_clock.tcl rc.tcl fastroute.tcl) \
     flow/constraints/func.sdc flow/constraints/shift.sdc
 final_INPUTS := $(FLOW_SCRIPTS)/seal_fill.py $(FLOW_SCRIPTS)/fill_tiles.py
 
@@ -77,9 +77,18 @@ route_RUN = $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 eco_RUN = mkdir -p $(FLOW_ECO) && FLOW_RESULTS=$(FLOW_RESULTS) FLOW_FINAL=$(FLOW_ECO) \
     ECO_PASSES=$(ECO_PASSES) ECO_SETUP=$(ECO_SETUP) \
     $(OPENROAD_FLOW) $(FLOW_SCRIPTS)/eco.tcl
-# one pass on the ECO stage's result, with the netlist edits of eco_fix.tcl
+# Three passes on the ECO stage's result: the first makes the netlist edits
+# of eco_fix.tcl and repairs the nets that they change on placement
+# estimates, and the second and third repair slew, load, setup and hold on
+# the routed extraction of the pass before, so that the edits' nets are
+# sized and buffered on the loads that they have once routed. Each pass
+# aims 10% inside the slew and load limits and 0.1 ns above zero setup
+# slack, since the nets that a pass changes are routed after its repair and
+# read on their routed loads only by the next.
+FIX_PASSES ?= 3
 fix_RUN = mkdir -p $(FLOW_FIX) && FLOW_RESULTS=$(FLOW_RESULTS) FLOW_FINAL=$(FLOW_FIX) \
-    ECO_START=$(eco_RESULT) ECO_EDITS=$(CURDIR)/$(FLOW_SCRIPTS)/eco_fix.tcl ECO_PASSES=1 ECO_SETUP=1 \
+    ECO_START=$(eco_RESULT) ECO_EDITS=$(CURDIR)/$(FLOW_SCRIPTS)/eco_fix.tcl ECO_PASSES=$(FIX_PASSES) ECO_SETUP=1 \
+    ECO_DESIGN_MARGIN=10 ECO_SETUP_MARGIN=0.1 \
     $(OPENROAD_FLOW) $(FLOW_SCRIPTS)/eco.tcl
 final_RUN = $(ORFS) FLOW_VARIANT=$(FINAL_VARIANT) do-finish do-gds && \
     $(PYTHON_EXE) $(FLOW_SCRIPTS)/seal_fill.py $(FLOW_FINAL)/6_final.gds $(DIE_SIZE)

@@ -204,14 +204,19 @@ est::set_parasitics_src placement
 if {$pass == 1 && ![info exists ::env(ECO_START)]} {
     source [file dirname $eco_script]/eco_in_clav.tcl
 }
-# ECO_EDITS names a script of netlist edits that run ahead of the repair
-# (the fix stage's eco_fix.tcl).
-if {[info exists ::env(ECO_EDITS)]} {
+# ECO_EDITS names a script of netlist edits that run ahead of the first
+# pass's repair (the fix stage's eco_fix.tcl). The later passes repair the
+# edited nets again on their routed loads.
+if {$pass == 1 && [info exists ::env(ECO_EDITS)]} {
     source $::env(ECO_EDITS)
 }
 source [file dirname $eco_script]/eco_macro_clock.tcl
 eco_macro_clock_trim
-repair_design -verbose
+# ECO_DESIGN_MARGIN (percent) makes the repair aim inside the slew and load
+# limits; the fix stage gives 10, so that a net repaired on its routed load
+# keeps room once the pass routes its neighbours again.
+set design_margin [expr {[info exists ::env(ECO_DESIGN_MARGIN)] ? $::env(ECO_DESIGN_MARGIN) : 0}]
+repair_design -verbose -slew_margin $design_margin -cap_margin $design_margin
 
 # drivers still over a limit
 # repair_design left a few drivers whose routed load breaks a limit by a little
@@ -275,8 +280,10 @@ for {set round 1} {$round <= 3} {incr round} {
 # routed nets, whose loads the extraction gives. On route-3's database it
 # gained nothing that survived routing, where the misses were long-wire
 # paths that it rebuffered on estimates (trials eco-6 and eco-7).
+# ECO_SETUP_MARGIN (ns, 0.05 unless given) is the slack that it aims for.
 if {[info exists ::env(ECO_SETUP)] && $::env(ECO_SETUP)} {
-    repair_timing -setup -setup_margin 0.05 -skip_buffer_removal -verbose
+    set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.05}]
+    repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
 }
 # The hold repair keeps 0.2 ns of setup slack on the estimate. Without it,
 # route-6's first ECO pass put hold delay on the payload macros' A_DIN paths

@@ -1,20 +1,21 @@
-# Netlist edits of the fix stage, sourced by eco.tcl ahead of its repair on
-# the ECO stage's routed result. Each edit answers one miss of route-9 ECO3's
-# sign-off (runs/route-9.rst):
+# Netlist edits of the fix stage, sourced by eco.tcl ahead of the first
+# pass's repair on the ECO stage's routed result:
 #   1. in_clav's register on a clock mux of its own at the in_clk pad
-#   2. a buffer at pad_test_mode's core-side output (slew 1.27 ns, limit 1.2)
-#   3. a buffer for three loads of u_core.eg_cell[344] (301.7 fF, limit 300)
-#   4. the in_data[1] capture register at the head of scan chain 1, ahead of
-#      an ingress FIFO register whose gated clock is 0.73 ns from clk_in's
-#      mean (port skew, limit 0.5 ns)
-# and three misses of route-9 fix-2's sign-off (runs/route-9-fix.rst):
-#   5. a delay cell at the old head of chain 1 (hold -0.117 ns at fast)
-#   6. an antenna diode at in_clav's register RESET_B (ratio 374.8, limit 200)
-#   7. the payload macros' BIST compares take each read bit from its capture
-#      register ahead of the hold delay cells on its data path (setup
-#      -0.232 ns at slow)
-# The repair that follows in eco.tcl then sizes and buffers the new nets and
-# mends hold, and the pass routes every changed net again.
+#   2. a buffer at pad_test_mode's core-side output
+#   3. the in_data[1] capture register at the head of scan chain 1, ahead of
+#      an ingress FIFO register whose gated clock is far from clk_in's mean
+#   4. a delay cell at the old head of chain 1, for hold at fast
+#   5. an antenna diode at in_clav's register RESET_B
+#   6. the payload macros' BIST compares take each read bit from its capture
+#      register ahead of the hold delay cells on its data path
+#   7. a buffer at each long net of a BIST compare's worst path while that
+#      path reads under 0.5 ns of slack
+# Each finds its cells by the RTL's register names or by tracing the netlist,
+# never by a name that synthesis or repair gave. The misses that they answer
+# are in runs/route-9.rst and runs/route-9-fix.rst. The repair that follows
+# in eco.tcl sizes and buffers the new nets and mends hold, the pass routes
+# every changed net again, and the fix stage's later passes repair them
+# again on their routed loads.
 set fix_block [ord::get_db_block]
 
 proc fix_inst {name} {
@@ -117,7 +118,7 @@ fix_place $clav_mux $x $y
 fix_place $clav_reg [expr {$x + 8}] $y
 fix_place $clav_buf [expr {$x + 24}] $y
 puts "eco_fix: in_clav's register on [$clav_mux getName] ([[$clav_mux getMaster] getName]) at $x $y, output buffer [$clav_buf getName]"
-# 6. The register's reset net runs 0.7 mm to its new place, and in fix-2 the
+# 5. The register's reset net runs 0.7 mm to its new place, and in fix-2 the
 # router left a Metal2 stretch on RESET_B with an antenna ratio of 374.8
 # against 200, which three rounds of repair_antennas did not mend. A diode
 # beside the register protects the pin.
@@ -183,36 +184,7 @@ insert_buffer -net [$test_net getName] -buffer_cell sg13g2_buf_8 -location [list
     -buffer_name eco_fix_test_mode_buf -net_name eco_fix_test_mode
 puts "eco_fix: [$test_net getName] buffered at $x $y"
 
-# 3. u_core.eg_cell[344]: the NOR2 keeps its nearest load, and a buffer at
-# the middle of the three egress FIFO registers takes them.
-set nor [fix_inst _21480_]
-set cell_net [fix_net $nor Y]
-set far_pins {}
-set sum_x 0.0
-set sum_y 0.0
-foreach iterm [$cell_net getITerms] {
-    set name [[$iterm getInst] getName]
-    if {[string match {u_core.g_egress_fifo*slot_data*} $name] && [[$iterm getMTerm] getName] eq "D"} {
-        lappend far_pins "$name/D"
-        lassign [fix_pin_xy [$iterm getInst] D] px py
-        set sum_x [expr {$sum_x + $px}]
-        set sum_y [expr {$sum_y + $py}]
-    }
-}
-if {[llength $far_pins] != 3} {
-    error "eco_fix: expected three egress FIFO loads on [$cell_net getName], found [llength $far_pins]"
-}
-set x [expr {$sum_x / 3}]
-set y [expr {$sum_y / 3}]
-set load_pins {}
-foreach name $far_pins {
-    lappend load_pins [get_pins $name]
-}
-insert_buffer -net [$cell_net getName] -load_pins $load_pins -buffer_cell sg13g2_buf_4 \
-    -location [list $x $y] -buffer_name eco_fix_eg_cell_344 -net_name eco_fix_eg_cell_344
-puts "eco_fix: [$cell_net getName] split, three loads on a buffer at $x $y"
-
-# 7. The payload macros' read data pass three to five hold delay cells
+# 6. The payload macros' read data pass three to five hold delay cells
 # (0.65 ns each at slow) between their capture registers and the datapath,
 # for the egress FIFO registers whose gated clocks come late, and the BIST
 # compare read each bit behind them: payload 3's compare missed setup by
@@ -284,18 +256,25 @@ foreach reg [$fix_block getInsts] {
             if {$delays && $source_driver ne "" &&
                 [string match "$unit.rdata*" [[$source_driver getInst] getName]]} {
                 incr bist_taps
-                set cell [expr {$inversions % 2 ? "sg13g2_inv_1" : "sg13g2_buf_1"}]
+                # The tap drives the wire to the compare input, which may lie
+                # hundreds of microns from the register: a size-1 tap in
+                # route-10 drove 539 fF with 1.99 ns of delay at slow. Taps
+                # start at size 2, or 4 for a load over 150 um away, and the
+                # later passes size or buffer them on their routed loads.
+                set register [$source_driver getInst]
+                lassign [fix_pin_xy $register Q] qx qy
+                lassign [fix_pin_xy [$pin getInst] [[$pin getMTerm] getName]] lx ly
+                set size [expr {abs($lx - $qx) + abs($ly - $qy) > 150.0 ? 4 : 2}]
+                set cell [expr {$inversions % 2 ? "sg13g2_inv_$size" : "sg13g2_buf_$size"}]
                 set tap [odb::dbInst_create $fix_block [[ord::get_db] findMaster $cell] eco_fix_bist_tap$bist_taps]
                 # A net named as an instance makes its SPEF nodes (NET:N) read
                 # as that instance's pins, which are not found, and their RC
                 # is lost.
                 set tap_net [odb::dbNet_create $fix_block eco_fix_bist_tap_net$bist_taps]
                 [$tap findITerm A] connect $source
-                set out [expr {$cell eq "sg13g2_inv_1" ? [$tap findITerm Y] : [$tap findITerm X]}]
+                set out [expr {[string match sg13g2_inv_* $cell] ? [$tap findITerm Y] : [$tap findITerm X]}]
                 $out connect $tap_net
                 fix_move $pin $tap_net
-                set register [$source_driver getInst]
-                lassign [fix_pin_xy $register Q] qx qy
                 fix_place $tap [expr {$qx + 4}] $qy
                 incr taken
                 continue
@@ -323,8 +302,8 @@ if {!$bist_taps} {
     error "eco_fix: no BIST compare input found behind hold delay"
 }
 
-# 8. The compare's gates lie spread between the macro's capture registers
-# and the bist_fail registers, and fix-3 (edits 1 to 7) still missed payload
+# 7. The compare's gates lie spread between the macro's capture registers
+# and the bist_fail registers, and fix-3 (edits 1 to 6) still missed payload
 # 3's compare by 0.282 ns at slow, now on its gates' wires: an a21oi_2 into
 # 480 um of wire to bist_fail took 1.59 ns, an a221oi_1 into 74 fF 1.21 ns and
 # an o21ai_1 into 68 fF 0.91 ns. While a payload compare's worst path reads
@@ -389,7 +368,7 @@ foreach reg [$fix_block getInsts] {
 }
 puts "eco_fix: $bist_drives new buffers in the BIST compares"
 
-# 4. scan chain 1 begins at fifo_word[1], the in_data[1] capture register on
+# 3. scan chain 1 begins at fifo_word[1], the in_data[1] capture register on
 # the ingress port's branch, taken out of chain 0. The chain report is
 # written again for the shift check.
 # The database keeps the bus brackets of a flattened name escaped.
@@ -444,7 +423,7 @@ lassign [fix_pin_xy $capture Q] qx qy
 insert_buffer -net [[fix_net $capture Q] getName] -load_pins [list [get_pins "[$head getName]/SCD"]] \
     -buffer_cell sg13g2_buf_2 -location [list [expr {$qx + 8}] $qy] \
     -buffer_name eco_fix_chain_1_head -net_name eco_fix_chain_1_head
-# 5. The old head's gated clock comes 0.39 ns after fifo_word[1]'s at fast,
+# 4. The old head's gated clock comes 0.39 ns after fifo_word[1]'s at fast,
 # and fix-2 missed hold there by 0.117 ns once routed, where the repair on
 # the placement estimate had read it as met. A delay cell at the old head
 # (about 0.3 ns at fast) comes ahead of the repair; the path has a shift

@@ -268,6 +268,10 @@ foreach net [$block getNets] {
 global_connect
 puts "Clock: $far_groups buffers for registers far from their tree driver"
 
+# buffers of the gated trees onto a nearer branch (clock_reparent.tcl)
+source [file join [file dirname $::env(ZAMORA_RC)] clock_reparent.tcl]
+puts "Clock: [clock_reparent $block 200] gated tree buffers moved to a nearer branch"
+
 
 # clock mux test inputs
 # The tree builder hung each clock mux's test input on a late leaf of
@@ -658,6 +662,62 @@ dict for {top arrivals} [domain_arrivals $block] {
         [llength $arrivals] [expr {$top eq "NULL" ? "none" : [$top getName]}] [mean $arrivals] \
         [mean [dict get $before $top]]]
 }
+# Sign-off holds every register to within 1.5 ns of clk_core's mean arrival
+# in this mode (port skew at slow, since scan_en reaches them all). The
+# ungated trees clock their nearest registers about 1.45 ns ahead of that
+# mean, and the gated trees' leaves lie behind it. Each leaf buffer whose
+# registers arrive more than early_reach ahead of the mean at slow takes
+# delay cells at its input, enough to bring its earliest register within
+# that reach, and its own strong output keeps the leaf's edge sharp.
+set early_reach 1.2
+set early_arrivals {}
+foreach pin [all_registers -clock [get_clocks clk_core] -clock_pins] {
+    set value [get_property $pin arrival_max_rise]
+    if {$value ne ""} {
+        lappend early_arrivals [list $value $pin]
+    }
+}
+set early_mean [mean [lmap item $early_arrivals {lindex $item 0}]]
+set early_leaves {}
+set early_direct 0
+foreach item $early_arrivals {
+    lassign $item value pin
+    if {$value >= $early_mean - $early_reach} {
+        continue
+    }
+    set leaf [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {$leaf eq "" || ![string match sg13g2_buf_* [get_property [get_cells -of_objects $leaf] ref_name]]} {
+        incr early_direct
+        continue
+    }
+    set name [get_full_name [get_cells -of_objects $leaf]]
+    if {![dict exists $early_leaves $name] || [dict get $early_leaves $name] > $value} {
+        dict set early_leaves $name $value
+    }
+}
+set early_step 0.0
+set early_cells 0
+dict for {name value} $early_leaves {
+    set pin [get_pins $name/A]
+    set deficit [expr {$early_mean - $early_reach - $value}]
+    if {$early_step == 0.0} {
+        set start [get_property $pin arrival_max_rise]
+        delay_pins $pin 1 clk_early_delay
+        estimate_parasitics -placement
+        set early_step [expr {[get_property $pin arrival_max_rise] - $start}]
+        set deficit [expr {$deficit - $early_step}]
+        incr early_cells
+    }
+    set count [expr {int(ceil($deficit / $early_step))}]
+    if {$count > 0} {
+        delay_pins $pin $count clk_early_delay
+        incr early_cells $count
+    }
+}
+estimate_parasitics -placement
+puts [format "Shift mode: clk_core mean %.2f ns at slow, %d leaves ahead of it by over %.2f ns take %d delay cells\
+    of %.3f ns; %d early registers not behind a leaf buffer" $early_mean [dict size $early_leaves] $early_reach \
+    $early_cells $early_step $early_direct]
 repair_timing_helper
 report_worst_slack -min
 
