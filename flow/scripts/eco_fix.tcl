@@ -10,6 +10,8 @@
 #      register ahead of the hold delay cells on its data path
 #   7. a buffer at each long net of a BIST compare's worst path while that
 #      path reads under 0.5 ns of slack
+#   8. the egress port's prefetch registers clocked about 0.5 ns later, for
+#      setup on the word select into them
 # Each finds its cells by the RTL's register names or by tracing the netlist,
 # never by a name that synthesis or repair gave. The misses that they answer
 # are in runs/route-9.rst and runs/route-9-fix.rst. The repair that follows
@@ -367,6 +369,58 @@ foreach reg [$fix_block getInsts] {
     incr bist_drives $driven
 }
 puts "eco_fix: $bist_drives new buffers in the BIST compares"
+
+# 8. The egress port's prefetch registers take the cell's next word through
+# a 27-way word select that spans the egress FIFOs, behind long wires: in
+# route-11's ECO stage the three passes on routed loads left prefetch[7],
+# [8] and [11] at -0.16, -0.11 and -0.03 ns at slow, from fetch_word[3].
+# The 16 registers take their clock about 0.5 ns later at slow, from a
+# buf_1 on the leaf of prefetch[0] and two buf_8 beside them, eight
+# registers each (an openroad session on that ECO stage's result with its
+# slow extraction read prefetch[7] at +0.35 ns with this edit). Their
+# outputs feed the eg_data registers, with over 6 ns to spare there, and the
+# hold repair that follows mends the paths into them.
+set prefetch {}
+foreach inst [$fix_block getInsts] {
+    if {[regexp {^u_core\.u_egress_port\.prefetch\\?\[([0-9]+)\\?\]} [$inst getName] -> bit]} {
+        lassign [fix_pin_xy $inst CLK] px py
+        lappend prefetch [list $py $px $bit $inst]
+    }
+}
+if {[llength $prefetch] != 16} {
+    error "eco_fix: expected 16 prefetch registers, found [llength $prefetch]"
+}
+set prefetch [lsort -real -index 0 $prefetch]
+set first [lindex [lsort -integer -index 2 $prefetch] 0 3]
+set leaf [fix_net $first CLK]
+set delay [odb::dbInst_create $fix_block [[ord::get_db] findMaster sg13g2_buf_1] eco_fix_prefetch_delay]
+set delay_net [odb::dbNet_create $fix_block eco_fix_prefetch_delay_net]
+$delay_net setSigType CLOCK
+[$delay findITerm A] connect $leaf
+[$delay findITerm X] connect $delay_net
+set sum_x 0.0
+set sum_y 0.0
+foreach group {0 1} {
+    set members [lrange $prefetch [expr {$group * 8}] [expr {$group * 8 + 7}]]
+    set buffer [odb::dbInst_create $fix_block [[ord::get_db] findMaster sg13g2_buf_8] eco_fix_prefetch_clk$group]
+    set net [odb::dbNet_create $fix_block eco_fix_prefetch_clk_net$group]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $delay_net
+    [$buffer findITerm X] connect $net
+    set gx 0.0
+    set gy 0.0
+    foreach member $members {
+        lassign $member py px bit inst
+        fix_move [$inst findITerm CLK] $net
+        set gx [expr {$gx + $px / 8.0}]
+        set gy [expr {$gy + $py / 8.0}]
+    }
+    fix_place $buffer $gx $gy
+    set sum_x [expr {$sum_x + $gx / 2.0}]
+    set sum_y [expr {$sum_y + $gy / 2.0}]
+}
+fix_place $delay $sum_x $sum_y
+puts "eco_fix: 16 prefetch registers clocked behind [$delay getName] on [$leaf getName], two buf_8 at their groups"
 
 # 3. scan chain 1 begins at fifo_word[1], the in_data[1] capture register on
 # the ingress port's branch, taken out of chain 0. The chain report is
