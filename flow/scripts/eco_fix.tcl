@@ -401,7 +401,7 @@ $delay_net setSigType CLOCK
 set sum_x 0.0
 set sum_y 0.0
 foreach group {0 1} {
-    set members [lrange $prefetch [expr {$group * 8}] [expr {$group * 8 + 7}]]
+    set prefetch_group [lrange $prefetch [expr {$group * 8}] [expr {$group * 8 + 7}]]
     set buffer [odb::dbInst_create $fix_block [[ord::get_db] findMaster sg13g2_buf_8] eco_fix_prefetch_clk$group]
     set net [odb::dbNet_create $fix_block eco_fix_prefetch_clk_net$group]
     $net setSigType CLOCK
@@ -409,7 +409,7 @@ foreach group {0 1} {
     [$buffer findITerm X] connect $net
     set gx 0.0
     set gy 0.0
-    foreach member $members {
+    foreach member $prefetch_group {
         lassign $member py px bit inst
         fix_move [$inst findITerm CLK] $net
         set gx [expr {$gx + $px / 8.0}]
