@@ -12,6 +12,8 @@
 #      path reads under 0.5 ns of slack
 #   8. the egress port's prefetch registers clocked about 0.5 ns later, for
 #      setup on the word select into them
+#   9. the capture registers released from FIRM, so that a later pass can
+#      legalize one that it sizes up
 # Each finds its cells by the RTL's register names or by tracing the netlist,
 # never by a name that synthesis or repair gave. The misses that they answer
 # are in runs/route-9.rst and runs/route-9-fix.rst. The repair that follows
@@ -421,6 +423,22 @@ foreach group {0 1} {
 }
 fix_place $delay $sum_x $sum_y
 puts "eco_fix: 16 prefetch registers clocked behind [$delay getName] on [$leaf getName], two buf_8 at their groups"
+
+# 9. The capture registers stand FIRM at their macros' data pins from the
+# floorplan on (capture_place.tcl), and the legalizer never moves a FIRM
+# cell. When a later pass sizes one up on its routed load, the larger cell
+# overlapped a tie cell beside it and the pass stopped (route-11, DPL-0033
+# after payload 1's rdata[23] went to sdfrbpq_2). They become PLACED here;
+# each pass locks every cell that it leaves unchanged while it legalizes, so
+# only a resized register moves, to the nearest free site.
+set released 0
+foreach inst [$fix_block getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+        $inst setPlacementStatus PLACED
+        incr released
+    }
+}
+puts "eco_fix: $released FIRM cells released to PLACED"
 
 # 3. scan chain 1 begins at fifo_word[1], the in_data[1] capture register on
 # the ingress port's branch, taken out of chain 0. The chain report is
