@@ -50,9 +50,9 @@ rst_n, eg_clav[1:0]                              asynchronous
 
 in_clav leaves a register on a clock mux of its own beside the in_clk pad,
 ahead of the in_clk tree, since its pad alone takes 4.01 ns into 7 pF at the
-slow corner. In route-10 in_clav is valid 5.47 ns after the in_clk edge
-at the slow corner, 0.23 ns inside the 4.0 ns setup budget with the 0.3 ns
-uncertainty, and changes no sooner than 1.67 ns after the edge at the fast
+slow corner. In route-11 in_clav is valid 5.43 ns after the in_clk edge
+at the slow corner, 0.27 ns inside the 4.0 ns setup budget with the 0.3 ns
+uncertainty, and changes no sooner than 1.66 ns after the edge at the fast
 corner, clear of the 1.0 ns hold (sign-off at both corners). Data on the egress
 bus leaves on the rising edge of clk_eg, and eg_clk is that clock inverted
 with a delay chain, so the framers sample near the middle of the data eye.

@@ -62,10 +62,10 @@ Ingress port
 ------------
 
 Every ingress input is sampled on the rising edge of in_clk, and in_clav changes
-after a rising edge. At the pins it changes no sooner than 1.67 ns after the
-edge (fast corner) and settles no later than 5.47 ns after it (slow corner,
-7 pF), so the SAR gets 4.5 ns of setup before its next edge and 1.67 ns of
-hold after it (route-10, sign-off at both corners). A word is taken on each rising edge at which in_enb_n
+after a rising edge. At the pins it changes no sooner than 1.66 ns after the
+edge (fast corner) and settles no later than 5.43 ns after it (slow corner,
+7 pF), so the SAR gets 4.5 ns of setup before its next edge and 1.66 ns of
+hold after it (route-11, sign-off at both corners). A word is taken on each rising edge at which in_enb_n
 is low. The SAR starts a cell with in_soc high on word 0, and it may start a cell
 only when it sampled in_clav high on the edge before word 0. The SAR may pause
 inside a cell by raising in_enb_n. in_clav high means that the chip has room for

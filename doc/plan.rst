@@ -331,6 +331,16 @@ register sit on one balanced leaf group, because the read path is the tightest
 path of the design. The ingress capture registers have their own short branch of
 clk_in beside the west pads.
 
+In shift mode clk_core clocks every register, and scan_en reaches them all,
+so sign-off holds every register's clock to within 1.5 ns of the mean. Two
+steps of the tree stage keep that spread: a buffer of a gated tree that the
+tree builder hung on a branch over 200 um away moves to a nearer buffer at
+the same depth under the same clock gate, and a leaf buffer whose registers
+lead the mean by over 1.2 ns at slow takes delay cells at its input. The
+egress port's prefetch registers hang on a leaf of their own, about 0.5 ns
+behind the rest of clk_eg at slow, since the word select into them spans the
+egress FIFOs (fix stage, edit 8).
+
 Scan and BIST
 -------------
 

@@ -1,44 +1,56 @@
-Zamora-TM release 1.5
+Zamora-TM release 1.6
 =====================
 
 Zamora-TM is a dual OC-12c ATM traffic shaper on one flat IHP SG13G2 die,
 with twelve SRAM macros, memory BIST, full scan and a 72-pad ring in the
-pinout of the part that it replaces. Release 1.5 is release 1.4 with the
-core ring's TopMetal2 segments 5 um apart, so that the layout keeps the
-kit's recommended rule TM2.bR, which release 1.4 broke on the ring. It is
-not signed off. Its final run is route-10, whose sign-off failed only on
-three stale pending rows and left open setup at slow by 0.1731 ns on three
-endpoints, slew and load on the nets of the BIST taps that the fix stage
-adds, port skew in shift mode and the routing top-layer check (a fault of
-the sign-off command). Every figure names the run that made it.
+pinout of the part that it replaces. Release 1.6 is release 1.5 with the
+clock tree stage and the fix stage changed, so that setup at slow, slew and
+port skew in shift mode now pass. It is not signed off. Its final run is
+route-11, whose sign-off failed only on the load of one delay cell at slow
+(hold22572, 307 fF against 300 fF, in each mode) and left open the routing
+top-layer check (a fault of the sign-off command). Every figure names the
+run that made it.
 
 ============ ===================================================================
-Final run    route-10: built from an empty build folder through the ECO and
+Final run    route-11: built from an empty build folder through the ECO and
              fix stages, 8 flow threads, FINAL_VARIANT=fix, sign-off with
              ``--record`` on 14 threads
-Commit       9ab0844 (flow files and configuration of the run; RTL of
-             7cfe185)
-RTL          7cfe185, as releases 1.3 and 1.4
-Verdict      SIGNOFF FAIL: 26 passed; failed: electrical (stale pending
-             rows); open: routing, slack, clocks
+Commit       0d8f925 (flow files and configuration of the run; the stages
+             through the ECO stage ran at 88219de, whose files for them are
+             the same; RTL of 7cfe185)
+RTL          7cfe185, as releases 1.3 to 1.5
+Verdict      SIGNOFF FAIL: 28 passed; failed: electrical; open: routing
 ============ ===================================================================
 
-Changes since release 1.4
+Changes since release 1.5
 -------------------------
 
+- Tree stage: in each gated tree, a buffer whose driver lies over 200 um
+  away moves to the nearest buffer at the same depth under the same clock
+  gate with room under the fanout limit (flow/scripts/clock_reparent.tcl;
+  428 buffers in route-11), and each leaf buffer whose registers lead
+  clk_core's mean by over 1.2 ns at slow in shift mode takes delay cells at
+  its input (57 leaves, one cell each).
+- Fix stage: three ECO passes in place of one; the edits run in the first,
+  and the second and third repair on the routed extraction of the pass
+  before, 10% inside the slew and load limits and 0.1 ns above zero setup
+  slack. The BIST taps start at size 2, or 4 for a load over 150 um away.
+- Fix stage, edit 8: the egress port's prefetch registers hang on a leaf of
+  their own, about 0.5 ns later at slow.
+- Fix stage, edit 9: the capture registers, FIRM from the floorplan on,
+  become PLACED, so that a pass can legalize one that it sizes up.
+- The edit on the synthesized NOR2 _21480_ (eg_cell[344]) left the build
+  for flow/retired/eco_fix_eg_cell_344.tcl; it ran at commit 9ab0844.
+- The RTL and the constraints are release 1.5's.
+
+Changes in release 1.5, since release 1.4
+-----------------------------------------
+
 - The core ring's north and south segments, on TopMetal2 and 10 um wide,
-  stand 5 um apart instead of 2 um (flow/scripts/pdn.tcl), for TM2.bR: 5.0 um
-  beside a TopMetal2 line wider than 5.0 um over a run of more than 50 um.
-  The ring now takes 29 of the 30 um between the core and the pads.
+  stand 5 um apart instead of 2 um (flow/scripts/pdn.tcl), for TM2.bR.
 - ``make own-checks`` measures TM2.bR on the final GDS
-  (tests/check_tm2_wide_space.py), since the sign-off command's DRC does not
-  report it, and ``make own-check-cases`` holds the check to two bad and three
-  good layouts.
-- The grid script's comments and the plan's power grid section say where the
-  ring takes its current (runs/route-10.rst, Supply feed).
-- Everything else is release 1.4's. The routed database is not route-9's:
-  the same files gave slightly different slack from the ECO stage on, and
-  where they part was not traced.
+  (tests/check_tm2_wide_space.py), and ``make own-check-cases`` holds the
+  check to two bad and three good layouts.
 
 Changes in release 1.4, since release 1.3
 -----------------------------------------
@@ -96,47 +108,47 @@ are not part of the repository.
 Sign-off state
 --------------
 
-The route-10 column is this release's sign-off run, and route-9 fix-5 that
-of release 1.4 (records in runs/). The BIST rows come from ``make reports``
-on each run's database and sign-off output, which ran beside each sign-off
-run, on its parasitics, power and drop; so did ``make own-checks``.
+The route-11 column is this release's sign-off run, and route-10 that of
+release 1.5 (records in runs/). The BIST rows come from ``make reports`` on
+each run's database and sign-off output, which ran beside each sign-off run,
+on its parasitics, power and drop; so did ``make own-checks``.
 
-============================ ==================== ================================================ ================================================
-Check                        Limit                route-10 (release 1.5)                           route-9 fix-5 (release 1.4)
-============================ ==================== ================================================ ================================================
-sign-off verdict             SIGNOFF PASS         FAIL: 26 passed; electrical failed on            FAIL: 25 passed; slack, electrical and antenna
-                                                  stale rows; slack, clocks, routing open          (stale rows) failed; clocks and routing open
-setup, slow corner           0 ns                 -0.1731 ns, payload 2's BIST compare;            -0.0906 ns, prefetch[4] (clk_eg) and payload
-                                                  prefetch[7] -0.0890, prefetch[4] -0.0218         2's BIST compare (-0.0268 ns)
-setup, typical and fast      0 ns                 +1.620 ns and +1.339 ns                          +1.620 ns and +1.339 ns
-in_clav output               4.0 ns budget        +0.232 ns                                        +0.230 ns
-hold, every mode             0 ns                 +0.017 ns (fast)                                 +0.032 ns (fast)
-port skew                    0.5 ns, 1.5 in shift shift 1.888 ns, func and bist met                shift 1.857 ns, func and bist met
-clock slew at typical        150 ps               met                                              met
-slew and capacitance         Liberty limits       13 pins over slew (3.624 ns), 10 drivers         12 pins over slew (4.83 ns), 9 drivers over
-                                                  over load (539.0 fF), at slow; load also         load (732.9 fF), at slow
-                                                  at typical (8) and fast (5)
-antenna                      ratio 200            met                                              met
-TM2.bR (own check)           5.0 um               met                                              2 misses, the core ring (2.0 um)
-power, functional workload                        68.8 mW                                          68.8 mW
-static drop, functional      3%                   0.37% on VDD, 0.38% on VSS                       0.37% on VDD, 0.38% on VSS
-static drop, BIST (estimate) 3%                   1.38% on VDD, 1.28% on VSS at 133.9 mW           1.37% on VDD, 1.27% on VSS at 134.0 mW
-current density, functional  LEF DC limits        at most 32.7% (Metal1 rail, VSS)                 at most 32.7% (Metal1 rail, VSS)
-current density, BIST        LEF DC limits        at most 85.2% (Metal1 rail, VSS), an             at most 85.2% (Metal1 rail, VSS), an estimate
-                                                  estimate
-DRC with density             clean                clean, 3 of 3 items                              clean, 3 of 3 items
-LVS                          clean                clean, 28 of 28 items                            clean, 28 of 28 items
-equivalence                  proved               proved                                           proved
-bench and gatesim            every run passes     every run passes (17 and 22 items)               every run passes (17 and 22 items)
-coverage                     90% lines, branches  99.8% and 99.8% (3 of 3 items)                   above both (3 of 3 items)
-mutants                      85% and 70%          27 of 30, 18 of 20                               27 of 30, 18 of 20
-planted read-bit faults      each caught          15 of 15 items (12 RTL, 3 netlist)               15 of 15 items (12 RTL, 3 netlist)
-scan chains                  6, within 10%        1,298 to 1,301 stages, shift simulated;          1,298 to 1,301 stages, shift simulated; fails
-                                                  fails on the stale stitching report, as          on the stale stitching report, as it must
-                                                  it must
-no unknown control output    after reset          pass on the final netlist                        pass on the final netlist
-BIST cycles                  under 15,000         5,126                                            5,126
-============================ ==================== ================================================ ================================================
+============================ ==================== ============================================ ============================================
+Check                        Limit                route-11 (release 1.6)                       route-10 (release 1.5)
+============================ ==================== ============================================ ============================================
+sign-off verdict             SIGNOFF PASS         FAIL: 28 passed; electrical failed;          FAIL: 26 passed; electrical failed on
+                                                  routing open                                 stale rows; slack, clocks, routing open
+setup, slow corner           0 ns                 +0.1224 ns                                   -0.1731 ns, payload 2's BIST compare;
+                                                                                               prefetch[7] -0.0890, prefetch[4] -0.0218
+setup, typical and fast      0 ns                 +1.641 ns and +1.350 ns                      +1.620 ns and +1.339 ns
+in_clav output               4.0 ns budget        +0.271 ns                                    +0.232 ns
+hold, every mode             0 ns                 +0.055 ns (fast)                             +0.017 ns (fast)
+port skew                    0.5 ns, 1.5 in shift met; shift 1.260 ns                          shift 1.888 ns, func and bist met
+clock slew at typical        150 ps               met                                          met
+slew and capacitance         Liberty limits       slew met; 1 driver over load at slow         13 pins over slew (3.624 ns), 10 drivers
+                                                  (hold22572, 307 fF), in each mode            over load (539.0 fF), at slow; load also
+                                                                                               at typical (8) and fast (5)
+antenna                      ratio 200            met                                          met
+TM2.bR (own check)           5.0 um               met                                          met
+power, functional workload                        68.9 mW                                      68.8 mW
+static drop, functional      3%                   0.38% on VDD, 0.44% on VSS                   0.37% on VDD, 0.38% on VSS
+static drop, BIST (estimate) 3%                   1.38% on VDD, 1.32% on VSS at 133.7 mW       1.38% on VDD, 1.28% on VSS at 133.9 mW
+current density, functional  LEF DC limits        at most 32.3% (Metal1 rail, VSS)             at most 32.7% (Metal1 rail, VSS)
+current density, BIST        LEF DC limits        at most 85.4% (Metal1 rail, VSS), an         at most 85.2% (Metal1 rail, VSS), an
+                                                  estimate                                     estimate
+DRC with density             clean                clean, 3 of 3 items                          clean, 3 of 3 items
+LVS                          clean                clean, 28 of 28 items                        clean, 28 of 28 items
+equivalence                  proved               proved                                       proved
+bench and gatesim            every run passes     every run passes (17 and 22 items)           every run passes (17 and 22 items)
+coverage                     90% lines, branches  99.8% and 99.8% (3 of 3 items)               99.8% and 99.8% (3 of 3 items)
+mutants                      85% and 70%          27 of 30, 18 of 20                           27 of 30, 18 of 20
+planted read-bit faults      each caught          15 of 15 items (12 RTL, 3 netlist)           15 of 15 items (12 RTL, 3 netlist)
+scan chains                  6, within 10%        1,298 to 1,301 stages, shift simulated;      1,298 to 1,301 stages, shift simulated;
+                                                  fails on the stale stitching report, as      fails on the stale stitching report, as
+                                                  it must                                      it must
+no unknown control output    after reset          pass on the final netlist                    pass on the final netlist
+BIST cycles                  under 15,000         5,126                                        5,126
+============================ ==================== ============================================ ============================================
 
 Exit criteria
 -------------
@@ -207,26 +219,19 @@ would stay under a rail's 0.440 mA.
 Open items
 ----------
 
-Items that failed or stayed open in route-10's sign-off (runs/route-10.rst,
-Sign-off). That run used release 1.4's pending list, whose three rows for
-slew at typical failed as stale rows; the list now holds a row for each open
-item below.
+Items that failed or stayed open in route-11's sign-off (runs/route-11.rst,
+Sign-off). That run had only the top-layer row on its pending list, so the
+load rows below failed the electrical check; the list now holds a row for
+each open item below.
 
 ======================= ======================================================================
 Item                    Cause
 ======================= ======================================================================
-setup at slow           -0.1731 ns in the func and bist modes on three endpoints: payload 2's
-                        BIST compare, whose tap (an inv_1) drives 539.0 fF, and the egress
-                        port's prefetch[7] (-0.0890 ns) and prefetch[4] (-0.0218 ns) on
-                        clk_eg
-slew and load           at slow 13 pins over their slew limit and 10 drivers over 300 fF, and
-                        8 and 5 drivers over 300 fF at typical and fast, in every mode: the
-                        BIST taps of size 1, the capture registers whose Q nets they joined
-                        and a few other drivers of long nets (up to 539.0 fF, and 3.624 ns
-                        behind the tap); the repair after the edits read the changed nets on
-                        the placement estimate
-port skew in shift      clk_core 1.888 ns against 1.5 ns, on two gated branches of egress
-                        FIFO 1, whose level-5 buffers drive leaves up to 1.4 mm away
+load at slow            hold22572, a dlygate4sd3_1 in the hold chain on payload 4's
+                        rdata[30], drives the next delay cell of its chain 432 um away at
+                        307 fF against 300 fF, in the func, shift and bist modes. The fix
+                        stage's later passes did not buffer it, and eco.tcl's step up of a
+                        driver over its limit finds no larger delay cell.
 routing top layer       A fault of the sign-off command, which counts the kit's bond-pad
                         pins on TopMetal2 as signal routing. Our own check finds no signal
                         wire above Metal5.
@@ -245,8 +250,12 @@ Known weaknesses that are not sign-off items:
   -0.57 ns in route-9 ECO3, where sign-off read -2.018 ns), so the flow's own
   figures for in_clav are not to be trusted; the fix stage's were checked in
   sessions of one corner.
-- The fix stage's edits name instances of route-9's netlist, so a new layout
-  needs them checked again.
+- The shift mode's port skew keeps 0.24 ns at its early end (1.260 ns
+  against 1.5 ns): the tree stage aims for 1.2 ns on its placement estimate,
+  and routing moved clk_core's mean later than its earliest registers
+  (runs/route-11.rst).
+- The prefetch registers' later clock (edit 8) mends setup on the word
+  select into them; three ECO passes on routed loads did not.
 - The kit's KLayout deck reports no TM2.bR marker between two lines that are
   both wider than 5.0 um, so only our own check measures that rule
   (runs/route-10.rst, TM2.bR on the core ring).

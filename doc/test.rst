@@ -100,7 +100,7 @@ Scan
 Every register is on one of six chains, and test_mode puts every clock domain
 on clk_core and every asynchronous reset on rst_n. The chains are stitched by
 the flow after synthesis, so their lengths come with each netlist. The
-lengths below are route-10's, as route-9 fix-5's (the flow's scan report at global
+lengths below are route-11's, as route-10's (the flow's scan report at global
 placement, with fifo_word[1] moved from chain 0 to the head of chain 1 by the
 fix stage, which writes the report again), and the scan shift simulation of ``make own-checks`` takes its final netlist
 through all six chains.

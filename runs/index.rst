@@ -333,6 +333,15 @@ figures come from its multi-corner session, and the sign-off figures from
      - 0
      - 0
      - 59.9%
+   * - route-11
+     - sign-off (FAIL, release 1.6)
+     - +0.1224; in_clav +0.271 (signoff)
+     - 0.0
+     - +0.055 (fast)
+     - 0
+     - 0
+     - 0
+     - 59.7%
 
 grt-6 and grt-7 are the flow's first global routes of the whole design, and
 route-1 took grt-7 through detailed routing. grt-10 to grt-12 and route-2 carry
@@ -367,6 +376,10 @@ folder.
 route-10 is route-9 fix-5's files with the core ring's TopMetal2 segments
 5 um apart (TM2.bR), built from an empty build folder through the fix stage
 (``route-10.rst``).
+route-11 is route-10's files with the gated trees re-branched and the
+early leaves delayed in the tree stage, and the fix stage in three passes
+with two more edits, built from an empty build folder through the fix stage
+(``route-11.rst``).
 
 Records: ``route-1.rst`` (route-1, the failed ECO runs and signoff-1),
 ``route-2.rst`` (grt-10 to grt-12, route-2 and its ECO), ``route-3.rst``
