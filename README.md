@@ -32,7 +32,8 @@ items), DRC with density is clean (3 of 3 items), the fault check passes
 the framers' 4.0 ns budget (+0.271 ns at slow). Routing's top-layer check
 stays open as a fault of the command (`tool:` row, tried again). The own
 checks and the hand-off reports that `make signoff` runs after the command
-passed. CI last passed at commit a9365f1 (release 1.5). The picture is route-11
+passed. CI passed at commit eb0dfbc, the release 1.6 commit (4 of 4 steps,
+471 s, empty HOME, in a fresh clone on CPUs 8 to 14). The picture is route-11
 after the fix stage's detailed routing.
 
 Release 1.5 (route-10 fix, commit f9d4bcc) missed setup at slow by
